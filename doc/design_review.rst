@@ -1,0 +1,81 @@
+Lopperon-SPU design review
+==========================
+
+The plan was reviewed by reviewers who had only the requirements and the plan, and a second reading of the plan followed.
+Every finding below was shown with a concrete case, and the plan was changed as the table states.
+The last column names the testbench run (``+test=NAME``) or the flow run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 32x32 bi-predicted block, an 8x8 uni-predicted block and a third block that shares the first one's set. Reading all four banks of the set in every issue cycle left writes for the third block only the small block's eight cycles, so the pair took 224 cycles for 136 cycles of engine work and the slots never refilled.
+     - high
+     - The read stage reuses words within a segment (a four-entry list-0 store per parity, the list-1 word held while its index is constant, the template word held), so a bank is busy at most four cycles of a segment. Only the lists in the mask are read.
+     - runs ``collide`` (alternating worst-case and small blocks, writer at one word per cycle) and ``workload`` (128-cycle interval)
+   * - R2
+     - With a port register, a descriptor accepted in the previous block's last issue cycle is decoded one cycle late, so the interval becomes 129 cycles. Without the register, the pin to hypothesis table path needs about 570 ps against 408 ps left after the 333 ps budget.
+     - high
+     - ``desc_ready`` rises in the second-to-last issue cycle, the descriptor is registered, and decode runs during the last issue cycle. Latency is 143 of 148 cycles.
+     - run ``workload`` (``block_interval_cycles``, ``latency_cycles``), placed timing of the descriptor path at SS
+   * - R3
+     - The next block's decode rewrote a single hypothesis table at the previous block's last issue, while the previous block's selection reads its MVDs and coded index 13 cycles later, so it returned the next block's MVDs.
+     - medium
+     - Two-entry hypothesis table by block parity; a block's magnitudes, active map and coded index stay in its half until selection.
+     - run ``sequence``
+   * - R4
+     - With the engine idle, a window word for the slot two ahead and a descriptor are accepted in the same cycle; the pipelined write reaches the bank in the cycle of the first read and one of them is lost. Marking a slot complete at the ``win_last`` handshake let a read pass the last word in flight.
+     - high
+     - Writes are arbitrated at the bank stage, reads first, with the write held behind a skid buffer; a slot is complete only once its last word is in the bank. Template beats likewise.
+     - run ``collide``
+   * - R5
+     - After two ring updates the request and acknowledge of the toggle handshake are both 0 again. A core reset alone then left the core on reset values while the ring read back the last update, and a ring reset alone left the core on the old configuration.
+     - high
+     - Each reset forces one transfer; status mirrors this. A new configuration applies between blocks.
+     - runs ``core_reset`` and ``ring_reset``, each after an even and an odd number of updates
+   * - R6
+     - ``core_rst_n`` falls before edge k, the registers clear at k+2, and a ready still reads 1 in cycle k. A ring update in the first ring cycle after release reaches logic still in reset.
+     - low
+     - "In reset" is defined by the synchronized reset and the lag is stated; every ready and ``res_valid`` is low while in reset; ring controls are ignored until three ring cycles after release.
+     - runs ``core_reset`` and ``ring_reset``
+   * - R7
+     - The fakeram Liberty charges 1.345 pJ per clock edge, so a clocked bank draws about 3.8 mW whether or not it is accessed, and the sign-off's macro budget only adds to that. The top's M8 and M9 drop adds to the block's.
+     - medium
+     - Each SRAM clock is gated by its access; the limits add 2.0 mW to each SRAM; the block keeps the specification's 3% per rail from the M8 landing points, and the integration notes state the top's strap pitch and that its drop adds.
+     - sign-off IR drop with the locked SRAM budget and sources at the M8 landing points (not run yet)
+   * - R8
+     - ``win_ready`` decided from the offered word's bank and address leaves 741 - 300 - 300 - 22 = 119 ps from pin to pin, against about 234 ps needed.
+     - medium
+     - Every ready and valid comes from a flop; a skid buffer behind the port register takes the word while ready falls.
+     - sign-off port budgets; early run on the placed design
+   * - R9
+     - The fakeram needs about 50 ps of hold, about five buffers on each of some 1,760 driven SRAM inputs, and scan hold repair adds about 2,500 cells, together some 13% over the plan and invisible at synthesis. A west strip under 14 um gets no taps.
+     - medium
+     - Unused SRAM data bits are tied in the wrapper; these cells are counted by class at the trial placement before the outline is frozen; the west strip is at least 14 um; room is left at each bank's pin field.
+     - cell counts by class from the trial placement, in the run records
+   * - R10
+     - Five macros in one column are 234 um tall, so a design under about 7,850 um2 of cells at 62% and 1.5:1 gives a core too short for them.
+     - low
+     - The template banks move to the north end of the spine; the window columns are 187.2 um tall.
+     - floorplan check in CI (macros inside the core, orientation, columns)
+   * - R11
+     - Four 8x8 blocks with one hypothesis each are resident and ``res_ready`` is low. Each issues for four cycles, so descriptors are accepted in cycles 0, 4, 8 and 12 while the first result appears only in cycle 19. A free result entry was checked at acceptance, not reserved, so four results met a queue of two and two were lost.
+     - high
+     - A result entry is reserved at acceptance and released when the result is taken at the port; a descriptor is accepted only while fewer than two are reserved.
+     - run ``backpressure``
+   * - R12
+     - After a core reset alone the unit's counters returned to slot 0, while the reference cache, which was not reset, continued with block 6 in slot 2. Block 6's descriptor was then scored with another block's window, or ``desc_ready`` stayed low for ever.
+     - medium
+     - A core reset restarts numbering at block 0 in slot 0, and every neighbor must discard its partial blocks and restart its streams there. The interface document states the rule.
+     - run ``core_reset``
+   * - R13
+     - With the synchronized reset used directly as the synchronous reset of every flop, the ready flops still read 1 in the cycle after the synchronizer asserts, so a transfer completed at the edge that cleared the port and slot state, and the word was lost inside logic in reset.
+     - medium
+     - The ready flops and ``res_valid`` are cleared from the synchronizer's output, and the rest of the domain one flop later; that later flop defines the domain's reset, and the stated lag counts it.
+     - run ``core_reset``

@@ -1,0 +1,181 @@
+Lopperon-SPU specification
+==========================
+
+Lopperon-SPU predicts the signs of the motion vector differences of one inter block.
+For a block with up to four nonzero MVD components it scores every sign hypothesis, up to 16, by template matching, sorts the scores and returns the signed MVDs that the coded index from the entropy decoder selects.
+It is hardened as one ASAP7 macro, ``lopperon_spu``, placed once in each of the chip's eight decoder cores, with a core clock of 1.35 GHz (741 ps) timed at SS, 0.63 V, 100 C.
+
+What you see at the ports and registers, with every format and every outcome, is in the Lopperon-SPU interface document.
+This document covers how the unit works inside, the floorplan and clocking, and the sizes and margins that follow from them.
+
+Function
+--------
+
+A hypothesis fixes the sign of every active component.
+For each hypothesis the unit predicts the block's template, two samples thick above and left of the block, from each reference list with a bilinear filter of 1/16-sample phase, averages the two lists for bi-prediction, and takes the sum of absolute differences (SAD) against the reconstructed template.
+The costs are sorted in ascending order, with ties going to the lower hypothesis index, and the coded index picks one entry of the sorted list.
+
+Every intermediate is exact or rounded half up, and the RTL is bit-exact against the reference model in ``model/``.
+The filter is computed separably: along the stored line as ``16a + f(b - a)``, which needs no rounding and fits 14 bits (``16 x 1023 = 16368``), then across the lines with one rounding, ``(16A + g(C - A) + 8) >> 4``.
+This equals ``(sum of w_ij s_ij + 8) >> 4`` with the four bilinear weights, which add up to 256.
+The bi-prediction average ``(P0 + P1 + 1) >> 1`` and the 10-bit rounding ``(q + 8) >> 4`` follow.
+The largest cost is 128 template samples times 1023, which is 130,944 and fits 17 bits.
+
+Units
+-----
+
+=====================  ======================  ==================================================================
+Unit                   Module                  Contents
+=====================  ======================  ==================================================================
+top                    ``lopperon_spu``        ports, port registers and skid buffers, slot bookkeeping, reset
+hypothesis generator   ``spu_hypothesis``      descriptor decode, two-entry hypothesis table, issue sequencer,
+                                               lane enables
+window buffers         ``spu_window_buffer``   eight window banks, two template banks, write arbitration, read
+                                               registers, list-0 word store, set select
+interpolation lanes    ``spu_lane`` (x16)      both lists' filters, average, rounding, absolute difference
+cost accumulators      ``spu_cost``            SAD adder tree, 16 cost registers
+sorter and selector    ``spu_sorter``          insertion sorter, selection, result queue of two entries
+configuration ring     ``spu_ring``            ring segment, configuration and status registers, crossings
+wrappers               ``spu_sram_64x256``,    fakeram7_64x256 with its own clock gate, ICG cell with test
+                       ``spu_clock_gate``,     enable, two-flop synchronizer
+                       ``spu_sync``
+=====================  ======================  ==================================================================
+
+The number of lanes is the parameter ``LANES``, 16 at plan.
+The RTL is built and verified at 16 lanes only.
+
+Schedule
+--------
+
+A block is processed as ``S`` line segments of 16 samples, ``S = 2 ceil(W/16) + 2 ceil(H/16)``.
+For each segment the engine issues every hypothesis once, one per cycle, so a block takes ``S x N`` issue cycles.
+A 32x32 block with 16 hypotheses takes 8 x 16 = 128 cycles, which is 2048/LANES at 16 lanes.
+Lanes beyond the segment's width (8-sample parts) hold their operands and add zero.
+
+Each issue cycle can read four window banks (both row parities of both lists in the slot's set) and the template bank of the set.
+The read stage reuses words within a segment, so that a bank is busy for at most four cycles of a segment:
+
+* The list-0 mv index changes with every hypothesis, because list 0's components take the low hypothesis bits.
+  Each list-0 word is read once per segment, at the first hypothesis that uses it, and kept in a four-entry store for each parity (2 x 4 x 170 flops).
+* The list-1 word is kept in its read register while the list-1 mv index is constant, and read again when it changes.
+* The template word is read at the segment's first hypothesis and kept for the segment.
+* Only the lists in the mask are read.
+
+Writes to the engine's own set, which belong to the slot two blocks ahead, take the cycles that reads leave free.
+
+Pipeline
+--------
+
+============  ==========================================================================================
+Stage         Work
+============  ==========================================================================================
+port          descriptor port register
+D             decode into the half of the hypothesis table chosen by block parity
+I             issue: bank addresses, read enables, tags
+M1            SRAM access, addresses at the macro pins
+M2            read data registered beside the macro pins
+R             set select, line order, list-0 store, slicing into the lanes' input registers
+L1            filter along the line, both lines of both lists
+L2            filter across the line with rounding
+L3            list average and 10-bit rounding
+L4            absolute difference against the template sample
+T1, T2        16-input SAD adder tree
+A             accumulate into the hypothesis's cost register
+S1, S2        insertion into the 16-entry sorter during the last segment
+O             selection by the coded index, sign application, result queue
+============  ==========================================================================================
+
+``desc_ready`` rises in the second-to-last issue cycle of the previous block.
+The accepted descriptor is registered at the port and decoded during the previous block's last issue cycle into the other half of the two-entry hypothesis table, so blocks issue back to back and no accepted descriptor waits for the engine.
+A descriptor accepted in cycle ``a`` issues from ``a + 2``, its last issue is in ``a + 1 + S x N``, and its result is valid in ``a + 15 + S x N``.
+For a worst-case block that is 143 cycles, against the specification's limit of 2048/LANES + 20 = 148, so five stages are spare for timing fixes.
+
+A block's magnitudes, active map and coded index stay in its half of the hypothesis table until O reads them.
+The half is safe because at most two descriptors are between acceptance and the return of their result (see below), so the block two later, which reuses the half, is decoded only after O.
+
+Memories and slots
+------------------
+
+The ten memories are fakeram7_64x256 single-port SRAMs, each behind ``spu_sram_64x256`` with a clock gate that opens only for an access.
+The eight window banks are indexed by ``{list, row parity, set}`` and the two template banks by the set.
+Block ``n`` uses slot ``n mod 4``: the set is bit 0 and the region (address bit 5) is bit 1.
+A window region holds, for one list, up to 4 mv indices x 2 parts x 2 lines x 2 halves = 32 words in the even bank and 16 in the odd bank, which is 48 words per list and slot.
+A template slot holds up to eight beats.
+Unused write-data bits (86 of a window bank, 96 of a template bank) are tied to zero in the wrapper.
+
+Writes pass a port register and a skid buffer of two words, and are arbitrated at the bank stage, where a read wins and the write waits.
+A write whose slot holds a complete, unconsumed block waits before the bank stage.
+A slot is complete only once its last word is in the bank, and it is released after the last issue cycle of its block.
+
+A descriptor is accepted only when its slots are complete, the engine will be free once it is decoded, and fewer than two earlier descriptors are waiting for their result to be taken.
+The last rule reserves a result entry at acceptance: blocks of four issue cycles (8x8, one hypothesis) are accepted every four cycles while a result needs 19, so without it more than two results could be in flight behind a stalled result port.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` times everything except the ring segment, which runs on ``ring_clk`` at 100 MHz, asynchronous to the core.
+The configuration crosses from the ring to the core, and the status from the core to the ring, by toggle handshakes with two-flop synchronizers.
+The data of each handshake is held stable from the toggle until the acknowledge returns, so it is captured only when the synchronized toggle says it is stable.
+Each reset forces one transfer, so that the outcome never depends on the number of earlier updates.
+
+Each reset input passes a two-flop synchronizer and one more flop, and that last flop is the domain's synchronous reset.
+The ready outputs and ``res_valid`` are cleared already by the synchronizer's output, one cycle earlier, so they are low during the whole of the domain's reset and no transfer can be taken into logic in reset.
+
+Every flop becomes a scan flop in the layout, and nine chains are stitched by location after global placement: chains 0 to 7 on ``core_clk`` and chain 8 on ``ring_clk``, so no chain changes clock.
+No chain ends on a synchronizer's first stage.
+``scan_out`` is ANDed with ``scan_en`` and ``scan_en`` has its own buffer tree.
+
+Clock gates are ``spu_clock_gate`` instances with their test enable on ``scan_en``.
+A coarse gate for each of the lanes, the cost unit, the sorter and the window read path sits ahead of fine gates on each register group, so that an idle unit leaves only the trunk of the clock tree running.
+At least 92% of the flops are behind a gate.
+Lanes that a segment does not use keep their operands, which holds their power low for small blocks and at idle.
+
+Floorplan
+---------
+
+The outline is a rectangle whose west edge is 1.5 times its north edge, so that the west edge can abut the inter-prediction partition.
+Its area comes from the first synthesis at 62% utilization (cells, taps and macros over the core), and it is fixed at RTL freeze.
+The ten SRAMs take 10 x 33.25 x 46.8 = 15,561 um2.
+
+The west edge carries the four wide interfaces, 667 pins, in the neighbor's pin order (window write, template, descriptor and result, north to south).
+The ring, clock, reset and scan pins, 28 in all, are on the south edge.
+
+The window banks form two columns on either side of a central lane spine, with their pins facing it.
+The list-0 banks are west of the spine, mirrored so that their pins face east, and the list-1 banks are at the east edge with their pins facing west.
+Each column holds its list's four banks, 187.2 um tall, with the two banks of one parity next to each other.
+The two template banks sit at the north end of the spine with their pins toward the lanes.
+The read side carries the wide traffic (up to four 170-bit words and a template word in an issue cycle), so it gets the short path.
+The write side carries at most one word per cycle and is registered, so it crosses over the west column on M6 from the port registers in a strip along the west edge, at least 14 um wide because narrower rows beside a macro get no taps.
+Room for hold buffers is left beside each bank's pin field.
+The lanes are stacked north to south in the spine, and the SAD tree, cost registers, sorter and result logic sit at its south end, next to the result pins.
+
+Signals route on M2 to M7.
+The power grid has M1 and M2 rails, M5 straps over the core and across each SRAM's M4 supply pins, M6 straps, and M7 straps that are the block's supply pins.
+The top's grid on M8 and M9 lands on the M7 straps.
+The pitch of the M5 straps over the lanes is set from the row model of current accumulating along a cell rail (Graziano et al., Power Supply Design Parameters for Switching-Noise Control in Deep-Submicron Circuits Design Flows, section 3.3); the derivation is in the power grid script.
+
+Power
+-----
+
+The unit runs near full load only in bursts.
+At idle the coarse gates stop every unit's clock and the SRAM gates stop the memories, so only the trunk of the tree, the port registers' clock and leakage remain.
+The specification's limits are 15% of full-load standard-cell power at idle and 40% with one worst-case block in every four block slots.
+The testbench's workload, idle and partial-load runs give the activity for the three power reports.
+
+Targets
+-------
+
+==========================================  ==========================================================
+Target                                      Measured by
+==========================================  ==========================================================
+setup at SS with 5% OCV, hold at SS and FF  sign-off timing with the specification's limits
+port budgets                                sign-off timing, at the mean clock arrival
+static IR drop at most 3% per rail          sign-off IR drop, each SRAM at 2.0 mW
+128 cycles for a worst-case block           testbench workload run, ``block_interval_cycles``
+latency at most 148 cycles                  testbench workload run, ``latency_cycles``
+SLVT at most 28% of cells                   own script on the final netlist
+idle at most 15%, partial load at most 40%  own power script on the final netlist
+at least 92% of flops behind a clock gate   own script on the final netlist
+utilization, pin order and sides, macros,   own floorplan check in CI
+chains, routing layers
+==========================================  ==========================================================

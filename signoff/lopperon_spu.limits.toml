@@ -1,0 +1,97 @@
+# Lopperon-SPU: limits from the specification
+kind = "block"
+kit = "asap7"
+
+# planned 85,000 placed cells; the ceiling is twice that
+cells = 170000
+
+[limits]
+ir_drop_pct = 3.0
+
+# signals on M1 to M7; M8 and M9 carry the top's grid
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+# IR analysis budgets 2.0 mW for each SRAM at full rate, added to its Liberty power
+[power]
+macro_mw.fakeram7_64x256 = 2.0
+
+# core clock, functional mode
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.741
+uncertainty_ns = [0.010, 0.022]
+
+# core clock, scan shift at 100 MHz
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.022]
+
+# configuration ring clock, asynchronous to core_clk
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+# window write, the reference cache is adjacent
+[[timing.port]]
+name = ["win_*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+# template, reconstruction is across the core
+[[timing.port]]
+name = ["tpl_*"]
+modes = ["func"]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.370]
+
+# descriptor, the entropy decoder is one block away
+[[timing.port]]
+name = ["desc_*"]
+modes = ["func"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+
+# result
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.370]
+
+# configuration ring
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# scan shift: no tester timing is specified, so every port gets the ring's 100 MHz budget
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# drive and load at every port, in every mode
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# sustained worst-case blocks (32x32, 16 hypotheses): 2048/LANES cycles at 16 lanes
+[[goal]]
+figure = "bench_block_interval_cycles"
+max = 128
+
+# descriptor accept to result valid, windows and template resident: 2048/LANES + 20
+[[goal]]
+figure = "bench_latency_cycles"
+max = 148
