@@ -254,7 +254,7 @@ Block numbering restarts at block 0 in slot 0, and the template slot restarts at
 Every neighbor must discard its partial blocks and restart its stream at block 0 in slot 0.
 The ring keeps its configuration, and the core takes it again through one forced transfer about three core cycles after the reset ends.
 
-A ring reset alone returns the configuration to its reset values, which let the unit run without any ring access, and the core takes them through one forced transfer.
+A ring reset alone clears the ring register, returns the configuration to its reset values, which let the unit run without any ring access, and the core takes them through one forced transfer.
 Traffic on the core interfaces continues.
 The ring ignores ``ring_shift``, ``ring_capture`` and ``ring_update`` until three ring cycles after its synchronized reset ends.
 

@@ -42,7 +42,7 @@ module spu_cost #(
 
   assign busy = (|valid_pipe) | c_valid;
 
-  // split the tag at A
+  // pick the stage valid bits and the tag at A
   wire partial_valid;
   wire total_valid;
   wire a_valid;

@@ -57,7 +57,7 @@ module spu_lane (
     end
   endfunction
 
-  // stage valid bits
+  // track the stage valid bits
   reg enable_q;
   reg [4:0] stage_valid;
 

@@ -226,6 +226,11 @@ module spu_sorter (
   always @(posedge tail_clk)
     tail_data <= result;
 
+  // check the queue bound
+  always @(posedge clk)
+    if (!reset)
+      assert (!(push & res_valid & tail_valid));
+
   assign busy = insert_valid | select_valid | res_valid;
 
 endmodule
