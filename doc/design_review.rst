@@ -22,7 +22,7 @@ The last column names the testbench run (``+test=NAME``) or the flow run that co
    * - R2
      - With a port register, a descriptor accepted in the previous block's last issue cycle is decoded one cycle late, so the interval becomes 129 cycles. Without the register, the pin to hypothesis table path needs about 570 ps against 408 ps left after the 333 ps budget.
      - high
-     - ``desc_ready`` rises in the second-to-last issue cycle, the descriptor is registered, and decode runs during the last issue cycle. Latency is 143 of 148 cycles.
+     - ``desc_ready`` rises in the second-to-last issue cycle, the descriptor is registered, and decode runs during the last issue cycle. Latency is 144 of 148 cycles, with the lane filter split over two stages.
      - run ``workload`` (``block_interval_cycles``, ``latency_cycles``), placed timing of the descriptor path at SS
    * - R3
      - The next block's decode rewrote a single hypothesis table at the previous block's last issue, while the previous block's selection reads its MVDs and coded index 13 cycles later, so it returned the next block's MVDs.

@@ -161,7 +161,7 @@ Descriptors
 
 The block is then processed in ``S x N`` issue cycles.
 A worst-case block (32x32, 16 hypotheses) takes 128 issue cycles, and a steady stream of them gives one result every 128 cycles.
-The latency from the cycle of the descriptor transfer to the first cycle of ``res_valid`` is ``S x N + 15`` cycles when the block's windows and template are resident, 143 cycles for a worst-case block.
+The latency from the cycle of the descriptor transfer to the first cycle of ``res_valid`` is ``S x N + 16`` cycles when the block's windows and template are resident, 144 cycles for a worst-case block.
 A block's slots are released after its last issue cycle, and writes for the block four later can then fill them.
 
 Where requests meet

@@ -76,9 +76,10 @@ M1            SRAM access, addresses at the macro pins
 M2            read data registered beside the macro pins
 R             set select, line order, list-0 store, slicing into the lanes' input registers
 L1            filter along the line, both lines of both lists
-L2            filter across the line with rounding
-L3            list average and 10-bit rounding
-L4            absolute difference against the template sample
+L2            filter across the lines, two partial sums
+L3            sum of the partial sums with rounding
+L4            list average and 10-bit rounding
+L5            absolute difference against the template sample
 T1, T2        16-input SAD adder tree
 A             accumulate into the hypothesis's cost register
 S1, S2        insertion into the 16-entry sorter during the last segment
@@ -87,8 +88,9 @@ O             selection by the coded index, sign application, result queue
 
 ``desc_ready`` rises in the second-to-last issue cycle of the previous block.
 The accepted descriptor is registered at the port and decoded during the previous block's last issue cycle into the other half of the two-entry hypothesis table, so blocks issue back to back and no accepted descriptor waits for the engine.
-A descriptor accepted in cycle ``a`` issues from ``a + 2``, its last issue is in ``a + 1 + S x N``, and its result is valid in ``a + 15 + S x N``.
-For a worst-case block that is 143 cycles, against the specification's limit of 2048/LANES + 20 = 148, so five stages are spare for timing fixes.
+A descriptor accepted in cycle ``a`` issues from ``a + 2``, its last issue is in ``a + 1 + S x N``, and its result is valid in ``a + 16 + S x N``.
+For a worst-case block that is 144 cycles, against the specification's limit of 2048/LANES + 20 = 148.
+The filter across the lines was split over L2 and L3 after the trial placement, so four stages remain spare for timing fixes.
 
 A block's magnitudes, active map and coded index stay in its half of the hypothesis table until O reads them.
 The half is safe because at most two descriptors are between acceptance and the return of their result (see below), so the block two later, which reuses the half, is decoded only after O.

@@ -22,11 +22,11 @@ module spu_cost #(
 );
 
   localparam GROUPS = LANES / 4;
-  localparam DEPTH = 7;
+  localparam DEPTH = 8;
   localparam TAG = 8;
 
   // delay the issue tags from R to A
-  // Stage k of the pipes holds the tag k + 1 cycles after R: L1..L4, T1, T2, A.
+  // Stage k of the pipes holds the tag k + 1 cycles after R: L1..L5, T1, T2, A.
   reg [DEPTH-1:0] valid_pipe;
   reg [DEPTH*TAG-1:0] tag_pipe;
 
@@ -52,9 +52,9 @@ module spu_cost #(
   wire a_block_last;
   wire a_half;
 
-  assign partial_valid = valid_pipe[4];
-  assign total_valid = valid_pipe[5];
-  assign a_valid = valid_pipe[6];
+  assign partial_valid = valid_pipe[5];
+  assign total_valid = valid_pipe[6];
+  assign a_valid = valid_pipe[7];
   assign {a_h, a_seg_first, a_seg_last, a_block_last, a_half} = tag_pipe[DEPTH*TAG-1:(DEPTH-1)*TAG];
 
   // gate the sum and output registers
