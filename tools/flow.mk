@@ -1,0 +1,48 @@
+# Flow tools
+
+SHELL = /bin/bash
+.DELETE_ON_ERROR:
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(PROJECT_DIR)/flow/config.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_VARIANT ?= base
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+
+# Pin the threads and the placer's seed so that runs repeat
+export NUM_CORES = 8
+export PNR_SEED = 1
+
+BUILD_DIR = $(PROJECT_DIR)/build/flow
+RESULTS_DIR = $(BUILD_DIR)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
+export SYNTH_DIR = $(BUILD_DIR)/synth/$(FLOW_VARIANT)
+NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
+
+# Synthesis by gatesyn, floorplan and placement by laypnr
+SYNTHESIZE = gatesyn $(PROJECT_DIR)/tools/synth.tcl
+export OPENROAD_EXE = /usr/local/bin/laypnr
+
+# ORFS takes the netlist as it is. The -o files are never remade, so ORFS
+# runs no synthesis of its own, and a new netlist removes 1_synth.odb instead.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD_DIR) \
+	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
+	SYNTH_NETLIST_FILES=$(NETLIST) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	-o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
+
+$(NETLIST): $(VERILOG_FILES) $(SDC_FILE) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/flow/config.mk
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+$(RESULTS_DIR)/1_2_yosys.v: $(NETLIST)
+	mkdir -p $(@D)
+	cp -p $< $@
+	rm -f $(RESULTS_DIR)/1_synth.odb
+
+$(RESULTS_DIR)/1_2_yosys.sdc: $(SDC_FILE)
+	mkdir -p $(@D)
+	cp -p $< $@
+	rm -f $(RESULTS_DIR)/1_synth.odb
