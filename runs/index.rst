@@ -1,0 +1,17 @@
+Lopperon-SPU runs
+=================
+
+Each row is one flow run at full size on ASAP7, timed at SS with 5% derates and 22 ps of setup uncertainty.
+Slack is in ps and area is standard-cell area without macros in um2.
+Cells are placed standard cells without taps and macros.
+``n/a`` marks a figure that the stage does not give or that was not recorded.
+
+===  =======  =========  =====  ======  =====  ========  ===  ====  ======  ========================
+Run  Commit   Stage      WNS    TNS     Hold   Overflow  DRC  Area  Cells   Record
+===  =======  =========  =====  ======  =====  ========  ===  ====  ======  ========================
+1    7f3443f  placement  -39.4  -187.5  n/a    15 edges  n/a  n/a   39,382  place-1-across-filter
+2    48d5ce0  placement  -19.9  -61.0   n/a    n/a       n/a  7586  42,240  place-2-synthesis-margin
+3    a372040  placement  -7.4   -12.6   n/a    n/a       n/a  7660  42,771  place-2-synthesis-margin
+===  =======  =========  =====  ======  =====  ========  ===  ====  ======  ========================
+
+The overflow of run 1 comes from a trial global route after placement; runs 2 and 3 were not routed.

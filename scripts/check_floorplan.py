@@ -1,0 +1,553 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check"""
+
+import argparse
+import glob
+import os
+import re
+import sys
+from pathlib import Path
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+
+# Plan figures
+UTILIZATION = 62.0
+# Scan flops and repair buffers raise the figure of a placed design by a few points over the
+# outline's 62%, so the band is 5 points wide on either side.
+UTILIZATION_BAND = 5.0
+ASPECT = 1.5
+WEST_STRIP_UM = 14.0
+# Template banks are at the north end when the first is this close to the core's north edge and
+# the second this close to it or to the first.
+NORTH_END_UM = 5.0
+# A list-1 bank counts as at the east edge when its east side is this close to the core's.
+EAST_EDGE_UM = 0.5
+SIGNAL_LAYERS = ("M2", "M7")
+CHAINS = 9
+CHAIN_CLOCKS = {chain: "core_clk" for chain in range(8)} | {8: "ring_clk"}
+MACRO = "fakeram7_64x256"
+WEST_PREFIXES = ("win_", "tpl_", "desc_", "res_")
+SOUTH_PREFIXES = ("ring_", "scan_")
+SOUTH_PORTS = {"core_clk", "ring_clk", "core_rst_n", "ring_rst_n"}
+MIRRORED = {"FN", "FS", "FE", "FW"}
+
+
+class CheckError(Exception):
+    """An input that is missing or cannot be read"""
+
+
+failures = []
+
+
+def report(name, text, passed):
+    print(f"{'ok  ' if passed else 'FAIL'} {name}: {text}")
+    if not passed:
+        failures.append(name)
+
+
+def read_text(path, what):
+    try:
+        return Path(path).read_text()
+    except OSError as error:
+        raise CheckError(f"cannot read the {what} {path}: {error.strerror}") from None
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+# Flow settings
+
+def read_config(path):
+    text = read_text(path, "flow settings")
+    settings = {}
+    for number, line in enumerate(text.replace("\\\n", " ").splitlines(), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        match = re.fullmatch(r"(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(\?=|:=|\+=|=)\s*(.*)", line)
+        if not match:
+            raise CheckError(f"{path}:{number}: unparsed line '{line}'")
+        name, operator, value = match.groups()
+        if operator == "+=" and name in settings:
+            settings[name] += " " + value
+        elif operator != "?=" or name not in settings:
+            settings[name] = value
+    return settings
+
+
+def expand(value, variables):
+    def lookup(match):
+        name = match.group(1)
+        if name not in variables:
+            raise CheckError(f"the flow settings use $({name}), which this check cannot resolve")
+        return variables[name]
+    return re.sub(r"\$\(([A-Za-z_][A-Za-z0-9_]*)\)", lookup, value)
+
+
+# LEF
+
+def read_lef(path, macros):
+    text = read_text(path, "LEF")
+    for block in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.M | re.S):
+        name, body = block.groups()
+        size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
+        if not size:
+            raise CheckError(f"{path}: macro {name} has no SIZE")
+        pins = {}
+        for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", body, re.M | re.S):
+            pin_name, pin_body = pin.groups()
+            direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+            rects = [tuple(float(v) for v in rect)
+                     for rect in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin_body)]
+            pins[pin_name] = (direction.group(1) if direction else "", rects)
+        macros[name] = {"width": float(size.group(1)), "height": float(size.group(2)), "pins": pins}
+
+
+def pin_side(macro, orientation):
+    """Edge that a macro's signal pins face after placement"""
+    xs = []
+    for pin_name, (direction, rects) in macro["pins"].items():
+        if direction in ("INPUT", "OUTPUT") and rects:
+            xs.extend((rect[0] + rect[2]) / 2 for rect in rects)
+    if not xs:
+        raise CheckError("the SRAM's LEF has no signal pins")
+    west = sum(xs) / len(xs) < macro["width"] / 2
+    if orientation in ("N", "FS"):
+        return "west" if west else "east"
+    if orientation in ("FN", "S"):
+        return "east" if west else "west"
+    return "rotated"
+
+
+# DEF
+
+def read_def(path):
+    text = read_text(path, "DEF")
+    design = {}
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)\s*;", text, re.M)
+    die = re.search(r"^DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", text, re.M)
+    if not units or not die:
+        raise CheckError(f"{path}: no UNITS or DIEAREA")
+    scale = float(units.group(1))
+    design["die"] = [int(v) / scale for v in die.groups()]
+
+    rows = re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                      text, re.M)
+    if not rows:
+        raise CheckError(f"{path}: no rows")
+    design["rows"] = [tuple(int(v) / scale for v in row[:2]) + (int(row[2]), int(row[3]), int(row[4]) / scale)
+                      for row in rows]
+
+    def section(name):
+        match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}\b", text, re.M | re.S)
+        if not match:
+            raise CheckError(f"{path}: no {name} section")
+        return [item.strip() for item in match.group(1).split(";") if item.strip()]
+
+    design["components"] = {}
+    for item in section("COMPONENTS"):
+        match = re.match(r"-\s+(\S+)\s+(\S+)(.*)", item, re.S)
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", item)
+        if not match:
+            raise CheckError(f"{path}: unparsed component '{item[:80]}'")
+        name, master, rest = match.groups()
+        source = re.search(r"\+\s+SOURCE\s+(\w+)", rest)
+        design["components"][plain(name)] = {
+            "master": master,
+            "placed": place is not None,
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "orientation": place.group(4) if place else None,
+            "source": source.group(1) if source else "NETLIST",
+        }
+
+    design["pins"] = {}
+    for item in section("PINS"):
+        match = re.match(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", item)
+        if not match:
+            raise CheckError(f"{path}: unparsed pin '{item[:80]}'")
+        if "+ SPECIAL" in item:
+            continue
+        layer = re.search(r"\+\s+LAYER\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", item)
+        pin = {"placed": bool(layer and place)}
+        if pin["placed"]:
+            if place.group(4) != "N":
+                raise CheckError(f"{path}: pin {match.group(1)} has orientation {place.group(4)}")
+            x, y = int(place.group(2)), int(place.group(3))
+            x0, y0, x1, y1 = (int(v) for v in layer.groups()[1:])
+            pin["box"] = [(x + x0) / scale, (y + y0) / scale, (x + x1) / scale, (y + y1) / scale]
+        design["pins"][plain(match.group(1))] = pin
+
+    design["nets"] = {}
+    for item in section("NETS"):
+        match = re.match(r"-\s+(\S+)", item)
+        if not match:
+            raise CheckError(f"{path}: unparsed net '{item[:80]}'")
+        design["nets"][plain(match.group(1))] = [(plain(inst), pin) for inst, pin in
+                                                  re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item.split("+")[0])]
+    return design
+
+
+def core_box(rows, site_height):
+    x0 = min(row[0] for row in rows)
+    y0 = min(row[1] for row in rows)
+    x1 = max(row[0] + row[2] * row[4] for row in rows)
+    y1 = max(row[1] for row in rows) + site_height
+    return x0, y0, x1, y1
+
+
+# Outline and utilization
+
+def check_outline(design, macros, core):
+    x0, y0, x1, y1 = design["die"]
+    width, height = x1 - x0, y1 - y0
+    ratio = height / width
+    report("outline", f"die {width:.3f} x {height:.3f} um, west edge / north edge = {ratio:.4f} (plan {ASPECT})",
+           abs(ratio - ASPECT) <= 0.001 * ASPECT)
+
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cells = taps = blocks = 0.0
+    for name, component in design["components"].items():
+        master = macros.get(component["master"])
+        if master is None:
+            raise CheckError(f"no LEF for {component['master']} of {name}")
+        if re.match(r"(FILLER|DECAP)", component["master"]):
+            continue
+        area = master["width"] * master["height"]
+        if component["master"] == MACRO:
+            blocks += area
+        elif component["source"] == "DIST":
+            taps += area
+        else:
+            cells += area
+    utilization = 100 * (cells + taps + blocks) / core_area
+    report("utilization",
+           f"{utilization:.1f}% of the core ({core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um): cells {cells:.0f}, "
+           f"taps {taps:.0f}, macros {blocks:.0f} um2 (plan {UTILIZATION:.0f}% +/- {UTILIZATION_BAND:.0f})",
+           abs(utilization - UTILIZATION) <= UTILIZATION_BAND)
+
+
+# Macros
+
+def check_macros(design, macros, core):
+    lef = macros.get(MACRO)
+    if lef is None:
+        raise CheckError(f"no LEF for {MACRO}")
+    banks = {}
+    for name, component in design["components"].items():
+        if component["master"] != MACRO:
+            continue
+        match = re.fullmatch(r"u_window_buffer\.u_(win|tpl)_bank_(\d)\.u_ram", name)
+        if not match or not component["placed"]:
+            report("macros", f"{name} is no bank of the plan or is not placed", False)
+            continue
+        x, y = component["x"], component["y"]
+        rotated = component["orientation"] in ("E", "W", "FE", "FW")
+        width, height = (lef["height"], lef["width"]) if rotated else (lef["width"], lef["height"])
+        banks[(match.group(1), int(match.group(2)))] = {
+            "name": name, "box": (x, y, x + width, y + height), "orientation": component["orientation"],
+            "side": pin_side(lef, component["orientation"])}
+    expected = {("win", index) for index in range(8)} | {("tpl", index) for index in range(2)}
+    report("macro count", f"{len(banks)} banks placed (plan 8 window and 2 template)", set(banks) == expected)
+    if set(banks) != expected:
+        return
+
+    for key, bank in sorted(banks.items()):
+        box = bank["box"]
+        inside = box[0] >= core[0] - 1e-6 and box[1] >= core[1] - 1e-6 and box[2] <= core[2] + 1e-6 \
+            and box[3] <= core[3] + 1e-6
+        print(f"     {bank['name']:36} {bank['orientation']:3} pins {bank['side']:5} "
+              f"({box[0]:8.3f} {box[1]:8.3f}) ({box[2]:8.3f} {box[3]:8.3f})")
+        if not inside:
+            report("macro inside core", f"{bank['name']} reaches outside the core", False)
+
+    # Check list 0 for mirrored banks with pins east
+    list0 = [banks[("win", index)] for index in range(4)]
+    list1 = [banks[("win", index)] for index in range(4, 8)]
+    report("list-0 banks", "mirrored with pins east: " + " ".join(b["orientation"] for b in list0),
+           all(b["orientation"] in MIRRORED and b["side"] == "east" for b in list0))
+
+    # Check list 1 for pins west at the east edge
+    gaps = [core[2] - b["box"][2] for b in list1]
+    report("list-1 banks", f"pins {' '.join(b['side'] for b in list1)}, gap to the core's east edge "
+           f"{max(gaps):.3f} um at most (plan under {EAST_EDGE_UM})",
+           all(b["side"] == "west" for b in list1) and max(gaps) <= EAST_EDGE_UM and min(gaps) >= -1e-6)
+
+    # Check each column for one x and banks of one parity next to each other
+    for label, column, first in (("list-0 column", list0, 0), ("list-1 column", list1, 4)):
+        same_x = len({round(b["box"][0], 3) for b in column}) == 1
+        order = sorted(range(first, first + 4), key=lambda index: -banks[("win", index)]["box"][1])
+        parities = [(index >> 1) & 1 for index in order]
+        paired = parities[0] == parities[1] and parities[2] == parities[3] and parities[0] != parities[2]
+        report(label, f"banks north to south {order}, " + ("one column" if same_x else "not in one column")
+               + (", parities paired" if paired else ", parities not paired"), same_x and paired)
+
+    # Measure the west strip
+    strip = min(b["box"][0] for b in list0) - core[0]
+    report("west strip", f"{strip:.2f} um between the core's west edge and the list-0 banks (plan {WEST_STRIP_UM} at least)",
+           strip >= WEST_STRIP_UM)
+
+    # Check the template banks at the north end of the spine
+    # They may stand side by side or one below the other, as long as they form one group at the
+    # north edge.
+    spine_west = max(b["box"][2] for b in list0)
+    spine_east = min(b["box"][0] for b in list1)
+    centre = (spine_west + spine_east) / 2
+    templates = sorted((banks[("tpl", index)] for index in range(2)), key=lambda bank: -bank["box"][3])
+    for number, bank in enumerate(templates):
+        box = bank["box"]
+        inward = "east" if (box[0] + box[2]) / 2 < centre else "west"
+        in_spine = box[0] >= spine_west - 1e-6 and box[2] <= spine_east + 1e-6
+        gap = core[3] - box[3]
+        text = f"top {gap:.2f} um below the north edge"
+        if number and gap > NORTH_END_UM:
+            gap = abs(templates[0]["box"][1] - box[3])
+            text += f", {gap:.2f} um below the other template bank"
+        report(f"template bank {bank['name'].split('.')[1][-1]}",
+               f"{text}, pins {bank['side']} toward the spine's centre "
+               f"({'inside' if in_spine else 'outside'} the spine {spine_west:.2f} to {spine_east:.2f} um)",
+               in_spine and gap <= NORTH_END_UM and bank["side"] == inward)
+
+
+# Pins
+
+def check_pins(design, pin_order):
+    x0, y0, x1, y1 = design["die"]
+    tolerance = 0.01
+    sides = {}
+    for name, pin in design["pins"].items():
+        if not pin["placed"]:
+            sides[name] = "unplaced"
+            continue
+        box = pin["box"]
+        if abs(box[0] - x0) <= tolerance:
+            sides[name] = "west"
+        elif abs(box[1] - y0) <= tolerance:
+            sides[name] = "south"
+        elif abs(box[2] - x1) <= tolerance:
+            sides[name] = "east"
+        elif abs(box[3] - y1) <= tolerance:
+            sides[name] = "north"
+        else:
+            sides[name] = "inside"
+
+    west = [name for name in sides if name.startswith(WEST_PREFIXES)]
+    south = [name for name in sides if name.startswith(SOUTH_PREFIXES) or name in SOUTH_PORTS]
+    other = sorted(set(sides) - set(west) - set(south))
+    report("ports", f"{len(west)} west, {len(south)} south, {len(other)} without a side in the plan {other[:5]}",
+           not other)
+
+    missing = sorted(set(west) - set(pin_order))
+    unknown = sorted(set(pin_order) - set(west))
+    report("pin order file", f"{len(pin_order)} pins, {len(missing)} ports missing {missing[:5]}, "
+           f"{len(unknown)} names without a port {unknown[:5]}",
+           not missing and not unknown and len(set(pin_order)) == len(pin_order))
+
+    off_west = [name for name in west if sides[name] != "west"]
+    report("west pins", f"{len(west) - len(off_west)} of {len(west)} on the west edge {off_west[:5]}", not off_west)
+    off_south = [name for name in south if sides[name] != "south"]
+    report("south pins", f"{len(south) - len(off_south)} of {len(south)} on the south edge {off_south[:5]}",
+           not off_south)
+
+    placed = [name for name in pin_order if name in sides and sides[name] == "west"]
+    centres = [(design["pins"][name]["box"][1] + design["pins"][name]["box"][3]) / 2 for name in placed]
+    out_of_order = [f"{placed[i]} above {placed[i - 1]}" for i in range(1, len(placed)) if centres[i] >= centres[i - 1]]
+    report("west pin order", f"{len(out_of_order)} pins out of the order north to south {out_of_order[:3]}",
+           not out_of_order and len(placed) == len(pin_order))
+
+
+# Scan chains
+
+def read_chains(path):
+    chains = {}
+    current = None
+    for number, line in enumerate(read_text(path, "scan chain list").splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        header = re.fullmatch(r"chain\s+(\d+)\s+(\S+)\s+(\d+)\s+(\S+)\s+(\S+)", line.strip())
+        if header:
+            current = int(header.group(1))
+            if current in chains:
+                raise CheckError(f"{path}:{number}: chain {current} twice")
+            chains[current] = {"clock": header.group(2), "count": int(header.group(3)),
+                               "in": header.group(4), "out": header.group(5), "flops": []}
+        elif line.startswith((" ", "\t")) and current is not None and len(line.split()) == 1:
+            chains[current]["flops"].append(plain(line.strip()))
+        else:
+            raise CheckError(f"{path}:{number}: unparsed line '{line.strip()}'")
+    return chains
+
+
+def net_map(design):
+    pins = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            pins[(inst, pin)] = net
+    return pins
+
+
+def clock_source(design, macros, net_of, inst, depth=0):
+    """Port at the root of a flop's clock, through buffers, inverters and clock gates"""
+    net = net_of.get((inst, "CLK"))
+    while net is not None and depth < 64:
+        connections = design["nets"][net]
+        ports = [pin for owner, pin in connections if owner == "PIN"]
+        if ports:
+            return ports[0]
+        drivers = [(owner, pin) for owner, pin in connections if owner != "PIN"
+                   and macros[design["components"][owner]["master"]]["pins"].get(pin, ("",))[0] == "OUTPUT"]
+        if len(drivers) != 1:
+            return None
+        owner = drivers[0][0]
+        master = design["components"][owner]["master"]
+        if master.startswith("ICG"):
+            net = net_of.get((owner, "CLK"))
+        elif re.match(r"(BUF|HB|INV|CKINV)", master):
+            net = net_of.get((owner, "A"))
+        else:
+            return None
+        depth += 1
+    return None
+
+
+def reaches(design, net_of, start_net, target):
+    """Whether a net reaches a pin through buffers, inverters and the scan-out gate"""
+    seen = set()
+    pending = [start_net]
+    while pending:
+        net = pending.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for owner, pin in design["nets"].get(net, []):
+            if (owner, pin) == target:
+                return True
+            if owner == "PIN":
+                continue
+            master = design["components"][owner]["master"]
+            if re.match(r"(BUF|HB|INV|AND2)", master) and pin in ("A", "B"):
+                pending.append(net_of.get((owner, "Y")))
+    return False
+
+
+def check_chains(design, macros, path):
+    stitched = any(pin == "SI" for connections in design["nets"].values() for _, pin in connections)
+    if not Path(path).exists():
+        if stitched:
+            raise CheckError(f"the layout has stitched chains but no chain list {path}")
+        report("scan chains", f"not stitched yet in this layout (no SI pin is connected, no {path})", True)
+        return
+
+    chains = read_chains(path)
+    flops = {name for name, component in design["components"].items()
+             if re.match(r"(SDF|DFF|DHL|DLL)", component["master"])}
+    plain_flops = sorted(name for name in flops if not design["components"][name]["master"].startswith("SDF"))
+    report("scan flops", f"{len(flops) - len(plain_flops)} of {len(flops)} flops are scan flops {plain_flops[:3]}",
+           not plain_flops)
+    report("chain count", f"{len(chains)} chains (plan {CHAINS})", sorted(chains) == list(range(CHAINS)))
+
+    net_of = net_map(design)
+    listed = []
+    for number in sorted(chains):
+        chain = chains[number]
+        names = chain["flops"]
+        listed.extend(names)
+        problems = []
+        if chain["count"] != len(names):
+            problems.append(f"header says {chain['count']} flops")
+        if (chain["in"], chain["out"]) != (f"scan_in[{number}]", f"scan_out[{number}]"):
+            problems.append(f"ports {chain['in']} {chain['out']}")
+        if chain["clock"] != CHAIN_CLOCKS.get(number):
+            problems.append(f"clock {chain['clock']} in the list")
+        unknown = [name for name in names if name not in flops]
+        if unknown:
+            problems.append(f"{len(unknown)} names are no flop of the layout, such as {unknown[0]}")
+        else:
+            clocks = {clock_source(design, macros, net_of, name) for name in names}
+            if clocks != {CHAIN_CLOCKS.get(number)}:
+                problems.append(f"flops clocked by {sorted(str(clock) for clock in clocks)}")
+            links = [reaches(design, net_of, net_of.get(("PIN", chain["in"])), (names[0], "SI"))]
+            links += [reaches(design, net_of, net_of.get((names[i], "QN")), (names[i + 1], "SI"))
+                      for i in range(len(names) - 1)]
+            links.append(reaches(design, net_of, net_of.get((names[-1], "QN")), ("PIN", chain["out"])))
+            if not all(links):
+                problems.append(f"{links.count(False)} links of the list are not wired in the layout")
+        report(f"chain {number}", f"{len(names)} flops on {chain['clock']}, {chain['in']} to {chain['out']}"
+               + (": " + "; ".join(problems) if problems else ""), not problems)
+
+    twice = len(listed) - len(set(listed))
+    left_out = sorted(flops - set(listed))
+    report("chain cover", f"{len(set(listed))} of {len(flops)} flops in a chain, {twice} listed twice, "
+           f"{len(left_out)} left out {left_out[:3]}", not twice and not left_out)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", help="placed design (DEF)")
+    parser.add_argument("--config", default=REPOSITORY / "flow" / "config.mk", help="flow settings")
+    parser.add_argument("--pin-order", default=REPOSITORY / "floorplan" / "pin_order", help="west pin order")
+    parser.add_argument("--chains", help="scan chain list (default: scan_chains.txt beside the DEF)")
+    parser.add_argument("--platform-dir", help="kit platform folder (default: $FLOW_HOME/platforms/PLATFORM)")
+    arguments = parser.parse_args()
+
+    try:
+        print(f"check: flow settings {arguments.config}")
+        settings = read_config(arguments.config)
+        for name in ("PLATFORM", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
+            if name not in settings:
+                raise CheckError(f"the flow settings have no {name}")
+        layers = (settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"])
+        report("routing layers", f"signals on {layers[0]} to {layers[1]} (plan {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[1]})",
+               layers == SIGNAL_LAYERS)
+
+        platform_dir = arguments.platform_dir
+        if platform_dir is None:
+            if "FLOW_HOME" not in os.environ:
+                raise CheckError("FLOW_HOME is not set, so the kit's LEF cannot be found (or give --platform-dir)")
+            platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", settings["PLATFORM"])
+        variables = {"PLATFORM_DIR": platform_dir, "PROJECT_DIR": str(REPOSITORY),
+                     "DESIGN_DIR": str(REPOSITORY / "flow")}
+        lef_files = sorted(glob.glob(os.path.join(platform_dir, "lef", "asap7sc7p5t_28_*_1x_*.lef")))
+        lef_files += expand(settings.get("ADDITIONAL_LEFS", ""), variables).split()
+        if not lef_files:
+            raise CheckError(f"no cell LEF in {platform_dir}/lef")
+        macros = {}
+        for path in lef_files:
+            read_lef(path, macros)
+        print(f"check: read {len(macros)} cells and macros from {len(lef_files)} LEF files")
+
+        pin_order = [line.strip() for line in read_text(arguments.pin_order, "pin order").splitlines()
+                     if line.strip() and not line.startswith("#")]
+        print(f"check: reading {arguments.def_file}")
+        design = read_def(arguments.def_file)
+        print(f"check: {len(design['components'])} components, {len(design['pins'])} signal pins, "
+              f"{len(design['nets'])} nets")
+
+        row_ys = sorted({row[1] for row in design["rows"]})
+        steps = [b - a for a, b in zip(row_ys, row_ys[1:]) if b > a]
+        if not steps:
+            raise CheckError("a single row gives no row height")
+        site_height = min(steps)
+        core = core_box(design["rows"], site_height)
+
+        check_outline(design, macros, core)
+        check_macros(design, macros, core)
+        check_pins(design, pin_order)
+        chains = arguments.chains or os.path.join(os.path.dirname(os.path.abspath(arguments.def_file)),
+                                                  "scan_chains.txt")
+        check_chains(design, macros, chains)
+    except CheckError as error:
+        print(f"FLOORPLAN CHECK FAIL: {error}")
+        return 2
+
+    if failures:
+        print(f"FLOORPLAN CHECK FAIL: {len(failures)} misses ({', '.join(failures)})")
+        return 1
+    print("FLOORPLAN CHECK PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
