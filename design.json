@@ -14,16 +14,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.741, "target_ns": 0.741},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.741,
+      "target_ns": 0.741
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lopperon_spu_tb",
-    "files": ["tb/lopperon_spu_tb.sv"],
+    "files": [
+      "tb/lopperon_spu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -38,13 +60,27 @@
       "+test=ring",
       "+test=collide",
       "+test=sequence"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/spu_model.py",
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/lopperon_spu.sdc"]},
-  "goal": {"figure": "bench_block_interval_cycles", "claimed": 128},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/lopperon_spu.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_interval_cycles",
+    "claimed": 128
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

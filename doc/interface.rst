@@ -43,6 +43,7 @@ scan_out        out   9                scan chain outputs, ANDed with scan_en
 ==============  ====  ====  =========  ==================================================
 
 Every valid and ready output comes straight from a flip-flop, so no input reaches an output in the same cycle.
+``win_ready`` and ``tpl_ready`` are high whenever the port's buffer has room, also while the unit is idle.
 In the RTL, ``scan_in`` is unread and ``scan_out`` is zero; the chains are stitched in the layout.
 
 Samples and words
@@ -145,6 +146,7 @@ Template beats
 A block sends ``S`` beats, one for each line segment of 16 samples, in this order: part 0 line 0, part 0 line 1, part 1 line 0, part 1 line 1, each from sample 0 upwards.
 A line of 32 samples has two segments, so ``S = 2 ceil(W/16) + 2 ceil(H/16)``, which is 4 to 8.
 In a segment of 8 samples, beat samples 8 to 15 are unread.
+A block that needs fewer than eight beats may send up to eight; beats past its ``S`` are written but never read.
 The beat that carries ``tpl_last`` closes the template slot.
 The unit keeps the template slot number itself, starting at slot 0 after a core reset and moving to the next slot after each ``tpl_last``.
 
@@ -189,16 +191,17 @@ Errors
 The unit never stops on an error.
 It returns a result for every descriptor and sets a sticky status flag.
 
-=================================================  ============================================================================
-Error                                              Outcome
-=================================================  ============================================================================
-list mask 0                                        one hypothesis, result all zero, ``err_mask`` set
-coded index at or beyond ``N``                     entry ``N - 1`` is selected, ``err_index`` set
-width or height code 3                             the part is taken as 32 samples long, ``err_size`` set
-more than eight template beats before ``tpl_last``  beats past the eighth are dropped, ``err_template`` set, ``tpl_last`` still closes
-                                                   the slot
-fewer template beats or window words than needed   the result is unspecified, and no flag is set
-=================================================  ============================================================================
+====================================================  ============================================================================
+Error                                                 Outcome
+====================================================  ============================================================================
+list mask 0                                           one hypothesis, result all zero, ``err_mask`` set, and ``err_index``
+                                                      as well for a coded index above 0
+coded index at or beyond ``N``                        entry ``N - 1`` is selected, ``err_index`` set
+width or height code 3                                the part is taken as 32 samples long, ``err_size`` set
+more than eight template beats before ``tpl_last``    beats past the eighth are dropped, ``err_template`` set, ``tpl_last`` still closes
+                                                      the slot
+fewer template beats or window words than needed      the result is unspecified, and no flag is set
+====================================================  ============================================================================
 
 Configuration ring
 ------------------

@@ -1,0 +1,191 @@
+Lopperon-SPU verification
+=========================
+
+The testbench ``lopperon_spu_tb`` drives the four core interfaces and the configuration ring of ``lopperon_spu``.
+It checks every result against a bit-exact reference model and checks the handshake rules of the ports as it goes.
+The model is written from the interface specification alone, and so are the checks.
+A run prints its progress, the misses it finds and then ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
+
+Reference model
+---------------
+
+``model/spu_model.py`` is plain Python 3 with no imports beyond the standard library.
+It follows the block through the same steps as the specification, and each step is a function that you can call on its own.
+
+====================  ==================================================================================
+Function              Step
+====================  ==================================================================================
+``decode``            fields of a 160-bit descriptor, reserved bits and the high predictor bits ignored
+``hypothesis_count``  ``N = 2^n`` over the active components
+``hypothesis_signs``  sign of each component under one hypothesis
+``phase``             ``(predictor[3:0] + signed MVD) mod 16``
+``filter_sample``     two-stage filter of one list, each stage exact in 14 bits and rounded half up
+``predict``           the template lines of one hypothesis, with the bi average and the 10-bit rounding
+``cost``              sum of absolute differences over ``2(W + H)`` samples
+``sort_hypotheses``   ascending cost, equal costs in hypothesis order
+``run_block``         result, error flags, ``N``, the chosen hypothesis and every cost of a block
+====================  ==================================================================================
+
+The filter asserts that each intermediate stays within 14 bits, so a window or template out of range stops the generator instead of producing a wrong expectation.
+
+Test cases
+----------
+
+``model/gen_cases.py`` writes one file for each run into ``tests/cases/``.
+It uses fixed seeds and draws its numbers from ``getrandbits`` alone, so a second call gives identical files under any Python 3 version.
+Regenerate the cases after you change the model or a case:
+
+.. code-block:: sh
+
+   python3 model/gen_cases.py
+
+Each file starts with a comment line that names the generator.
+Every other line is a 288-bit record in hexadecimal, which ``$readmemh`` reads.
+Bits [287:280] give the record type.
+The header comes first, and each block record is followed by its window words and then its template beats.
+
+====  ============  ==========================================================================================
+Type  Record        Fields
+====  ============  ==========================================================================================
+0     header        [15:0] blocks, [31:16] window words, [47:32] template beats
+1     block         [159:0] descriptor, [231:160] expected ``res_data``, [239:232] ``S``, [247:240] ``N``,
+                    [259:248] window words, [267:260] template beats, [271:268] expected error flags
+                    {template, size, index, mask}, [279:272] group
+2     window word   [255:0] ``win_data``, [261:256] ``win_addr``, [264:262] ``win_bank``, [265] ``win_last``
+3     beat          [159:0] ``tpl_data``, [160] ``tpl_last``
+====  ============  ==========================================================================================
+
+The group tells the testbench how to pace a block: an epoch in the core reset run, a part of the collision run, or a step of the error and ring runs.
+
+The generator chooses data that makes the result depend on every rounding step.
+A tight template lies between the predictions of two hypotheses, so that their costs tie or differ by one, and the coded index then selects whichever of the two comes first.
+A rounding error of one in a single sample therefore changes the result.
+Shared windows and magnitudes that are multiples of eight give exact ties between hypotheses, and flat windows tie every hypothesis of a block.
+Extreme windows (samples of 0 and 1023) exercise the 14-bit range, and one block reaches the largest cost, 130,944.
+Unread fields carry random values.
+These are the reserved descriptor bits, the predictor bits above bit 3, word samples past the end of a window line and beat samples past the end of an 8-sample segment.
+Some blocks also write a stale word to an address before its real one, or write words to addresses of their own slot that they never read.
+
+Running the testbench
+---------------------
+
+The testbench needs the RTL, the SRAM model ``tb/fakeram7_64x256.v`` and the clock-gate cell from the ASAP7 sequential cell library of the platform.
+Build it once with Verilator and start one run for each set of plusargs:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --top-module lopperon_spu_tb \
+       tb/lopperon_spu_tb.sv rtl/*.v tb/fakeram7_64x256.v \
+       -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+   obj_dir/Vlopperon_spu_tb +test=workload +period_ns=0.741
+
+Run it from the top of the repository, because the runs read ``tests/cases/`` there.
+``+period_ns`` sets the period of ``core_clk`` and defaults to 0.741.
+``ring_clk`` runs at 10 ns, with its first edge off the core clock's grid.
+``+seed`` selects the random run's case file and seeds the testbench's own random generator.
+That generator is an xorshift in the testbench, so gaps and stalls fall on the same cycles in every simulator.
+The testbench carries its own ``timescale`` of 1 ns / 1 ps.
+Where the simulator warns that the RTL has none, give it the same timescale as a default.
+Each run takes under a second in Verilator, and all twelve take about four seconds.
+
+Runs
+----
+
+==========================  ============================================================================================
+Run                         What it checks
+==========================  ============================================================================================
+``+test=workload``          20 worst-case blocks (32x32, bi, 16 hypotheses) with the window writer at one word per
+                            cycle and no stalls. It prints ``FIGURE block_interval_cycles`` (the largest interval
+                            between results over the last twelve blocks, at most 128) and ``FIGURE latency_cycles``
+                            (the largest latency, at most ``S x N + 16``). The power analysis takes its activity from
+                            this run.
+``+test=idle``              Clocks running after reset, no block. For 1500 cycles no output may move, ``win_ready``
+                            and ``tpl_ready`` must be high and ``desc_ready`` and ``res_valid`` low. The status
+                            read at the end must show the reset configuration, no error, idle and no result.
+``+test=partial``           Six worst-case blocks, one every 512 cycles, with the latency of each.
+``+test=random +seed=1``    48 blocks of random sizes, masks, magnitudes (zero components included), hypothesis
+``+test=random +seed=2``    counts, coded indices and data, uni and bi, a few with error outcomes. Valid gaps,
+                            ``res_ready`` stalls and long stalls are random, and idle data buses carry random values.
+                            The status at the end must hold the union of the blocks' error flags.
+``+test=errors``            Each error alone (list mask 0, coded index at or beyond ``N``, width and height code 3,
+                            ten and twelve template beats) and in combination, with the status read after each block
+                            and the flags cleared through ``clear_errors``. An error while ``clear_errors`` is set
+                            must leave the flags at 0.
+``+test=backpressure``      Four 8x8 blocks of one hypothesis with ``res_ready`` held low: exactly two descriptors
+                            may be accepted, the status must show the unit busy, and all four results must come once
+                            ``res_ready`` rises. Then 36 small and worst-case blocks under heavy ``res_ready``
+                            stalls, and the last four blocks again until 300 results have been taken, so that the
+                            result count wraps to 44.
+``+test=core_reset``        Four core resets, of 5, 1, 3 and 2 cycles, the first two in mid-traffic and the third with
+                            ``run`` at 0. Each epoch restarts at block 0 in slot 0, and its first word, beat and
+                            descriptor are offered in the first cycle after the synchronized reset ends. The
+                            configuration must come back through the forced transfer, and a later update must still
+                            reach the core.
+``+test=ring_reset``        Four ring resets in mid-traffic. An update offered in the first ring cycle after the
+                            synchronized reset ends must be ignored. The core must return to ``run`` 1 and
+                            ``clear_errors`` 0, accept later updates, and keep every result correct.
+``+test=ring``              Ring length (a pattern comes out 17 shifts after it goes in), every configuration written
+                            and read back, update beside a shift and capture beside a shift at the same edge,
+                            ``run`` at 0 stopping descriptors between blocks, and ``clear_errors``.
+``+test=collide``           Window and template writes for the block two ahead started in the cycle after the
+                            engine's block is accepted, with stale duplicate words. Descriptors offered in the cycle
+                            after ``win_last`` and together with ``tpl_last``. Alternating worst-case blocks and
+                            8x8 blocks of eight hypotheses with the writer at one word per cycle.
+``+test=sequence``          28 back-to-back blocks whose sizes, masks, magnitudes and coded indices change from each
+                            block to the next, so that the decode of a block overlaps the end of the one before.
+==========================  ============================================================================================
+
+Every run stops with a miss if a wait for results exceeds its cycle budget, and a watchdog ends the run after 200 us of simulated time.
+
+The two reset runs pace their blocks (one every 150 or 260 cycles), so that the traffic lasts through the ring accesses and every reset finds a block in the engine.
+A handshake across the clock domains may toggle on every update or only when the configuration changes.
+The testbench therefore counts both since the last ring reset and reaches the resets of each run at all four combinations of even and odd counts.
+Before each reset the configuration differs from its reset value, so that a missing forced transfer shows in the status.
+
+Checks on every cycle
+---------------------
+
+The testbench drives inputs at the falling edge of ``core_clk`` and books the transfers of each rising edge half a cycle later.
+It checks these rules throughout every run:
+
+* Every ready and valid output holds between rising edges while the inputs change, so no input reaches an output in the same cycle. ``ring_out`` is checked the same way on ``ring_clk``.
+* ``res_valid`` stays high and ``res_data`` holds its value while ``res_ready`` is low.
+* Every result equals the model's, in descriptor order, and every accepted descriptor returns exactly one result.
+* No result is offered without an outstanding descriptor, and no more than two are outstanding.
+* ``desc_ready`` is low while two results are outstanding and while the next block's windows or template are incomplete.
+* A descriptor is taken no earlier than two edges after its block's ``win_last`` transfer and after its ``tpl_last`` transfer.
+* Ready and valid outputs are never unknown after reset, and ``scan_out`` is 0.
+* If ``core_rst_n`` is low at rising edge ``k`` and high again at edge ``m``, every ready output and ``res_valid`` is low after each edge from ``k + 2`` to ``m + 2``, while the testbench offers a transfer on every port.
+* Where a run sets no stalls, each block's latency is at most ``S x N + 16``.
+
+The latency is counted from the cycle of the descriptor transfer to the first cycle of ``res_valid``.
+A descriptor taken at rising edge ``e`` whose result is first valid after edge ``r`` has a latency of ``r - e + 1`` cycles.
+
+Design review cases
+-------------------
+
+=======================================================================  =========================================
+Case                                                                     Runs
+=======================================================================  =========================================
+R1, writes for the block two ahead refused                               ``collide``, ``workload``
+R3, the next block's decode overwriting the hypothesis table             ``sequence``
+R4, a write at the port colliding with a read at the bank, and a         ``collide``
+descriptor right after ``win_last``
+R5, the toggle handshake losing its phase on one domain's reset          ``core_reset``, ``ring_reset`` (even and
+                                                                         odd counts of updates and of changes)
+R6, reset lag, and ports taking a transfer that is then dropped          ``core_reset``, ``ring_reset``
+A result entry not reserved at accept, overflowing the queue of two      ``backpressure``
+with short blocks
+The slot numbering after a core reset                                    ``core_reset``
+Ready outputs high in the first cycle of a core reset                    ``core_reset``
+=======================================================================  =========================================
+
+Interpretations
+---------------
+
+Where the specification leaves a choice, the testbench takes the following readings:
+
+* A descriptor with list mask 0 and a coded index of 1 or more sets ``err_index`` as well as ``err_mask``, because such a block has one hypothesis.
+* The template beats past the eighth are tested on 32x32 blocks only, where the first eight are exactly the block's template. The specification does not say where the extra beats of a smaller block land.
+* The alternating part of the collision run uses small blocks of 32 issue cycles, so that the pair's issue cycles (160) bound the interval without a dependence on the result queue.
+* If ``ring_rst_n`` is high again at ring edge ``m``, the ring reset ends at edge ``m + 2``. An update offered at edge ``m + 3`` must be ignored, and the testbench starts its own accesses at edge ``m + 6``, after the three ring cycles.
