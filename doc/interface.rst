@@ -238,7 +238,8 @@ Bits       Name            Meaning
 =========  ==============  ======================================================
 
 The configuration reaches the core, and the status reaches the ring, through toggle handshakes with two-flop synchronizers.
-A new configuration reaches the core about three ring cycles and three core cycles after ``ring_update``.
+A new configuration reaches the core about one ring cycle and three core cycles after ``ring_update``.
+The ring starts the transfer at the ``ring_clk`` edge that follows the update, and the core applies the new value only once the request toggle has passed its synchronizer: never before the third ``core_clk`` edge after that ``ring_clk`` edge, so ``desc_ready`` falls for ``run = 0`` at the fourth such edge at the earliest.
 It is applied at once, which falls between blocks because ``run`` only gates the next descriptor.
 The status seen in the ring is refreshed continuously and lags the core by a few ring cycles.
 
@@ -259,7 +260,8 @@ The ring keeps its configuration, and the core takes it again through one forced
 
 A ring reset alone clears the ring register, returns the configuration to its reset values, which let the unit run without any ring access, and the core takes them through one forced transfer.
 Traffic on the core interfaces continues.
-The ring ignores ``ring_shift``, ``ring_capture`` and ``ring_update`` until three ring cycles after its synchronized reset ends.
+The ring ignores ``ring_shift``, ``ring_capture`` and ``ring_update`` for three ring cycles after its synchronized reset ends.
+If ``ring_rst_n`` is high again at rising edge ``m`` of ``ring_clk``, the ring leaves reset at edge ``m + 2``, controls at edges ``m + 3`` to ``m + 5`` are ignored, and the first control taken is the one at edge ``m + 6``.
 
 West edge pin order
 -------------------

@@ -86,7 +86,7 @@ Run it from the top of the repository, because the runs read ``tests/cases/`` th
 That generator is an xorshift in the testbench, so gaps and stalls fall on the same cycles in every simulator.
 The testbench carries its own ``timescale`` of 1 ns / 1 ps.
 Where the simulator warns that the RTL has none, give it the same timescale as a default.
-Each run takes under a second in Verilator, and all twelve take about four seconds.
+Each run takes under a second in Verilator, and all twelve take about three seconds.
 
 Runs
 ----
@@ -121,12 +121,13 @@ Run                         What it checks
                             descriptor are offered in the first cycle after the synchronized reset ends. The
                             configuration must come back through the forced transfer, and a later update must still
                             reach the core.
-``+test=ring_reset``        Four ring resets in mid-traffic. An update offered in the first ring cycle after the
-                            synchronized reset ends must be ignored. The core must return to ``run`` 1 and
-                            ``clear_errors`` 0, accept later updates, and keep every result correct.
+``+test=ring_reset``        Four ring resets in mid-traffic, each followed by controls on both sides of the hold-off
+                            (see below). The core must return to ``run`` 1 and ``clear_errors`` 0, accept later
+                            updates, and keep every result correct.
 ``+test=ring``              Ring length (a pattern comes out 17 shifts after it goes in), every configuration written
-                            and read back, update beside a shift and capture beside a shift at the same edge,
-                            ``run`` at 0 stopping descriptors between blocks, and ``clear_errors``.
+                            and read back, update beside a shift and capture beside a shift at the same edge, the
+                            timing of ``run`` at 0 (see below), ``run`` at 0 stopping descriptors between blocks,
+                            and ``clear_errors``.
 ``+test=collide``           Window and template writes for the block two ahead started in the cycle after the
                             engine's block is accepted, with stale duplicate words. Descriptors offered in the cycle
                             after ``win_last`` and together with ``tpl_last``. Alternating worst-case blocks and
@@ -141,6 +142,31 @@ The two reset runs pace their blocks (one every 150 or 260 cycles), so that the 
 A handshake across the clock domains may toggle on every update or only when the configuration changes.
 The testbench therefore counts both since the last ring reset and reaches the resets of each run at all four combinations of even and odd counts.
 Before each reset the configuration differs from its reset value, so that a missing forced transfer shows in the status.
+
+Ring controls after a ring reset
+--------------------------------
+
+If ``ring_rst_n`` is high again at ring edge ``m``, the ring must ignore its controls at edges ``m + 3`` to ``m + 5`` and take the one at edge ``m + 6``.
+The ring reset run tests both sides of this boundary after each of its four resets.
+The register is all zero after the reset, which gives each control a visible effect:
+
+* After the first and third resets, ``ring_update`` is offered at edges ``m + 3`` to ``m + 5`` and ``ring_capture`` at edge ``m + 6``. The captured configuration, shifted out at once, must read ``run`` 1 and ``clear_errors`` 0. An update taken too early loads 00, and a capture taken too late leaves the register at zero.
+* After the second and fourth resets, a one is shifted in at every edge from ``m + 3`` to ``m + 6``, followed by zeros. The register shifted out must then hold a single one, at bit 16. A shift taken too early adds ones below it, and a shift taken too late loses it.
+
+Timing of a configuration update
+--------------------------------
+
+The ring starts a configuration transfer at the ``ring_clk`` edge after ``ring_update``, and the core must not apply the new value before the third ``core_clk`` edge after that ring edge.
+The ring run checks this with ``run`` at 0, because ``desc_ready`` shows when the core applies it.
+The testbench lets a resident block's slots complete while it holds ``desc_valid`` low, so ``desc_ready`` stands high with the engine idle and no result outstanding.
+It then writes ``run`` 0 and counts the ``core_clk`` edges from the ring edge that starts the transfer.
+``desc_ready`` must still be high after the third edge and must be low after the eighth.
+The testbench performs this twice, with three updates and three changes between the two, so that the request toggle moves once in each direction under either reading of the handshake.
+
+The count is only defined if no core edge coincides with the ring edge.
+The first ``core_clk`` edge is at 1 ns and the first ``ring_clk`` edge at 3.3 ns.
+At the default period of 741 ps, the phase of ``ring_clk`` against ``core_clk`` moves by 367 ps each ring cycle, and the two clocks share an edge once every 7.41 us (first at 223.3 ns).
+The testbench therefore delays the update until the ring edge that starts the transfer lies at least a fifth of a core period from every core edge, which costs at most one ring cycle.
 
 Checks on every cycle
 ---------------------
@@ -188,4 +214,4 @@ Where the specification leaves a choice, the testbench takes the following readi
 * A descriptor with list mask 0 and a coded index of 1 or more sets ``err_index`` as well as ``err_mask``, because such a block has one hypothesis.
 * The template beats past the eighth are tested on 32x32 blocks only, where the first eight are exactly the block's template. The specification does not say where the extra beats of a smaller block land.
 * The alternating part of the collision run uses small blocks of 32 issue cycles, so that the pair's issue cycles (160) bound the interval without a dependence on the result queue.
-* If ``ring_rst_n`` is high again at ring edge ``m``, the ring reset ends at edge ``m + 2``. An update offered at edge ``m + 3`` must be ignored, and the testbench starts its own accesses at edge ``m + 6``, after the three ring cycles.
+* A new configuration reaches the core "about one ring cycle and three core cycles" after ``ring_update``. The testbench takes the eighth core edge after the ring edge that starts the transfer as the latest point at which ``desc_ready`` must have fallen for ``run`` 0.

@@ -11,6 +11,7 @@ module lopperon_spu_tb;
   localparam int MAX_MISSES = 8;
   localparam longint NEVER = 64'sd1 << 60;
   localparam int ALL_BLOCKS = -2;
+  localparam int RUN_STOP_EDGES = 8;
 
   // Ports
   logic         core_clk = 1'b0;
@@ -245,6 +246,7 @@ module lopperon_spu_tb;
   bit junk_idle = 1'b0;
   bit check_latency = 1'b0;
   bit collide_gates = 1'b0;
+  bit desc_hold = 1'b0;
   int block_period = 0;
   int limit = 0;
   int repeat_to = 0;
@@ -374,7 +376,7 @@ module lopperon_spu_tb;
   endfunction
 
   function automatic bit desc_may_go(longint e);
-    if (!streams_on || d_blk >= ep_end || d_blk >= limit) return 1'b0;
+    if (!streams_on || desc_hold || d_blk >= ep_end || d_blk >= limit) return 1'b0;
     if (!block_may_start(d_blk, e, 2)) return 1'b0;
     if (collide_gates && blk_group[d_blk] == 2 && win_last_edge[d_blk] < 0) return 1'b0;
     if (collide_gates && blk_group[d_blk] == 3) return 1'b0;
@@ -724,6 +726,11 @@ module lopperon_spu_tb;
     filler = rnd();
     ring_shift_in({filler[14:0], config_bits});
     @(negedge ring_clk);
+    ring_update_pulse(config_bits);
+  endtask
+
+  // Pulse ring_update for the next ring edge, from a falling edge of ring_clk
+  task automatic ring_update_pulse(logic [1:0] config_bits);
     #1;
     ring_update = 1'b1;
     @(negedge ring_clk);
@@ -792,9 +799,12 @@ module lopperon_spu_tb;
     note($sformatf("core out of reset, window checked from edge %0d to %0d", reset_k + 2, reset_m + 2));
   endtask
 
-  // Hold ring_rst_n low, then try an update in the first ring cycle after the reset ends
-  task automatic ring_reset_pulse(int low_cycles);
+  // Hold ring_rst_n low from the next ring edge, then offer controls on both sides of the hold-off.
+  // The register is all zero after the reset, so an update taken at edges m + 3 to m + 5 would clear
+  // run, and a shift taken there would bring its ones out before the one shifted in at edge m + 6.
+  task automatic ring_reset_pulse(int low_cycles, bit shift_probe);
     longint high_edge;
+    logic [16:0] seen, expected;
     @(negedge ring_clk);
     #1;
     ring_rst_n = 1'b0;
@@ -804,13 +814,44 @@ module lopperon_spu_tb;
     ring_rst_n = 1'b1;
     high_edge = ring_edge + 1;
     while (ring_edge < high_edge + 2) @(negedge ring_clk);
+
+    // Offer a control at edges m + 3 to m + 5
     #1;
-    ring_update = 1'b1;
-    @(negedge ring_clk);
+    ring_update = !shift_probe;
+    ring_shift = shift_probe;
+    ring_in = 1'b1;
+    while (ring_edge < high_edge + 5) @(negedge ring_clk);
+
+    // Offer a capture or a shift at edge m + 6, then shift the register out
     #1;
     ring_update = 1'b0;
-    while (ring_edge < high_edge + 5) @(negedge ring_clk);
-    note($sformatf("ring reset high from ring edge %0d, update offered at edge %0d", high_edge, high_edge + 3));
+    ring_capture = !shift_probe;
+    ring_shift = shift_probe;
+    ring_in = shift_probe;
+    for (int i = 0; i < 17; i++) begin
+      @(negedge ring_clk);
+      seen[i] = ring_out;
+      #1;
+      ring_capture = 1'b0;
+      ring_shift = (i < 16);
+      ring_in = 1'b0;
+    end
+
+    // Compare the bits that the controls decide
+    if (shift_probe) begin
+      expected = 17'h1_0000;
+      if (seen !== expected)
+        miss($sformatf("ring reset high from ring edge %0d, shifts from edge %0d: ring_out %b, expected %b",
+                       high_edge, high_edge + 3, seen, expected));
+    end else if (seen[1:0] !== 2'b01)
+      miss($sformatf("ring reset high from ring edge %0d, updates at edges %0d to %0d, capture at %0d: configuration %b, expected 01",
+                     high_edge, high_edge + 3, high_edge + 5, high_edge + 6, seen[1:0]));
+    if (shift_probe)
+      note($sformatf("ring reset high from ring edge %0d, shifts at edges %0d to %0d ignored, shift at edge %0d taken",
+                     high_edge, high_edge + 3, high_edge + 5, high_edge + 6));
+    else
+      note($sformatf("ring reset high from ring edge %0d, updates at edges %0d to %0d ignored, capture at edge %0d taken",
+                     high_edge, high_edge + 3, high_edge + 5, high_edge + 6));
     ring_updates = 0;
     ring_changes = 0;
     ring_config = 2'b01;
@@ -1057,7 +1098,7 @@ module lopperon_spu_tb;
 
   // Ring reset in mid-traffic after the given updates, then the reset values in the core
   task automatic ring_reset_after(string what, logic [1:0] first, logic [1:0] second, logic [1:0] third,
-                                  int count, int low_cycles);
+                                  int count, int low_cycles, bit shift_probe);
     ring_write(first);
     if (count > 1) ring_write(second);
     if (count > 2) ring_write(third);
@@ -1066,7 +1107,7 @@ module lopperon_spu_tb;
     ring_shift_in(17'h0);
     wait_busy({what, " ring reset"});
     note({"ring reset after ", update_counts()});
-    ring_reset_pulse(low_cycles);
+    ring_reset_pulse(low_cycles, shift_probe);
     expect_status({"after the ", what, " ring reset"}, 1, 1, 0, -1, -1, -1);
   endtask
 
@@ -1082,10 +1123,10 @@ module lopperon_spu_tb;
     plain = end_of_group(0);
     start_streams(ALL_BLOCKS, plain);
 
-    ring_reset_after("first", 2'b11, 2'b11, 2'b00, 2, 3);
-    ring_reset_after("second", 2'b11, 2'b00, 2'b00, 1, 1);
-    ring_reset_after("third", 2'b00, 2'b11, 2'b00, 2, 4);
-    ring_reset_after("fourth", 2'b00, 2'b11, 2'b11, 3, 2);
+    ring_reset_after("first", 2'b11, 2'b11, 2'b00, 2, 3, 1'b0);
+    ring_reset_after("second", 2'b11, 2'b00, 2'b00, 1, 1, 1'b1);
+    ring_reset_after("third", 2'b00, 2'b11, 2'b00, 2, 4, 1'b0);
+    ring_reset_after("fourth", 2'b00, 2'b11, 2'b11, 3, 2, 1'b1);
     ring_write(2'b11);
     expect_status("update after the resets", 3, 1, 1, -1, -1, -1);
     ring_write(2'b01);
@@ -1095,6 +1136,55 @@ module lopperon_spu_tb;
     limit = block_count;
     wait_taken(block_count, 4000);
     expect_status("after the traffic", 1, 1, 0, flags_of(plain, block_count), 1, block_count);
+  endtask
+
+  // Write run = 0 while desc_ready stands high and count the core edges until it falls.
+  // The update is placed so that the ring edge after it is at least a fifth of a core period
+  // from every core edge, because a coinciding edge would make the count ambiguous.
+  task automatic time_run_stop(string what);
+    logic [31:0] filler;
+    longint ring_ps, core_edge;
+    int offset, distance, steady, cycles, fall;
+
+    // Wait for a steady desc_ready
+    steady = 0;
+    cycles = 0;
+    while (steady < 16) begin
+      @(negedge core_clk);
+      steady = desc_ready ? steady + 1 : 0;
+      if (++cycles > 4000) begin
+        miss($sformatf("%s run stop: desc_ready not steady with a resident block", what));
+        return;
+      end
+    end
+
+    // Load the register and pick the update edge
+    filler = rnd();
+    ring_shift_in({filler[14:0], 2'b00});
+    do begin
+      @(negedge ring_clk);
+      ring_ps = longint'($realtime * 1000.0 + 0.5) + 15000;
+      offset = int'((ring_ps - 1000) % period_ps);
+      distance = offset < period_ps - offset ? offset : period_ps - offset;
+    end while (distance < period_ps / 5);
+    ring_update_pulse(2'b00);
+
+    // Count core edges from the ring edge after the update
+    @(posedge ring_clk);
+    core_edge = edge_num;
+    fall = -1;
+    while (fall < 0 && edge_num < core_edge + RUN_STOP_EDGES) begin
+      @(negedge core_clk);
+      if (!desc_ready) fall = int'(edge_num - core_edge);
+    end
+    if (fall >= 0 && fall < 4)
+      miss($sformatf("%s run stop: desc_ready low after core edge %0d from the ring edge, expected high through edge 3",
+                     what, fall));
+    if (fall < 0)
+      miss($sformatf("%s run stop: desc_ready still high %0d core edges after the ring edge", what, RUN_STOP_EDGES));
+    else
+      note($sformatf("%s run stop: desc_ready fell at core edge %0d after the ring edge, %0d ps from a core edge",
+                     what, fall, distance));
   endtask
 
   task automatic run_ring();
@@ -1150,9 +1240,20 @@ module lopperon_spu_tb;
     ring_read(w, 1'b1);
     if (w !== v) miss($sformatf("capture with a shift read %b, without %b", w, v));
 
-    // run = 0 stops descriptors between blocks
+    // Time run = 0 against a resident block, once with each direction of the request toggle.
+    // An odd count of updates and of changes between the two stops flips it either way.
     plain = end_of_group(0);
+    desc_hold = 1'b1;
     start_streams(ALL_BLOCKS, plain);
+    time_run_stop("first");
+    ring_write(2'b01);
+    ring_write(2'b11);
+    time_run_stop("second");
+    ring_write(2'b01);
+    desc_hold = 1'b0;
+    if (accepted != 0) miss($sformatf("%0d descriptors accepted while desc_valid was held low", accepted));
+
+    // run = 0 stops descriptors between blocks
     wait_taken(5, 8000);
     ring_write(2'b00);
     ring_wait(8);
