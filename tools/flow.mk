@@ -19,9 +19,20 @@ RESULTS_DIR = $(BUILD_DIR)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
 export SYNTH_DIR = $(BUILD_DIR)/synth/$(FLOW_VARIANT)
 NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 
-# Synthesis by gatesyn, floorplan and placement by laypnr
+# Synthesis by gatesyn, layout by laypnr
 SYNTHESIZE = gatesyn $(PROJECT_DIR)/tools/synth.tcl
 export OPENROAD_EXE = /usr/local/bin/laypnr
+
+# Bound the tree's skew, because laypnr's tree builder otherwise spends skew on
+# data paths, and the sign-off holds port registers to 37 ps (5% of the period)
+# of the mean arrival. The slew aim keeps under the sign-off's 60 ps at the
+# clock pins. SLVT buffers keep insertion delay, and so its derated share, short.
+export CTS_ARGS = -max_skew 40 -max_slew 55 \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+
+# laypnr's hold repair also pads ends that already meet the margin, which in
+# an ECO on routed wires adds hundreds of cells for a handful of misses.
+export ECO_HOLD_ARGS = -hold_missed_only
 
 # ORFS takes the netlist as it is. The -o files are never remade, so ORFS
 # runs no synthesis of its own, and a new netlist removes 1_synth.odb instead.
