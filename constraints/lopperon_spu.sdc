@@ -95,12 +95,15 @@ set core_test_budget [expr {0.4 * $::core_period}]
 set ring_test_budget [expr {0.4 * $ring_period}]
 
 # Resets
-# These count from the ideal clock edge, not the mean arrival, because their bound below ignores
-# clock latency and would otherwise lose the latency of the reference register.
+# The latest arrival counts from the ideal clock edge, not the mean arrival, because the bound
+# below ignores clock latency and would otherwise lose the latency of the reference register.
+# The earliest arrival counts from the mean arrival: a reset that the top launches from its own
+# clock tree changes no earlier than that, and from the ideal edge the hold check of the first
+# synchronizer stage would ask for more delay than the bound leaves at the slow corner.
 set_input_delay -clock core_clk -max $core_test_budget [get_ports core_rst_n]
-set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
+set_input_delay {*}$core_arrival -min 0 [get_ports core_rst_n]
 set_input_delay -clock ring_clk -max $ring_test_budget [get_ports ring_rst_n]
-set_input_delay -clock ring_clk -min 0 [get_ports ring_rst_n]
+set_input_delay {*}$ring_arrival -min 0 [get_ports ring_rst_n]
 
 # Scan chains 0 to 7 on core_clk
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]

@@ -59,5 +59,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 
-# Routing
-export OR_SEED = 1
+# Clock tree, routing and finishing
+# These settings sit in a file of their own, so that changing them does not
+# run synthesis again.
+include $(PROJECT_DIR)/flow/layout.mk

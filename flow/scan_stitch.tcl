@@ -194,9 +194,15 @@ foreach item $ordered {
     puts $chain_file "  [string map {\\ {}} [$inst getName]]"
   }
 
+  # Rename a tie net that still feeds other pins
+  # Synthesis shares tie cells, so the net that drove the port can still feed
+  # SRAM data bits, and a net named like the port would join them in a netlist.
   set old_net [$scan_out getNet]
   if {$old_net ne "NULL"} {
     $scan_out disconnect
+    if {[llength [$old_net getITerms]] > 1} {
+      $old_net rename "scan_out_tie_$index"
+    }
     remove_dead_driver $old_net
   }
   set out_net [odb::dbNet_create $block "scan_out_net_$index"]

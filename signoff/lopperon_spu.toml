@@ -1,4 +1,5 @@
-include = "signoff/lopperon_spu.limits.toml"
+# The IR feed points are generated from the routed DEF by scripts/power_sources.py
+include = ["signoff/lopperon_spu.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
