@@ -51,6 +51,24 @@ eco: final
 	LAYOUT_DEF=$(RESULTS_DIR)/6_final.def LAYOUT_IMAGE=$(BUILD_DIR)/routed.png \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/routed_image.tcl
 
+# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
+VIEWS_DIR = $(PROJECT_DIR)/build/views
+# They are written from the final layout as it stands, so run make eco first.
+.PHONY: views
+views:
+	test -f $(RESULTS_DIR)/6_final.odb
+	mkdir -p $(VIEWS_DIR)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=8_views_slow \
+		VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=8_views_fast \
+		VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR)
+	cp $(RESULTS_DIR)/6_final.gds $(VIEWS_DIR)/lopperon_spu.gds
+	cp $(RESULTS_DIR)/6_final.v $(VIEWS_DIR)/lopperon_spu.v
+	cp $(RESULTS_DIR)/6_final.spef $(VIEWS_DIR)/lopperon_spu.spef
+	cp constraints/func.sdc $(VIEWS_DIR)/lopperon_spu_func.sdc
+	cp constraints/lopperon_spu.sdc $(VIEWS_DIR)/lopperon_spu.sdc
+	cp floorplan/pin_order $(VIEWS_DIR)/pin_order
+
 # Sign-off inputs
 signoff-inputs: eco
 	python3 scripts/power_sources.py $(RESULTS_DIR)/6_final.def signoff/power_sources.toml

@@ -71,3 +71,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and the nine chains are stitched after global placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["desc_data[4]", "desc_data[5]", "desc_data[6]", "desc_data[7]", "desc_data[8]", "desc_data[9]", "desc_data[10]", "desc_data[11]", "desc_data[12]", "desc_data[13]", "desc_data[14]", "desc_data[15]", "desc_data[16]", "desc_data[17]", "desc_data[22]", "desc_data[23]", "desc_data[24]", "desc_data[25]", "desc_data[26]", "desc_data[27]", "desc_data[28]", "desc_data[29]", "desc_data[30]", "desc_data[31]", "desc_data[32]", "desc_data[33]", "desc_data[34]", "desc_data[35]", "desc_data[40]", "desc_data[41]", "desc_data[42]", "desc_data[43]", "desc_data[44]", "desc_data[45]", "desc_data[46]", "desc_data[47]", "desc_data[48]", "desc_data[49]", "desc_data[50]", "desc_data[51]", "desc_data[52]", "desc_data[53]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]", "desc_data[64]", "desc_data[65]", "desc_data[66]", "desc_data[67]", "desc_data[68]", "desc_data[69]", "desc_data[70]", "desc_data[71]", "desc_data[150]", "desc_data[151]", "desc_data[152]", "desc_data[153]", "desc_data[154]", "desc_data[155]", "desc_data[156]", "desc_data[157]", "desc_data[158]", "desc_data[159]", "win_data[170]", "win_data[171]", "win_data[172]", "win_data[173]", "win_data[174]", "win_data[175]", "win_data[176]", "win_data[177]", "win_data[178]", "win_data[179]", "win_data[180]", "win_data[181]", "win_data[182]", "win_data[183]", "win_data[184]", "win_data[185]", "win_data[186]", "win_data[187]", "win_data[188]", "win_data[189]", "win_data[190]", "win_data[191]", "win_data[192]", "win_data[193]", "win_data[194]", "win_data[195]", "win_data[196]", "win_data[197]", "win_data[198]", "win_data[199]", "win_data[200]", "win_data[201]", "win_data[202]", "win_data[203]", "win_data[204]", "win_data[205]", "win_data[206]", "win_data[207]", "win_data[208]", "win_data[209]", "win_data[210]", "win_data[211]", "win_data[212]", "win_data[213]", "win_data[214]", "win_data[215]", "win_data[216]", "win_data[217]", "win_data[218]", "win_data[219]", "win_data[220]", "win_data[221]", "win_data[222]", "win_data[223]", "win_data[224]", "win_data[225]", "win_data[226]", "win_data[227]", "win_data[228]", "win_data[229]", "win_data[230]", "win_data[231]", "win_data[232]", "win_data[233]", "win_data[234]", "win_data[235]", "win_data[236]", "win_data[237]", "win_data[238]", "win_data[239]", "win_data[240]", "win_data[241]", "win_data[242]", "win_data[243]", "win_data[244]", "win_data[245]", "win_data[246]", "win_data[247]", "win_data[248]", "win_data[249]", "win_data[250]", "win_data[251]", "win_data[252]", "win_data[253]", "win_data[254]", "win_data[255]"]
+reason = "the reference cache resolves the integer part of each motion vector, so only the low four bits of each predictor are read; desc_data[159:150] and win_data[255:170] are reserved"
