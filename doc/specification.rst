@@ -138,6 +138,12 @@ Floorplan
 The outline is a rectangle whose west edge is 1.5 times its north edge, so that the west edge can abut the inter-prediction partition.
 Its area comes from the first synthesis at 62% utilization (cells, taps and macros over the core), and it is fixed at RTL freeze.
 The ten SRAMs take 10 x 33.25 x 46.8 = 15,561 um2.
+The first synthesis gave 5,851 um2 of standard cells and the taps take 139 um2, so the core needs (5,851 + 139 + 15,561) / 0.62 = 34,760 um2, which at 1.5:1 is 152.2 x 228.3 um.
+Snapped so that the macro rows land on the M4 pin tracks, the core is 151.2 x 228.96 um (34,619 um2) and the die 155.52 x 233.28 um (36,280 um2).
+
+The planned size was 85,000 placed cells.
+At 16 lanes the first synthesis gave 36,347 cells, 0.43 times the plan, with the lanes at 64% of them, so the plan's size is corrected to the measured one and nothing is added.
+The routed macro holds about 49,400 standard cells besides taps and fill, of which 5,500 are hold buffers (3,200 of them on scan inputs) and 900 clock buffers.
 
 The west edge carries the four wide interfaces, 667 pins, in the neighbor's pin order (window write, template, descriptor and result, north to south).
 The ring, clock, reset and scan pins, 28 in all, are on the south edge.

@@ -12,6 +12,10 @@ Run  Commit   Stage      WNS    TNS     Hold   Overflow  DRC  Area  Cells   Reco
 1    7f3443f  placement  -39.4  -187.5  n/a    15 edges  n/a  n/a   39,382  place-1-across-filter
 2    48d5ce0  placement  -19.9  -61.0   n/a    n/a       n/a  7586  42,240  place-2-synthesis-margin
 3    a372040  placement  -7.4   -12.6   n/a    n/a       n/a  7660  42,771  place-2-synthesis-margin
+4    9f42529  ECO        +9.3   0       -37.3  0         0    8159  49,287  route-1-first-pass
+5    9f42529  ECO        -58.5  -58.5   +8.3   0         0    8120  49,432  signoff-1-whole-run
+6    83512a5  ECO        +27.6  0       +7.8   0         0    8027  48,460  signoff-2-whole-run
 ===  =======  =========  =====  ======  =====  ========  ===  ====  ======  ========================
 
 The overflow of run 1 comes from a trial global route after placement; runs 2 and 3 were not routed.
+Run 4 gives the flow's own figures after the ECO, with the hold miss at FF; runs 5 and 6 give the whole sign-off run's figures on a clean rebuild.
