@@ -18,8 +18,8 @@ place: floorplan
 	$(ORFS) place
 	$(ORFS) 3_place.odb.def
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
-	LAYOUT_DEF=$(RESULTS_DIR)/3_place.odb.def LAYOUT_IMAGE=$(BUILD_DIR)/placed.png \
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/placed_image.tcl
+	LAYOUT_VIEW=placed LAYOUT_DEF=$(RESULTS_DIR)/3_place.odb.def LAYOUT_IMAGE=$(BUILD_DIR)/placed.png \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/layout_image.tcl
 
 cts: place
 	$(ORFS) cts
@@ -36,8 +36,8 @@ route: grt
 final: route
 	$(ORFS) finish
 	$(call stage_report,6_final)
-	LAYOUT_DEF=$(RESULTS_DIR)/6_final.def LAYOUT_IMAGE=$(BUILD_DIR)/routed.png \
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/routed_image.tcl
+	LAYOUT_VIEW=routed LAYOUT_DEF=$(RESULTS_DIR)/6_final.def LAYOUT_IMAGE=$(BUILD_DIR)/routed.png \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/layout_image.tcl
 
 # The ECO patches the final layout and writes it as the fill stage, from which
 # the final report and GDS merge run again. ECO_SPEF_DIR=build/signoff_slack/parasitics
@@ -48,8 +48,8 @@ eco: final
 		ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_SPEF_FILES='slow SS.spef fast FF.spef'
 	$(ORFS) do-6_report do-gds
 	$(call stage_report,6_final)
-	LAYOUT_DEF=$(RESULTS_DIR)/6_final.def LAYOUT_IMAGE=$(BUILD_DIR)/routed.png \
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/routed_image.tcl
+	LAYOUT_VIEW=routed LAYOUT_DEF=$(RESULTS_DIR)/6_final.def LAYOUT_IMAGE=$(BUILD_DIR)/routed.png \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/layout_image.tcl
 
 # Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
 VIEWS_DIR = $(PROJECT_DIR)/build/views
