@@ -44,7 +44,17 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	-o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
 
-$(NETLIST): $(VERILOG_FILES) $(SDC_FILE) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/flow/config.mk
+# Redo synthesis when the content of its inputs changes, not their dates
+SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILE) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/flow/config.mk
+SYNTH_STAMP = $(SYNTH_DIR)/inputs.sha256
+
+.PHONY: synth-inputs
+$(SYNTH_STAMP): synth-inputs
+	mkdir -p $(@D)
+	sha256sum $(SYNTH_INPUTS) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(NETLIST): $(SYNTH_STAMP)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
@@ -53,7 +63,7 @@ $(RESULTS_DIR)/1_2_yosys.v: $(NETLIST)
 	cp -p $< $@
 	rm -f $(RESULTS_DIR)/1_synth.odb
 
-$(RESULTS_DIR)/1_2_yosys.sdc: $(SDC_FILE)
+$(RESULTS_DIR)/1_2_yosys.sdc: $(SYNTH_STAMP)
 	mkdir -p $(@D)
-	cp -p $< $@
+	cp -p $(SDC_FILE) $@
 	rm -f $(RESULTS_DIR)/1_synth.odb
