@@ -11,10 +11,11 @@ from pathlib import Path
 REPOSITORY = Path(__file__).resolve().parent.parent
 
 # Plan figures
+# The outline is sized from the synthesized cells, taps and macros at 62%. Its width then snaps
+# to a multiple of 4.32 um, which moves the core area by up to about 3%, so the starting figure
+# may lie 2 points either side. Scan flops and repair buffers come later and are only reported.
 UTILIZATION = 62.0
-# Scan flops and repair buffers raise the figure of a placed design by a few points over the
-# outline's 62%, so the band is 5 points wide on either side.
-UTILIZATION_BAND = 5.0
+UTILIZATION_BAND = 2.0
 ASPECT = 1.5
 WEST_STRIP_UM = 14.0
 # Template banks are at the north end when the first is this close to the core's north edge and
@@ -58,12 +59,20 @@ def plain(name):
 
 # Flow settings
 
-def read_config(path):
+def read_config(path, settings=None):
     text = read_text(path, "flow settings")
-    settings = {}
+    if settings is None:
+        settings = {}
+    folder = os.path.dirname(os.path.abspath(path))
     for number, line in enumerate(text.replace("\\\n", " ").splitlines(), 1):
         line = line.split("#", 1)[0].strip()
         if not line:
+            continue
+        # Follow an include of another settings file of the flow
+        include = re.fullmatch(r"include\s+\$\((PROJECT_DIR|DESIGN_DIR)\)/(\S+)", line)
+        if include:
+            base = os.path.dirname(folder) if include.group(1) == "PROJECT_DIR" else folder
+            read_config(os.path.join(base, include.group(2)), settings)
             continue
         match = re.fullmatch(r"(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(\?=|:=|\+=|=)\s*(.*)", line)
         if not match:
@@ -200,7 +209,7 @@ def core_box(rows, site_height):
 
 # Outline and utilization
 
-def check_outline(design, macros, core):
+def check_outline(design, macros, core, synth_netlist):
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
     ratio = height / width
@@ -222,11 +231,35 @@ def check_outline(design, macros, core):
             taps += area
         else:
             cells += area
-    utilization = 100 * (cells + taps + blocks) / core_area
+    placed = 100 * (cells + taps + blocks) / core_area
+    print(f"info placed utilization: {placed:.1f}% of the core: cells {cells:.0f}, taps {taps:.0f}, "
+          f"macros {blocks:.0f} um2")
+
+    synthesized = synthesized_area(synth_netlist, macros)
+    utilization = 100 * (synthesized + taps + blocks) / core_area
     report("utilization",
-           f"{utilization:.1f}% of the core ({core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um): cells {cells:.0f}, "
-           f"taps {taps:.0f}, macros {blocks:.0f} um2 (plan {UTILIZATION:.0f}% +/- {UTILIZATION_BAND:.0f})",
+           f"{utilization:.1f}% of the core ({core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um) at the start: "
+           f"synthesized cells {synthesized:.0f}, taps {taps:.0f}, macros {blocks:.0f} um2 "
+           f"(plan {UTILIZATION:.0f}% +/- {UTILIZATION_BAND:.0f})",
            abs(utilization - UTILIZATION) <= UTILIZATION_BAND)
+
+
+def synthesized_area(path, macros):
+    """Standard-cell area of the synthesized netlist, macros left out."""
+    text = read_text(path, "synthesized netlist")
+    area = 0.0
+    count = 0
+    for cell in re.findall(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+\\?\S+\s*\(", text, re.M):
+        if cell in ("module", MACRO):
+            continue
+        master = macros.get(cell)
+        if master is None:
+            raise CheckError(f"{path}: no LEF for cell {cell}")
+        area += master["width"] * master["height"]
+        count += 1
+    if not count:
+        raise CheckError(f"{path}: no cell found")
+    return area
 
 
 # Macros
@@ -489,6 +522,8 @@ def main():
     parser.add_argument("--config", default=REPOSITORY / "flow" / "config.mk", help="flow settings")
     parser.add_argument("--pin-order", default=REPOSITORY / "floorplan" / "pin_order", help="west pin order")
     parser.add_argument("--chains", help="scan chain list (default: scan_chains.txt beside the DEF)")
+    parser.add_argument("--synth-netlist",
+                        help="synthesized netlist (default: 1_2_yosys.v beside the DEF)")
     parser.add_argument("--platform-dir", help="kit platform folder (default: $FLOW_HOME/platforms/PLATFORM)")
     arguments = parser.parse_args()
 
@@ -532,7 +567,9 @@ def main():
         site_height = min(steps)
         core = core_box(design["rows"], site_height)
 
-        check_outline(design, macros, core)
+        synth_netlist = arguments.synth_netlist or os.path.join(
+            os.path.dirname(os.path.abspath(arguments.def_file)), "1_2_yosys.v")
+        check_outline(design, macros, core, synth_netlist)
         check_macros(design, macros, core)
         check_pins(design, pin_order)
         chains = arguments.chains or os.path.join(os.path.dirname(os.path.abspath(arguments.def_file)),
