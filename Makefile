@@ -112,7 +112,10 @@ floorplan-check: place
 layout-check: eco
 	$(SIGNOFF_RUN) --only placement,macros,grid,routing,slack --out build/signoff_layout
 
-ci: cases bench early floorplan-check layout-check equiv
+# The equivalence check picks its netlist when make starts, so it runs in a
+# make of its own once the flow has written the final layout.
+ci: cases bench early floorplan-check layout-check
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(RESULTS_DIR)/6_final.odb
 
 # Rebuild from a clean build to GDS, run the whole sign-off, then the own checks
 .PHONY: signoff
