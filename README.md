@@ -25,7 +25,7 @@ Measured on the layout of commit 83512a5, rebuilt from synthesis (run 6 in [runs
 | partial load, one worst-case block in four slots | at most 40% of full load | 28.1% (9.7 of 34.6 mW) |
 | flops behind clock gates | at least 92% | 98.8% (11,431 of 11,570) |
 | size | about 85,000 placed cells planned | 39,331 synthesized, 48,460 placed (0.57 of the plan) |
-| utilization | 62% at the start of the floorplan | 68.5% routed |
+| utilization | 62% at the start of the floorplan | 63.8% at the start (floorplan check, synthesized cells, taps and macros), 68.5% routed |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable |
 
 Power, IR drop and every path through the SRAMs are estimates, because the fakeram7_64x256 views are typical only and carry no layout.
@@ -44,7 +44,8 @@ Synthesis, place and route, simulation and the equivalence check use the tools n
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: regenerates the test cases, runs the testbench with coverage and mutants under the sign-off command, the flow through detailed routing, the early sign-off run and the floorplan check on the placed design, the layout checks on the routed design, and the equivalence check |
-| `make place`, `make route`, `make final` | the flow up to that stage, in `build/flow` |
+| `make place`, `make route`, `make final`, `make eco` | the flow up to that stage, in `build/flow` |
+| `make views` | the hand-off views from the final layout: GDS, LEF, Liberty at SS and FF (each written in a session of its own), netlist, SPEF, SDC and the pin order, in `build/views` |
 | `make checks` | the project's own checks on the final netlist: scan shift, unknown outputs after reset, SLVT share, clock gating share, power at idle, partial and full load, utilization, skew and insertion delay |
 | `make signoff` | rebuilds the macro from a clean checkout to GDS and runs the whole sign-off and the own checks |
 
