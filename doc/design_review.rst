@@ -48,7 +48,7 @@ The last column names the testbench run (``+test=NAME``) or the flow run that co
      - The fakeram Liberty charges 1.345 pJ per clock edge, so a clocked bank draws about 3.8 mW whether or not it is accessed, and the sign-off's macro budget only adds to that. The top's M8 and M9 drop adds to the block's.
      - medium
      - Each SRAM clock is gated by its access; the limits add 2.0 mW to each SRAM; the block keeps the specification's 3% per rail from the M8 landing points, and the integration notes state the top's strap pitch and that its drop adds.
-     - sign-off IR drop with the locked SRAM budget and sources at the M8 landing points (not run yet)
+     - sign-off IR drop with the locked SRAM budget and sources at the M8 landing points (1.77% in whole sign-off run 2)
    * - R8
      - ``win_ready`` decided from the offered word's bank and address leaves 741 - 300 - 300 - 22 = 119 ps from pin to pin, against about 234 ps needed.
      - medium
@@ -58,7 +58,7 @@ The last column names the testbench run (``+test=NAME``) or the flow run that co
      - The fakeram needs about 50 ps of hold, about five buffers on each of some 1,760 driven SRAM inputs, and scan hold repair adds about 2,500 cells, together some 13% over the plan and invisible at synthesis. A west strip under 14 um gets no taps.
      - medium
      - Unused SRAM data bits are tied in the wrapper; these cells are counted by class at the trial placement before the outline is frozen; the west strip is at least 14 um; room is left at each bank's pin field.
-     - cell counts by class from the trial placement, in the run records
+     - cell counts by class from the trial placements and the first route, in the run records (5,379 hold buffers after the first route, 200 of them on SRAM inputs)
    * - R10
      - Five macros in one column are 234 um tall, so a design under about 7,850 um2 of cells at 62% and 1.5:1 gives a core too short for them.
      - low
