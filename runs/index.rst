@@ -15,7 +15,8 @@ Run  Commit   Stage      WNS    TNS     Hold   Overflow  DRC  Area  Cells   Reco
 4    9f42529  ECO        +9.3   0       -37.3  0         0    8159  49,287  route-1-first-pass
 5    9f42529  ECO        -58.5  -58.5   +8.3   0         0    8120  49,432  signoff-1-whole-run
 6    83512a5  ECO        +27.6  0       +7.8   0         0    8027  48,460  signoff-2-whole-run
+7    33780c6  ECO        +27.6  0       +7.8   0         0    8027  48,460  signoff-3-clean-checkout
 ===  =======  =========  =====  ======  =====  ========  ===  ====  ======  ========================
 
 The overflow of run 1 comes from a trial global route after placement; runs 2 and 3 were not routed.
-Run 4 gives the flow's own figures after the ECO, with the hold miss at FF; runs 5 and 6 give the whole sign-off run's figures on a clean rebuild.
+Run 4 gives the flow's own figures after the ECO, with the hold miss at FF; runs 5 to 7 give the whole sign-off run's figures on a clean rebuild, run 7 from a fresh clone by ``make signoff``.
