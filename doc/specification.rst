@@ -136,13 +136,18 @@ Floorplan
 ---------
 
 The outline is a rectangle whose west edge is 1.5 times its north edge, so that the west edge can abut the inter-prediction partition.
-Its area comes from the first synthesis at 62% utilization (cells, taps and macros over the core), and it is fixed at RTL freeze.
+The outline was sized from the netlist of the first full-size synthesis (run 1 in the run table) at 62% starting utilization, which counts synthesized cells, taps and macros over the core, and it is fixed at RTL freeze.
 The ten SRAMs take 10 x 33.25 x 46.8 = 15,561 um2.
 The first synthesis gave 5,851 um2 of standard cells and the taps take 139 um2, so the core needs (5,851 + 139 + 15,561) / 0.62 = 34,760 um2, which at 1.5:1 is 152.2 x 228.3 um.
-Snapped so that the macro rows land on the M4 pin tracks, the core is 151.2 x 228.96 um (34,619 um2) and the die 155.52 x 233.28 um (36,280 um2).
+Snapped so that the macro rows land on the M4 pin tracks, the core is 151.2 x 228.96 um (34,619 um2) and the die 155.52 x 233.28 um (36,280 um2), which the first netlist fills to 62.3%.
 
-The planned size was 85,000 placed cells.
-At 16 lanes the first synthesis gave 36,347 cells, 0.43 times the plan, with the lanes at 64% of them, so the plan's size is corrected to the measured one and nothing is added.
+The frozen RTL splits the lane filter over two stages and synthesizes to 6,402 um2, which fills the same core to 63.8% at the start.
+The floorplan check measures this figure on the synthesized netlist of every build and holds it to 62% within 2 points, which is the tolerance on the starting utilization.
+
+The first estimate was 85,000 placed cells, with the lanes at about 70% of them.
+At 16 lanes, the top of the lanes' range, the first synthesis gave 36,347 cells and the frozen RTL 39,331, with the lanes at 64 to 66% of them.
+The planned size is therefore corrected to 40,000 synthesized cells, and the specification's ceiling is twice that, 80,000.
+Nothing is added or removed to move the count.
 The routed macro holds about 49,400 standard cells besides taps and fill, of which 5,500 are hold buffers (3,200 of them on scan inputs) and 900 clock buffers.
 
 The west edge carries the four wide interfaces, 667 pins, in the neighbor's pin order (window write, template, descriptor and result, north to south).

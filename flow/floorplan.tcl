@@ -11,13 +11,14 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {[$site getWidth] / double($dbu)}]
 
 # Outline
-# Cells, taps and macros fill 62% of the core. Synthesis gives 5,851 um2 of
+# Cells, taps and macros fill 62% of the core. The first synthesis gave 5,851 um2 of
 # cells, the ten fakeram7_64x256 take 10 x 33.25 x 46.8 = 15,561 um2 and the
 # taps 139 um2, so the core needs (5,851 + 15,561 + 139) / 0.62 = 34,760 um2.
 # With the west edge 1.5 times the north edge that is 152.2 um by 228.3 um.
 # Macro rows step by 2.16 um to keep the fakeram pins on M4 tracks, and with
 # a margin of 2.16 um the die is exactly 1.5:1 when the core width is a
 # multiple of 4.32 um. The nearest such core is 151.2 um by 228.96 um (62.3%).
+# The frozen RTL's 6,402 um2 fill it to 63.8%, inside the plan's 2 points.
 set margin 2.16
 set core_width 151.2
 set core_height [expr {1.5 * $core_width + $margin}]

@@ -2,8 +2,10 @@
 kind = "block"
 kit = "asap7"
 
-# planned 85,000 placed cells; the ceiling is twice that
-cells = 170000
+# planned 40,000 synthesized cells: trial synthesis gave 39,331 at 16 lanes,
+# the top of the lanes' range, against a first estimate of 85,000 placed
+# cells; the ceiling is twice the corrected plan
+cells = 80000
 
 [limits]
 ir_drop_pct = 3.0
@@ -95,3 +97,9 @@ max = 128
 [[goal]]
 figure = "bench_latency_cycles"
 max = 148
+
+# outline fixed at RTL freeze: die 155.52 x 233.28 um
+[[goal]]
+figure = "die_area_um2"
+min = 36279
+max = 36280

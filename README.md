@@ -24,7 +24,7 @@ Measured on the layout of commit 83512a5, rebuilt from synthesis (run 6 in [runs
 | idle standard-cell power | at most 15% of full load | 2.0% (0.69 of 34.6 mW) |
 | partial load, one worst-case block in four slots | at most 40% of full load | 28.1% (9.7 of 34.6 mW) |
 | flops behind clock gates | at least 92% | 98.8% (11,431 of 11,570) |
-| size | about 85,000 placed cells planned | 39,331 synthesized, 48,460 placed (0.57 of the plan) |
+| size | 40,000 synthesized cells planned (corrected from a first estimate of 85,000 placed cells), at most 80,000 | 39,331 synthesized, 48,460 placed |
 | utilization | 62% at the start of the floorplan | 63.8% at the start (floorplan check, synthesized cells, taps and macros), 68.5% routed |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable |
 
