@@ -51,23 +51,56 @@ eco: final
 	LAYOUT_VIEW=routed LAYOUT_DEF=$(RESULTS_DIR)/6_final.def LAYOUT_IMAGE=$(BUILD_DIR)/routed.png \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/layout_image.tcl
 
-# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
+# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for
+# each mode, pin order and power
 VIEWS_DIR = $(PROJECT_DIR)/build/views
+VIEWS_LOGS = $(VIEWS_DIR)/logs
+VIEWS_THREADS = 4
+VIEW_MODES = func shift
+# The platform also holds a later SIMPLE RVT library at FF, so the libraries
+# are picked by date to match those the flow reads.
+view_libs = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*.lib*)) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+view_sdc = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS='$(call view_libs,$(3))' \
+	VIEW_CONSTRAINTS='constraints/$(1).sdc constraints/lopperon_spu.sdc' VIEW_LEFS='$(CHECK_LEFS)' \
+	VIEW_DEF=$(RESULTS_DIR)/6_final.def VIEW_SPEF=$(RESULTS_DIR)/6_final.spef \
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_LOGS) \
+	timeout 1800 openroad -threads 2 -exit -no_splash -no_init flow/views_sdc.tcl 2>&1 \
+	| tee $(VIEWS_LOGS)/sdc_$(1)_$(2).log | grep --line-buffered -e '^views' -e 'rror'; \
+	test $${PIPESTATUS[0]} -eq 0
+
 # They are written from the final layout as it stands, so run make eco first.
-.PHONY: views
+# The power report is taken from make check-power.
+.PHONY: views check-views $(addprefix views-sdc-,$(VIEW_MODES))
 views:
 	test -f $(RESULTS_DIR)/6_final.odb
-	mkdir -p $(VIEWS_DIR)
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_LOGS)
+	python3 scripts/power_views.py --reports $(CHECK_DIR) --work $(CHECK_DIR)/power \
+		--testbench tb/lopperon_spu_tb.sv --limits signoff/lopperon_spu.limits.toml \
+		--out $(VIEWS_DIR)/lopperon_spu_power.rpt
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=8_views_slow \
-		VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR)
+		VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) NUM_CORES=$(VIEWS_THREADS)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=8_views_fast \
-		VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR)
+		VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) NUM_CORES=$(VIEWS_THREADS)
+	$(MAKE) --no-print-directory -j2 $(addprefix views-sdc-,$(VIEW_MODES))
 	cp $(RESULTS_DIR)/6_final.gds $(VIEWS_DIR)/lopperon_spu.gds
 	cp $(RESULTS_DIR)/6_final.v $(VIEWS_DIR)/lopperon_spu.v
 	cp $(RESULTS_DIR)/6_final.spef $(VIEWS_DIR)/lopperon_spu.spef
-	cp constraints/func.sdc $(VIEWS_DIR)/lopperon_spu_func.sdc
-	cp constraints/lopperon_spu.sdc $(VIEWS_DIR)/lopperon_spu.sdc
 	cp floorplan/pin_order $(VIEWS_DIR)/pin_order
+
+# The FF session measures the mean clock arrivals, and the SS session then
+# writes the mode's SDC from both corners' means.
+$(addprefix views-sdc-,$(VIEW_MODES)): views-sdc-%:
+	@$(call view_sdc,$*,fast,FF)
+	@$(call view_sdc,$*,slow,SS)
+
+# Check the views against the layout, the netlist and flat timing
+check-views:
+	python3 scripts/check_views.py $(VIEWS_DIR) --def $(RESULTS_DIR)/6_final.def \
+		--pin-order floorplan/pin_order --constraints constraints/lopperon_spu.sdc \
+		--lefs '$(CHECK_LEFS)' --slow-libs '$(call view_libs,SS)' --fast-libs '$(call view_libs,FF)' \
+		--jobs $(VIEWS_THREADS)
 
 # Sign-off inputs
 signoff-inputs: eco
@@ -117,14 +150,19 @@ layout-check: eco
 ci: cases bench early floorplan-check layout-check
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(RESULTS_DIR)/6_final.odb
 
-# Rebuild from a clean build to GDS, run the whole sign-off, then the own checks
+# Rebuild from a clean build to GDS, run the whole sign-off and the own checks,
+# then write and check the hand-off views. A release run adds the sign-off's
+# release bars: make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) clean
 	$(MAKE) signoff-inputs
 	@status=0; \
-	$(SIGNOFF_RUN) || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
 
 # Own checks on the final layout
@@ -183,3 +221,42 @@ check-clocks:
 	CLOCKS_DEF=$(CHECK_DEF) CLOCKS_SDC=$(CHECK_SDC) CLOCKS_SPEF=$(CHECK_SPEF) \
 	CLOCKS_LEFS='$(CHECK_LEFS)' CLOCKS_LIBS='$(CHECK_SLOW_LIBS)' \
 	timeout 1800 openroad -exit -no_splash -no_init scripts/check_clocks.tcl
+
+# Records of the final layout
+# They are kept out of CHECKS, because they judge nothing. The platform holds a
+# later SIMPLE RVT library at FF as well, so the fast set is picked by date to
+# match the files that the flow reads.
+CHECK_FAST_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2[12]*.lib*)) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+REPORT_DIR = $(PROJECT_DIR)/build/reports
+
+.PHONY: report-repair report-tree report-paths
+
+report-repair:
+	REPAIR_DEF=$(CHECK_DEF) REPAIR_SDC=$(CHECK_SDC) REPAIR_SPEF=$(CHECK_SPEF) \
+	REPAIR_CHAINS=$(CHECK_CHAINS) REPAIR_LEFS='$(CHECK_LEFS)' \
+	REPAIR_CORNER=FF REPAIR_LIBS='$(CHECK_FAST_LIBS)' REPAIR_REPORT=$(REPORT_DIR)/repair_by_class.rpt \
+	timeout 1800 openroad -exit -no_splash -no_init scripts/repair_report.tcl
+
+# Each corner is timed in a session of its own
+report-tree:
+	TREE_DEF=$(CHECK_DEF) TREE_SDC=$(CHECK_SDC) TREE_SPEF=$(CHECK_SPEF) TREE_LEFS='$(CHECK_LEFS)' \
+	TREE_CORNER=SS TREE_LIBS='$(CHECK_SLOW_LIBS)' TREE_REPORT=$(REPORT_DIR)/clock_tree_ss.rpt \
+	timeout 1800 openroad -exit -no_splash -no_init scripts/clock_tree_report.tcl
+	TREE_DEF=$(CHECK_DEF) TREE_SDC=$(CHECK_SDC) TREE_SPEF=$(CHECK_SPEF) TREE_LEFS='$(CHECK_LEFS)' \
+	TREE_CORNER=FF TREE_LIBS='$(CHECK_FAST_LIBS)' TREE_REPORT=$(REPORT_DIR)/clock_tree_ff.rpt \
+	timeout 1800 openroad -exit -no_splash -no_init scripts/clock_tree_report.tcl
+
+# Worst paths by class on the sign-off's parasitics, setup at SS and hold at FF
+# in the functional mode. The timer here leaves the registers behind a clock
+# gate whose test enable is held at 1 untimed, so the shift mode is read from
+# the sign-off's own reports.
+PATHS_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/lopperon_spu/parasitics
+report_paths = PATHS_CORNER=$(1) PATHS_MODE=func PATHS_CHECK=$(2) PATHS_LIBS='$(3)' \
+	PATHS_REPORT=$(REPORT_DIR)/paths_func_$(1)_$(2).rpt PATHS_LEFS='$(CHECK_LEFS)' PATHS_DEF=$(CHECK_DEF) \
+	PATHS_SPEF=$(PATHS_SPEF_DIR)/$(1).spef PATHS_SDC='constraints/func.sdc constraints/lopperon_spu.sdc' \
+	timeout 1800 openroad -threads 4 -exit -no_splash -no_init scripts/path_report.tcl
+
+report-paths:
+	$(call report_paths,SS,setup,$(CHECK_SLOW_LIBS))
+	$(call report_paths,FF,hold,$(CHECK_FAST_LIBS))

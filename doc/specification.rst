@@ -148,7 +148,7 @@ The first estimate was 85,000 placed cells, with the lanes at about 70% of them.
 At 16 lanes, the top of the lanes' range, the first synthesis gave 36,347 cells and the frozen RTL 39,331, with the lanes at 64 to 66% of them.
 The planned size is therefore corrected to 40,000 synthesized cells, and the specification's ceiling is twice that, 80,000.
 Nothing is added or removed to move the count.
-The routed macro holds about 49,400 standard cells besides taps and fill, of which 5,500 are hold buffers (3,200 of them on scan inputs) and 900 clock buffers.
+The routed macro holds 48,460 standard cells besides taps and fill, of which 4,791 are hold buffers (3,016 of them on scan inputs), 2,237 setup repair cells, 810 clock buffers and 181 clock gates, as measured on the layout of run 7.
 
 The west edge carries the four wide interfaces, 667 pins, in the neighbor's pin order (window write, template, descriptor and result, north to south).
 The ring, clock, reset and scan pins, 28 in all, are on the south edge.
