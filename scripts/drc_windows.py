@@ -18,7 +18,7 @@ BOUNDARY_LAYER = (235, 0)
 SMALL_UM = 2.0
 OUTSIDE_UM = 1.0
 MOST_OUTSIDE = 0.15
-LEAST_GAP = 0.05
+LEAST_GAP = 0.02
 
 
 def grid(die_width, die_height):
