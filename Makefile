@@ -230,7 +230,7 @@ CHECK_FAST_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/
 	$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 REPORT_DIR = $(PROJECT_DIR)/build/reports
 
-.PHONY: report-repair report-tree report-paths
+.PHONY: report-repair report-tree report-paths report-scan-enable
 
 report-repair:
 	REPAIR_DEF=$(CHECK_DEF) REPAIR_SDC=$(CHECK_SDC) REPAIR_SPEF=$(CHECK_SPEF) \
@@ -238,14 +238,18 @@ report-repair:
 	REPAIR_CORNER=FF REPAIR_LIBS='$(CHECK_FAST_LIBS)' REPAIR_REPORT=$(REPORT_DIR)/repair_by_class.rpt \
 	timeout 1800 openroad -exit -no_splash -no_init scripts/repair_report.tcl
 
-# Each corner is timed in a session of its own
+# Each corner is timed in a session of its own, once with the sign-off's
+# driver on the clock ports and once from an ideal edge at the clock pins, as
+# the hand-off views count
+report_tree = TREE_DEF=$(CHECK_DEF) TREE_SDC=$(CHECK_SDC) TREE_SPEF=$(CHECK_SPEF) TREE_LEFS='$(CHECK_LEFS)' \
+	TREE_CORNER=$(1) TREE_LIBS='$(2)' TREE_EDGE=$(3) TREE_REPORT=$(REPORT_DIR)/clock_tree_$(4).rpt \
+	timeout 1800 openroad -exit -no_splash -no_init scripts/clock_tree_report.tcl
+
 report-tree:
-	TREE_DEF=$(CHECK_DEF) TREE_SDC=$(CHECK_SDC) TREE_SPEF=$(CHECK_SPEF) TREE_LEFS='$(CHECK_LEFS)' \
-	TREE_CORNER=SS TREE_LIBS='$(CHECK_SLOW_LIBS)' TREE_REPORT=$(REPORT_DIR)/clock_tree_ss.rpt \
-	timeout 1800 openroad -exit -no_splash -no_init scripts/clock_tree_report.tcl
-	TREE_DEF=$(CHECK_DEF) TREE_SDC=$(CHECK_SDC) TREE_SPEF=$(CHECK_SPEF) TREE_LEFS='$(CHECK_LEFS)' \
-	TREE_CORNER=FF TREE_LIBS='$(CHECK_FAST_LIBS)' TREE_REPORT=$(REPORT_DIR)/clock_tree_ff.rpt \
-	timeout 1800 openroad -exit -no_splash -no_init scripts/clock_tree_report.tcl
+	$(call report_tree,SS,$(CHECK_SLOW_LIBS),driver,ss)
+	$(call report_tree,FF,$(CHECK_FAST_LIBS),driver,ff)
+	$(call report_tree,SS,$(CHECK_SLOW_LIBS),pin,ss_pin)
+	$(call report_tree,FF,$(CHECK_FAST_LIBS),pin,ff_pin)
 
 # Worst paths by class on the sign-off's parasitics, setup at SS and hold at FF
 # in the functional mode. The timer here leaves the registers behind a clock
@@ -260,3 +264,15 @@ report_paths = PATHS_CORNER=$(1) PATHS_MODE=func PATHS_CHECK=$(2) PATHS_LIBS='$(
 report-paths:
 	$(call report_paths,SS,setup,$(CHECK_SLOW_LIBS))
 	$(call report_paths,FF,hold,$(CHECK_FAST_LIBS))
+
+# scan_en against the clock at the scan flops and gates, each corner in a
+# session of its own
+report_enable = ENABLE_DEF=$(CHECK_DEF) ENABLE_SDC=$(CHECK_SDC) ENABLE_SPEF=$(CHECK_SPEF) \
+	ENABLE_LEFS='$(CHECK_LEFS)' ENABLE_CORNER=$(1) ENABLE_LIBS='$(2)' \
+	ENABLE_REPORT=$(REPORT_DIR)/scan_enable_$(1).rpt \
+	timeout 1800 openroad -exit -no_splash -no_init scripts/scan_enable_report.tcl
+
+report-scan-enable:
+	$(call report_enable,SS,$(CHECK_SLOW_LIBS))
+	$(call report_enable,FF,$(CHECK_FAST_LIBS))
+
