@@ -223,7 +223,9 @@ check-clocks:
 	timeout 1800 openroad -exit -no_splash -no_init scripts/check_clocks.tcl
 
 # Records of the final layout
-# They are kept out of CHECKS, because they judge nothing. The platform holds a
+# They run in the layout tool, which reads the routed DEF and SPEF as well,
+# except the worst paths (below). They are kept out of CHECKS, because they
+# judge nothing. The platform holds a
 # later SIMPLE RVT library at FF as well, so the fast set is picked by date to
 # match the files that the flow reads.
 CHECK_FAST_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2[12]*.lib*)) \
@@ -236,14 +238,14 @@ report-repair:
 	REPAIR_DEF=$(CHECK_DEF) REPAIR_SDC=$(CHECK_SDC) REPAIR_SPEF=$(CHECK_SPEF) \
 	REPAIR_CHAINS=$(CHECK_CHAINS) REPAIR_LEFS='$(CHECK_LEFS)' \
 	REPAIR_CORNER=FF REPAIR_LIBS='$(CHECK_FAST_LIBS)' REPAIR_REPORT=$(REPORT_DIR)/repair_by_class.rpt \
-	timeout 1800 openroad -exit -no_splash -no_init scripts/repair_report.tcl
+	timeout 1800 $(OPENROAD_EXE) -exit -no_splash -no_init scripts/repair_report.tcl
 
 # Each corner is timed in a session of its own, once with the sign-off's
 # driver on the clock ports and once from an ideal edge at the clock pins, as
 # the hand-off views count
 report_tree = TREE_DEF=$(CHECK_DEF) TREE_SDC=$(CHECK_SDC) TREE_SPEF=$(CHECK_SPEF) TREE_LEFS='$(CHECK_LEFS)' \
 	TREE_CORNER=$(1) TREE_LIBS='$(2)' TREE_EDGE=$(3) TREE_REPORT=$(REPORT_DIR)/clock_tree_$(4).rpt \
-	timeout 1800 openroad -exit -no_splash -no_init scripts/clock_tree_report.tcl
+	timeout 1800 $(OPENROAD_EXE) -exit -no_splash -no_init scripts/clock_tree_report.tcl
 
 report-tree:
 	$(call report_tree,SS,$(CHECK_SLOW_LIBS),driver,ss)
@@ -252,6 +254,9 @@ report-tree:
 	$(call report_tree,FF,$(CHECK_FAST_LIBS),pin,ff_pin)
 
 # Worst paths by class on the sign-off's parasitics, setup at SS and hold at FF
+# They run in OpenROAD: on the layout of release run 2 the layout tool's timer
+# gave the output port's setup slack 31.6 ps and the lane filter's 1.5 ps away
+# from the sign-off's, where OpenROAD's agree within 0.1 ps.
 # in the functional mode. The timer here leaves the registers behind a clock
 # gate whose test enable is held at 1 untimed, so the shift mode is read from
 # the sign-off's own reports.
@@ -270,9 +275,41 @@ report-paths:
 report_enable = ENABLE_DEF=$(CHECK_DEF) ENABLE_SDC=$(CHECK_SDC) ENABLE_SPEF=$(CHECK_SPEF) \
 	ENABLE_LEFS='$(CHECK_LEFS)' ENABLE_CORNER=$(1) ENABLE_LIBS='$(2)' \
 	ENABLE_REPORT=$(REPORT_DIR)/scan_enable_$(1).rpt \
-	timeout 1800 openroad -exit -no_splash -no_init scripts/scan_enable_report.tcl
+	timeout 1800 $(OPENROAD_EXE) -exit -no_splash -no_init scripts/scan_enable_report.tcl
 
 report-scan-enable:
 	$(call report_enable,SS,$(CHECK_SLOW_LIBS))
 	$(call report_enable,FF,$(CHECK_FAST_LIBS))
 
+# DRC coverage
+# Each sign-off run checks a fifth of the die's windows, drawn by its seed. The
+# extra seeds run the drc group alone, each into a folder of its own, and the
+# window tally places every drawn window on the die's grid, the whole run's
+# windows included.
+DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12 13
+DRC_THREADS = 3
+DRC_UNDRAWN_JOBS = 12
+DRC_DIR = $(PROJECT_DIR)/build/drc
+SIGNOFF_DRC = $(PROJECT_DIR)/build/signoff/lopperon_spu/drc
+DIE_SIZE = 155.52 233.28
+.PHONY: drc-seeds drc-windows drc-undrawn $(addprefix drc-seed-,$(DRC_SEEDS))
+
+drc-seeds: $(addprefix drc-seed-,$(DRC_SEEDS))
+
+$(addprefix drc-seed-,$(DRC_SEEDS)): drc-seed-%:
+	mkdir -p $(DRC_DIR)
+	$(SIGNOFF_RUN) --only drc --seed $* -j $(DRC_THREADS) --out $(DRC_DIR)/seed$* > $(DRC_DIR)/seed$*.log 2>&1; \
+	status=$$?; tail -n 3 $(DRC_DIR)/seed$*.log; exit $$status
+
+# The windows that no draw reached, checked with the platform's deck in a
+# flat copy (signoff/pending says why)
+drc-undrawn:
+	$(PYTHON_EXE) scripts/drc_undrawn.py --jobs $(DRC_UNDRAWN_JOBS) --die $(DIE_SIZE) \
+		--gds $(RESULTS_DIR)/6_final.gds --deck $(PLATFORM_DIR)/drc/asap7.lydrc --work $(DRC_DIR)/undrawn \
+		$(SIGNOFF_DRC) $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/drc) \
+		| tee $(DRC_DIR)/undrawn.log; test $${PIPESTATUS[0]} -eq 0
+
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py --die $(DIE_SIZE) $(SIGNOFF_DRC) \
+		$(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/drc) | tee $(DRC_DIR)/windows.log; \
+	test $${PIPESTATUS[0]} -eq 0

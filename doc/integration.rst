@@ -2,8 +2,34 @@ Lopperon-SPU integration notes
 ==============================
 
 Lopperon-SPU is one hard macro, ``lopperon_spu``, placed once in each decoder core with its long west edge against the inter-prediction partition.
-These notes give what you need to place it, feed it and time it at the top.
+These notes give what you need to place it, feed it, clock it, test it and time it at the top.
 The ports, their formats and the behaviour at the ports are in the Lopperon-SPU interface document.
+
+Every figure here comes from release run 2 (``runs/release-2-whole-run.rst``): ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of the release commit bf19e68, which gave SIGNOFF PASS, followed by the records of ``make report-tree``, ``report-repair``, ``report-paths`` and ``report-scan-enable`` on the same build.
+Release run 1 of the same commit gave the same figures.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views`` from the final database of a ``make signoff`` build, and ``make check-views`` checks them.
+
+=============================  ===============================================================================
+View                           Where it comes from
+=============================  ===============================================================================
+``lopperon_spu.gds``           the final GDS, merged with the cells' layouts; the SRAMs are black boxes in it
+``lopperon_spu.lef``           the router's abstract of the final database, written in the SS session
+``lopperon_spu.v``             the final netlist, with scan flops, chains, clock tree and repair cells
+``lopperon_spu.spef``          the final parasitics that the flow extracts
+``lopperon_spu_slow.lib``      the timer's model of the final layout at SS, in a session with only SS loaded
+``lopperon_spu_fast.lib``      the same at FF, in a session with only FF loaded
+``lopperon_spu_func.sdc``      the func mode's constraints with every port delay resolved to a number
+``lopperon_spu_shift.sdc``     the same for the shift mode
+``pin_order``                  ``floorplan/pin_order`` unchanged
+``lopperon_spu_power.rpt``     power at idle, partial and full load, from ``make check-power``
+=============================  ===============================================================================
+
+The views check holds the LEF's size to the die, its pins to the netlist's ports and to the pin order file, and its supply pins to the M7 straps; each Liberty file's ports, directions and arcs, and one input setup and one output delay of each of the four interfaces against flat timing of the same corner within 2 ps; and each SDC against the netlist in the timer with no port left unconstrained.
+It passed all 19 checks in release run 2.
 
 Outline and pins
 ----------------
@@ -11,37 +37,141 @@ Outline and pins
 The die is 155.52 um wide and 233.28 um tall, and the core is 151.2 x 228.96 um inside it.
 The west edge carries the 667 pins of the window write, template, descriptor and result interfaces, north to south, each bus with its bits ascending from north to south, in the order of the neighbor's interface table.
 ``floorplan/pin_order`` lists them in that order and is generated from the interface document by ``scripts/pin_order.py``.
+The hand-off holds on this order: the views check compares the LEF's west edge with it pin by pin.
 The ring, clock, reset and scan pins (28) are on the south edge.
 Signals use M2 to M7 inside the macro, so M8 and M9 are free above it.
 
 Supply
 ------
 
-VDD and VSS reach the macro as M7 straps every 10.8 um, which are its supply pins.
+VDD and VSS reach the macro as M7 straps, each net's straps 10.8 um apart, which are its supply pins.
 The top's grid on M8 and M9 must land on these straps.
-The IR analysis of the macro feeds it only where the top's M8 straps cross its M7 straps, with each net's M8 straps 21.6 um apart and the VSS straps half a pitch above the VDD straps, so that a strap of one net or the other crosses the macro every 10.8 um.
+The IR analysis of the macro feeds it only where the top's M8 straps cross its M7 straps, with each net's M8 straps 21.6 um apart and the VSS straps half a pitch above the VDD straps: 154 landing points on VDD and 140 on VSS.
 ``scripts/power_sources.py`` writes these points from the routed DEF into ``signoff/power_sources.toml``.
 If the top uses another M8 pitch, the macro's drop changes and must be analysed again.
 
-The specification's limit of 3% static drop per rail is the macro's own drop from those landing points.
-The drop of the top's M8 and M9 grid and bumps adds to it, so the top must keep its own share within the chip's total budget.
-Each SRAM is counted at 2.0 mW in the analysis, on top of its Liberty power, so the macro's figure is conservative.
+The macro's own static drop from those landing points is 1.54% on VDD (10.8 mV) and 1.77% on VSS (12.4 mV), against the specification's limit of 3% per rail, with each SRAM counted at 2.0 mW on top of its Liberty power.
+The drop of the top's M8 and M9 grid and of the bumps adds to it and is not analysed here, so the top must keep its own share within the chip's total budget less the macro's 1.77%.
 
-Clocks and timing
------------------
+Clocks
+------
 
 ``core_clk`` (741 ps) and ``ring_clk`` (10 ns) are asynchronous to each other.
-Both enter on the south edge and are buffered inside the macro.
-Input and output budgets are the specification's: window write 300 ps, template 370 ps, descriptor 333 ps, result 370 ps and ring 4 ns, counted from the mean clock arrival at the port registers.
+Both enter on the south edge, ``core_clk`` at (77.77, 0.04) um and ``ring_clk`` at (111.04, 0.04) um, and are buffered inside the macro.
+
+Insertion delay from an ideal edge at the clock pin to the register clock pins, nominal with the derates off (``build/reports/clock_tree_*_pin.rpt``):
+
+========  ======  ==========================  =======  =================
+Clock     Corner  Registers min / mean / max  Skew     SRAM clock pins
+========  ======  ==========================  =======  =================
+core_clk  SS      218.4 / 238.8 / 252.5 ps    34.1 ps  219.0 to 241.6 ps
+core_clk  FF      136.2 / 144.9 / 156.2 ps    20.0 ps  136.0 to 148.7 ps
+ring_clk  SS      84.9 / 87.2 / 89.2 ps       4.3 ps   none
+ring_clk  FF      55.4 / 56.5 / 58.0 ps       2.6 ps   none
+========  ======  ==========================  =======  =================
+
+With the sign-off's driver on the clock port (a BUFx4 of the SS library, ``build/reports/clock_tree_ss.rpt`` and ``_ff.rpt``), ``core_clk`` reaches its registers 258.0 to 292.0 ps after the driver's input at SS (mean 278.4, skew 34.1) and 151.9 to 171.8 ps at FF (mean 160.5, skew 19.9).
+
+The tree's levels on the most common register path at SS are the port and its wire to the root buffer (12%), the root buffer (15%), one of eleven coarse gates (12%), buffers between the gates (25%), one of 166 fine gates (11%) and the leaf buffers (24%).
+Balance the top's tree to the macro's mean insertion at each corner.
+The macro's internal skew above is already inside its own timing, but a neighbor's register that talks to the macro sees it: the port registers stay within 10.1 ps at SS and 4.6 ps at FF of their mean arrival, which is the sign-off's bound of 37 ps, and the top's skew between the macro's clock pin and the neighbors' registers must fit the port budgets below.
+
+Port budgets and constraints
+----------------------------
+
+The budgets are the specification's: window write 300 ps, template 370 ps, descriptor 333 ps, result 370 ps of the 741 ps period, and ring 4 ns of its 10 ns.
+The specification and the sign-off count them from the mean clock arrival at the port registers: the sign-off takes one port register near the mean as the reference and counts from its derated arrival, with a BUFx4 of the SS library driving every input and 5 fF on every output.
+
+The hand-off SDCs count from the clock edge at the macro's own clock pins instead, so that they read alone.
+Each port delay is the budget moved by the mean register clock arrival that the constraints measure, midway between the derated early and late arrivals, without the driver: ``core_clk`` 232.56 ps at SS and 141.68 ps at FF, ``ring_clk`` 84.97 and 55.26 ps.
+These means are 6.2 ps (SS) and 3.2 ps (FF) below the nominal rising-edge means of the table above for ``core_clk``, and 2.2 and 1.2 ps for ``ring_clk``.
+An input's -max delay is its budget plus the SS mean and its -min delay the FF mean; an output's -max delay is its budget less the SS mean, and its -min delay the FF mean negated.
+Time setup at SS and hold at FF with them.
+At the other corner each check is off by the difference of the two means.
+Against the sign-off's reference register, which is derated late on the capture side, these delays are up to about 20 ps tighter on the inputs.
+The SDCs keep the 5 fF loads and, like the timing views, leave the driver out.
+
 Every valid and ready output comes straight from a flip-flop, so no input reaches an output in the same cycle.
 
-The SRAMs have a typical timing view only, so timing through them is an estimate, derated by 10%.
-The timing views of the macro are written for each corner in a session of its own, because with several corners loaded the fast view would get the slow corner's clock-to-output and hide hold misses at the top.
+Timing views
+------------
 
-Resets and test
----------------
+``lopperon_spu_slow.lib`` (SS, 0.63 V, 100 C) and ``lopperon_spu_fast.lib`` (FF, 0.77 V, 0 C) model the macro as timing arcs at its pins: setup and hold from every timed input to its clock, clock-to-output on every timed output, pin capacitances, and the minimum pulse width of the clocks.
+Each was written in a session with only its corner loaded, because with both loaded the fast view would get the slow corner's clock-to-output and hide hold misses at the top.
+They are written from the flow's constraints, in which both clocks run at their functional periods and ``scan_en`` is free, without the port driver, so the clock edge of every arc stands at the clock pin.
 
-Each reset pin is asynchronous and goes through a two-flop synchronizer in its own domain.
-After a core reset alone every neighbor must restart its stream at block 0 in slot 0 (see the interface document, section Resets).
-``scan_en`` must be 0 in functional mode.
-In scan shift both clocks run at 10 ns, and chains 0 to 7 shift on ``core_clk`` while chain 8 shifts on ``ring_clk``.
+They leave out:
+
+* the shift mode: the functional arcs hold for shift too, and the shift SDC gives the mode's constraints;
+* a hold arc on ``scan_en``, whose hold checks the constraints drop because it changes only between shift and capture (see Scan below); its setup arcs are 1.36 to 1.45 ns against ``core_clk`` at SS and 0.68 to 0.72 ns at FF;
+* power: the power report gives it;
+* SRAM accuracy: the fakeram7_64x256 macros have a typical view only, so every arc through them is an estimate, derated by 10% early and late.
+
+Scan
+----
+
+Every flop is a scan flop, and nine chains are stitched by location after global placement:
+
+=======  =========  ======  ===========================  ============
+Chains   Clock      Length  Ports                        Inverts
+=======  =========  ======  ===========================  ============
+0 to 7   core_clk   1,440   ``scan_in[0:7]``,            chains 3 and 7
+                    or      ``scan_out[0:7]``            (1,441 flops)
+                    1,441
+8        ring_clk   48      ``scan_in[8]``,              no
+                            ``scan_out[8]``
+=======  =========  ======  ===========================  ============
+
+Chains 3 and 7 hold 1,441 flops and the others 1,440.
+Each scan flop drives the next one's scan input from its inverting output, so a chain with an odd number of flops delivers the complement of what entered it; the own scan check shifts a pattern through each chain in gate-level simulation and confirms the lengths and the inversion.
+``scan_out`` is ANDed with ``scan_en``, so it stays 0 in functional mode.
+
+Shift: hold ``scan_en`` at 1 and run both clocks at up to 100 MHz (the shift mode is signed off with both at 10 ns).
+Every clock gate passes the clock while ``scan_en`` is 1.
+A full load takes 1,441 ``core_clk`` cycles and 48 ``ring_clk`` cycles.
+
+Capture: set ``scan_en`` to 0 and apply the capture edges; the func mode, which holds ``scan_en`` at 0, times them at the functional period.
+No mode times the change of ``scan_en`` itself.
+Driven like the other inputs in the sign-off, ``scan_en`` reaches the scan flops 106.5 to 1,481.4 ps after its pin at SS and 51.4 to 743.3 ps at FF, and the clock gates 279.3 to 1,437.3 ps and 136.5 to 723.1 ps (nominal, ``build/reports/scan_enable_*.rpt``).
+Its earliest flop, ``gen_lane[2].u_lane.mode_l2[1]``, sees it 173.8 ps before its own clock at SS and 110.5 ps at FF, with both counted from edges at the pins.
+So change ``scan_en`` at least 1.5 ns before the next active edge at the macro's clock pins, which also covers the setup arcs of the timing views, and no sooner than 0.25 ns after the last one.
+The flow bounds ``scan_en`` to one shift period, and the simplest protocol changes it with the clocks stopped or a full 10 ns period before the next edge.
+
+Resets
+------
+
+Each reset pin is asynchronous to its clock and passes a two-flop synchronizer and one more flop in its own domain, so the top need not time it to the clock; the constraints only bound ``core_rst_n`` to two core periods into its synchronizer.
+A reset takes effect once its clock samples it low, so hold it low across at least one rising edge of its clock with the clock running; a core reset shorter than three ring cycles has the limitation listed below.
+If ``core_rst_n`` is low at rising edge ``k``, every ready output and ``res_valid`` is low from edge ``k + 2``; if it is high again at edge ``m``, the core leaves reset at edge ``m + 2`` and the ready outputs can rise from edge ``m + 3``.
+
+Restart rule for neighbors: a core reset alone empties the slots, the queues and the sorter, drops every block in flight without a result, and clears the error flags and the result count.
+Every neighbor must then discard its partial blocks and restart its stream at block 0 in slot 0, and the template slot restarts at 0.
+The ring keeps its configuration, and the core takes it again through one forced transfer about three core cycles after the reset ends.
+A ring reset alone returns the configuration to its reset values, with which the unit runs without any ring access, and traffic on the core interfaces continues; the ring ignores its controls for three ring cycles after its synchronized reset ends.
+The interface document's section Resets gives the exact edges.
+
+Power
+-----
+
+From ``lopperon_spu_power.rpt`` of release run 2: the final netlist with the TT Liberty and the routed parasitics, ``core_clk`` at 741 ps, and the activity of the testbench run that gives each load.
+
+============  ================================  ================  ================
+Load          Testbench run                     Standard cells    SRAMs (estimate)
+============  ================================  ================  ================
+idle          ``+test=idle``, 1,024 cycles      0.689 mW (2.0%)   1.289 mW
+partial load  ``+test=partial``, 2,048 cycles   9.720 mW (28.1%)  3.006 mW
+full load     ``+test=workload``, 1,024 cycles  34.649 mW         8.208 mW
+============  ================================  ================  ================
+
+The percentages are of full-load standard-cell power; the specification's limits are 15% at idle and 40% at partial load.
+The SRAM figures are estimates from the fakeram7_64x256 Liberty, which is typical only; the IR analysis counts 2.0 mW for each SRAM on top of them.
+The sign-off's own power figure for the workload run is 53.93 mW at TT with the SRAMs' budget included.
+
+Known limitations
+-----------------
+
+* The SRAMs have a typical timing view and no layout, so their timing, power and IR drop are estimates, and DRC and LVS see them as their LEF pins only.
+* The sign-off's DRC draws a fifth of the die's 10 um windows in each run; the windows that no draw reached are listed in ``runs/drc-1-window-coverage.rst``.
+* The timing views have no power and no hold arc on ``scan_en``, and the shift mode is given by its SDC only.
+* 3,016 of the 4,791 hold buffers sit on scan inputs between leaves of the clock tree; stitching the chains by leaf would remove about 2,520 of them, and the stitch is unchanged in this release (``runs/closure-1-paths-repair-tree.rst``).
+* The specification's known limitations hold as listed there: only 16 lanes are built, small blocks give a result about every ten cycles, and a core reset shorter than three ring cycles can leave a wrong configuration for up to two core cycles.

@@ -3,7 +3,7 @@ Closure record 1: worst paths, repair by class and clock tree
 
 These records read the layout of release run 2 (``runs/release-2-whole-run.rst``), the build of commit bf19e68 that gave SIGNOFF PASS with the release bars.
 The sign-off's own reports are quoted from ``build/signoff/lopperon_spu/timing``.
-The class tables come from ``make report-paths``, ``make report-repair`` and ``make report-tree`` (``scripts/path_report.tcl``, ``scripts/repair_report.tcl``, ``scripts/clock_tree_report.tcl``) on the same build, timed on the sign-off's parasitics, each corner in a session of its own.
+The class tables come from ``make report-paths`` (``scripts/path_report.tcl``, in OpenROAD, on the sign-off's parasitics), ``make report-repair`` and ``make report-tree`` (``scripts/repair_report.tcl`` and ``scripts/clock_tree_report.tcl``, in the layout tool, on the flow's parasitics) on the same build, each corner in a session of its own.
 The excerpts below are shortened; the full reports rebuild with those targets.
 
 Worst paths
@@ -113,20 +113,20 @@ From ``make report-tree``, nominal arrivals with the derates off, from the clock
 
 .. code-block:: text
 
-   core_clk at SS: 11,522 register clock pins, insertion 258.0 / 278.5 / 292.1 ps (min/mean/max), skew 34.1 ps
+   core_clk at SS: 11,522 register clock pins, insertion 258.0 / 278.4 / 292.0 ps (min/mean/max), skew 34.1 ps
                    10 SRAM clock pins 258.6 to 281.2 ps
-   core_clk at FF: insertion 151.8 / 160.5 / 171.8 ps, skew 19.9 ps
-   ring_clk at SS: 48 register clock pins, insertion 124.1 / 126.4 / 128.3 ps, skew 4.2 ps
+   core_clk at FF: insertion 151.9 / 160.5 / 171.8 ps, skew 19.9 ps
+   ring_clk at SS: 48 register clock pins, insertion 124.1 / 126.4 / 128.3 ps, skew 4.3 ps
 
    level (SS)                    cells  arrival at its output, mean (min to max)
    port and wire to the root       -     34.7
    root buffer                     1     75.8          BUFx8_SL
-   trunk buffers                  27    207.9 (123.9 to 240.4)
-   coarse gate                    11    175.5 (109.2 to 202.6)
-   buffers between the gates      41    203.3 (143.9 to 224.4)
-   fine gate                     166    228.2 (181.8 to 256.3)
-   leaf buffers                  756    276.8 (254.0 to 291.3)
-   leaf wire                       -    278.5 (258.0 to 292.1)  register clock pins
+   trunk buffers                  27    207.8 (123.9 to 240.4)
+   coarse gate                    11    175.4 (109.1 to 202.6)
+   buffers between the gates      41    203.3 (143.8 to 224.4)
+   fine gate                     166    228.1 (181.7 to 256.3)
+   leaf buffers                  756    276.8 (254.0 to 291.2)
+   leaf wire                       -    278.4 (258.0 to 292.0)  register clock pins
 
    share of insertion on the most common path (8,512 registers: root, coarse gate, buffers, fine gate, leaf)
    port and wire 34.7 ps 12.4%, root 41.1 ps 14.6%, coarse gate 34.9 ps 12.4%, buffers between the gates 70.0 ps 24.9%,
