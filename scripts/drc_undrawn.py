@@ -32,7 +32,7 @@ MARGIN_UM = 2.0
 # a marker in a rule that the drawn windows did not show is cut again with a
 # margin beyond the deck's longest reach, and judged on that cut.
 WIDE_MARGIN_UM = 31.0
-DECK_SECONDS = 1800
+DECK_SECONDS = 7200
 # The platform's deck runs hierarchically on eight threads. A window is small
 # and flat, and many run side by side, so the deck runs in a copy, written into
 # the work folder, that only sets the flat mode and one thread.
