@@ -1,79 +1,24 @@
 # Clock tree levels and placement
 
-proc fail {message} {
-  puts "ERROR: tree: $message"
-  exit 1
-}
-
-proc need {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc need_file {path} {
-  if {![file isfile $path]} {
-    fail "no file $path"
-  }
-  return $path
-}
+set session tree
+set prefix TREE
+source [file join [file dirname [info script]] layout_session.tcl]
 
 set report_path [need TREE_REPORT]
 set corner [need TREE_CORNER]
-foreach name {TREE_DEF TREE_SDC TREE_SPEF} {
-  need_file [need $name]
-}
 file mkdir [file dirname $report_path]
 set_thread_count 4
 
 # Read the routed layout
-puts "tree: reading $::env(TREE_DEF) at $corner"
-foreach lef [need TREE_LEFS] {
-  read_lef [need_file $lef]
-}
-foreach lib [need TREE_LIBS] {
-  read_liberty [need_file $lib]
-}
-read_def $::env(TREE_DEF)
-
-# Name the port driver's library at this corner
-# The constraints name the driving cell by its SS library, which is not read
-# in a session at another corner.
-set stream [open $::env(TREE_SDC)]
-set constraints [read $stream]
-close $stream
-set corner_sdc [file rootname $report_path].sdc
-set stream [open $corner_sdc w]
-puts $stream "# $::env(TREE_SDC) with the driving cell's library at $corner, written by scripts/clock_tree_report.tcl"
-set constraints [regsub -all {(-library \S+?)_SS_} $constraints "\\1_${corner}_"]
 # With TREE_EDGE=pin the ports' driving cells are left out, so that the edge
 # stands at the clock pin itself, as in the hand-off views; otherwise the
 # sign-off's driver is kept.
 set edge [expr {[info exists ::env(TREE_EDGE)] ? $::env(TREE_EDGE) : "driver"}]
-if {$edge eq "pin"} {
-  set kept {}
-  set dropped 0
-  foreach line [split $constraints \n] {
-    if {[string match "set_driving_cell *" $line]} {
-      incr dropped
-      continue
-    }
-    lappend kept $line
-  }
-  if {!$dropped} {
-    fail "TREE_EDGE=pin, but $::env(TREE_SDC) sets no driving cell"
-  }
-  set constraints [join $kept \n]
-} elseif {$edge ne "driver"} {
+if {$edge ni {pin driver}} {
   fail "TREE_EDGE is '$edge', not pin or driver"
 }
-puts -nonewline $stream $constraints
-close $stream
-read_sdc $corner_sdc
-puts "tree: reading $::env(TREE_SPEF)"
-read_spef $::env(TREE_SPEF)
-set_propagated_clock [all_clocks]
+set corner_sdc [file rootname $report_path].sdc
+read_routed_layout $corner $corner_sdc [expr {$edge eq "pin"}]
 
 # Time the tree without the derates
 # Every arrival below is nominal, so that levels add up to the insertion delay.

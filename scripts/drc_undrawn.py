@@ -158,6 +158,23 @@ def markers_inside(report, box):
     return inside
 
 
+def read_markers(windows, errors):
+    """Each window's markers inside it, and whether any window could not be read."""
+    checked = []
+    unchecked = False
+    for (name, box, path, shapes), error in zip(windows, errors):
+        if error:
+            print(f"FAIL: undrawn: {name}: {error}")
+            unchecked = True
+            continue
+        try:
+            checked.append((name, box, markers_inside(path.with_suffix(".lyrdb"), box)))
+        except (OSError, RuntimeError, ValueError) as problem:
+            print(f"FAIL: undrawn: {name}: {problem}")
+            unchecked = True
+    return checked, unchecked
+
+
 def main():
     parser = argparse.ArgumentParser(description="DRC of the windows that no sign-off run drew")
     parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
@@ -208,17 +225,9 @@ def main():
 
     stock_found = {}
     suspects = []
-    for (name, box, path, shapes), error in zip(windows, errors):
-        if error:
-            print(f"FAIL: undrawn: {name}: {error}")
-            failed = True
-            continue
-        try:
-            inside = markers_inside(path.with_suffix(".lyrdb"), box)
-        except (OSError, RuntimeError, ValueError) as problem:
-            print(f"FAIL: undrawn: {name}: {problem}")
-            failed = True
-            continue
+    checked, unchecked = read_markers(windows, errors)
+    failed = failed or unchecked
+    for name, box, inside in checked:
         if any(rule not in stock for rule in inside):
             suspects.append((name, box, inside))
             continue
@@ -237,17 +246,9 @@ def main():
                            margin=WIDE_MARGIN_UM, suffix="_wide")
         with multiprocessing.Pool(args.jobs) as pool:
             errors = pool.starmap(run_deck, [(deck, path) for _, _, path, _ in wide])
-        for (name, box, path, shapes), error in zip(wide, errors):
-            if error:
-                print(f"FAIL: undrawn: {name}: {error}")
-                failed = True
-                continue
-            try:
-                inside = markers_inside(path.with_suffix(".lyrdb"), box)
-            except (OSError, RuntimeError, ValueError) as problem:
-                print(f"FAIL: undrawn: {name}: {problem}")
-                failed = True
-                continue
+        checked, unchecked = read_markers(wide, errors)
+        failed = failed or unchecked
+        for name, box, inside in checked:
             for rule, count in sorted(inside.items()):
                 if rule in stock:
                     stock_found[rule] = stock_found.get(rule, 0) + count

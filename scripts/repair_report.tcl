@@ -1,57 +1,18 @@
 # Repair by class and scan hops
 
-proc fail {message} {
-  puts "ERROR: repair: $message"
-  exit 1
-}
-
-proc need {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc need_file {path} {
-  if {![file isfile $path]} {
-    fail "no file $path"
-  }
-  return $path
-}
+set session repair
+set prefix REPAIR
+source [file join [file dirname [info script]] layout_session.tcl]
 
 set report_path [need REPAIR_REPORT]
 set corner [need REPAIR_CORNER]
-foreach name {REPAIR_DEF REPAIR_SDC REPAIR_SPEF REPAIR_CHAINS} {
-  need_file [need $name]
-}
+need_file [need REPAIR_CHAINS]
 file mkdir [file dirname $report_path]
 set_thread_count 4
 
 # Read the routed layout
-puts "repair: reading $::env(REPAIR_DEF) at $corner"
-foreach lef [need REPAIR_LEFS] {
-  read_lef [need_file $lef]
-}
-foreach lib [need REPAIR_LIBS] {
-  read_liberty [need_file $lib]
-}
-read_def $::env(REPAIR_DEF)
-
-# Name the port driver's library at this corner
-# The constraints name the driving cell by its SS library, which is not read
-# in a session at another corner.
-set stream [open $::env(REPAIR_SDC)]
-set constraints [read $stream]
-close $stream
 set corner_sdc [file rootname $report_path]_$corner.sdc
-set stream [open $corner_sdc w]
-puts $stream "# $::env(REPAIR_SDC) with the driving cell's library at $corner, written by scripts/repair_report.tcl"
-puts -nonewline $stream [regsub -all {(-library \S+?)_SS_} $constraints "\\1_${corner}_"]
-close $stream
-read_sdc $corner_sdc
-puts "repair: reading $::env(REPAIR_SPEF)"
-read_spef $::env(REPAIR_SPEF)
-set_propagated_clock [all_clocks]
+read_routed_layout $corner $corner_sdc
 
 set block [ord::get_db_block]
 set lines {}

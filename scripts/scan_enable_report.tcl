@@ -5,56 +5,17 @@
 # long scan_en takes from its pin to every scan flop's SE pin and every clock
 # gate's SE pin, against the clock's arrival at the same cells.
 
-proc fail {message} {
-  puts "ERROR: scan enable: $message"
-  exit 1
-}
-
-proc need {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc need_file {path} {
-  if {![file isfile $path]} {
-    fail "no file $path"
-  }
-  return $path
-}
+set session "scan enable"
+set prefix ENABLE
+source [file join [file dirname [info script]] layout_session.tcl]
 
 set report_path [need ENABLE_REPORT]
 set corner [need ENABLE_CORNER]
-foreach name {ENABLE_DEF ENABLE_SDC ENABLE_SPEF} {
-  need_file [need $name]
-}
 file mkdir [file dirname $report_path]
 set_thread_count 4
 
 # Read the routed layout
-puts "scan enable: reading $::env(ENABLE_DEF) at $corner"
-foreach lef [need ENABLE_LEFS] {
-  read_lef [need_file $lef]
-}
-foreach lib [need ENABLE_LIBS] {
-  read_liberty [need_file $lib]
-}
-read_def $::env(ENABLE_DEF)
-
-# Name the port driver's library at this corner
-# The constraints name the driving cell by its SS library.
-set stream [open $::env(ENABLE_SDC)]
-set constraints [read $stream]
-close $stream
-set corner_sdc [file rootname $report_path].sdc
-set stream [open $corner_sdc w]
-puts $stream "# $::env(ENABLE_SDC) with the driving cell's library at $corner, written by scripts/scan_enable_report.tcl"
-puts -nonewline $stream [regsub -all {(-library \S+?)_SS_} $constraints "\\1_${corner}_"]
-close $stream
-read_sdc $corner_sdc
-read_spef $::env(ENABLE_SPEF)
-set_propagated_clock [all_clocks]
+read_routed_layout $corner [file rootname $report_path].sdc
 
 # Count scan_en from its pin: an input delay of zero against the ideal edge,
 # with the port's driving cell kept, and the derates off, so that the figures
