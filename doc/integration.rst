@@ -74,7 +74,7 @@ With the sign-off's driver on the clock port (a BUFx4 of the SS library, ``build
 
 The tree's levels on the most common register path at SS are the port and its wire to the root buffer (12%), the root buffer (15%), one of eleven coarse gates (12%), buffers between the gates (25%), one of 166 fine gates (11%) and the leaf buffers (24%).
 Balance the top's tree to the macro's mean insertion at each corner.
-The macro's internal skew above is already inside its own timing, but a neighbor's register that talks to the macro sees it: the port registers stay within 10.1 ps at SS and 4.6 ps at FF of their mean arrival, which is the sign-off's bound of 37 ps, and the top's skew between the macro's clock pin and the neighbors' registers must fit the port budgets below.
+The macro's internal skew above is already inside its own timing, but a neighbor's register that talks to the macro sees it: the port registers stay within 10.1 ps at SS and 4.6 ps at FF of their mean arrival, inside the sign-off's bound of 37 ps, and the top's skew between the macro's clock pin and the neighbors' registers must fit the port budgets below.
 
 Port budgets and constraints
 ----------------------------
@@ -102,7 +102,7 @@ They are written from the flow's constraints, in which both clocks run at their 
 
 They leave out:
 
-* the shift mode: the functional arcs hold for shift too, and the shift SDC gives the mode's constraints;
+* the shift mode's own periods and budgets: the views hold the arcs of the functional clocks with ``scan_en`` free, so ``scan_in`` has setup and hold arcs and ``scan_out`` clock-to-output arcs (and a combinational arc from ``scan_en``), and the shift SDC gives the mode's constraints;
 * a hold arc on ``scan_en``, whose hold checks the constraints drop because it changes only between shift and capture (see Scan below); its setup arcs are 1.36 to 1.45 ns against ``core_clk`` at SS and 0.68 to 0.72 ns at FF;
 * power: the power report gives it;
 * SRAM accuracy: the fakeram7_64x256 macros have a typical view only, so every arc through them is an estimate, derated by 10% early and late.
@@ -133,14 +133,14 @@ A full load takes 1,441 ``core_clk`` cycles and 48 ``ring_clk`` cycles.
 Capture: set ``scan_en`` to 0 and apply the capture edges; the func mode, which holds ``scan_en`` at 0, times them at the functional period.
 No mode times the change of ``scan_en`` itself.
 Driven like the other inputs in the sign-off, ``scan_en`` reaches the scan flops 106.5 to 1,481.4 ps after its pin at SS and 51.4 to 743.3 ps at FF, and the clock gates 279.3 to 1,437.3 ps and 136.5 to 723.1 ps (nominal, ``build/reports/scan_enable_*.rpt``).
-Its earliest flop, ``gen_lane[2].u_lane.mode_l2[1]``, sees it 173.8 ps before its own clock at SS and 110.5 ps at FF, with both counted from edges at the pins.
+Its earliest flop, ``gen_lane[2].u_lane.mode_l2[1]``, sees it 173.8 ps before its own clock edge at SS and 110.5 ps at FF, when ``scan_en`` and the clock change at their pins at the same instant, both driven as in the sign-off.
 So change ``scan_en`` at least 1.5 ns before the next active edge at the macro's clock pins, which also covers the setup arcs of the timing views, and no sooner than 0.25 ns after the last one.
 The flow bounds ``scan_en`` to one shift period, and the simplest protocol changes it with the clocks stopped or a full 10 ns period before the next edge.
 
 Resets
 ------
 
-Each reset pin is asynchronous to its clock and passes a two-flop synchronizer and one more flop in its own domain, so the top need not time it to the clock; the constraints only bound ``core_rst_n`` to two core periods into its synchronizer.
+Each reset pin is asynchronous to its clock and passes a two-flop synchronizer and one more flop in its own domain, so the top need not time it to the clock; the constraints only bound each raw reset into its synchronizer, ``core_rst_n`` to two core periods and ``ring_rst_n`` to one ring period.
 A reset takes effect once its clock samples it low, so hold it low across at least one rising edge of its clock with the clock running; a core reset shorter than three ring cycles has the limitation listed below.
 If ``core_rst_n`` is low at rising edge ``k``, every ready output and ``res_valid`` is low from edge ``k + 2``; if it is high again at edge ``m``, the core leaves reset at edge ``m + 2`` and the ready outputs can rise from edge ``m + 3``.
 
