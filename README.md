@@ -6,11 +6,11 @@ It holds ten fakeram7_64x256 SRAMs: eight window banks and two template banks.
 
 ![Routed layout](runs/layout.png)
 
-The routed layout of run 6 (commit 83512a5): the list-0 window banks west of the lane spine with their pins facing east, the list-1 banks on the east edge, the two template banks at the north end of the spine, and the 667 interface pins on the west edge.
+The routed layout of release run 2 (commit bf19e68), drawn by `flow/layout_image.tcl` in `make eco`: the list-0 window banks west of the lane spine with their pins facing east, the list-1 banks on the east edge, the two template banks at the north end of the spine, and the 667 interface pins on the west edge.
 
 ## Targets and results
 
-Measured on the layout of commit 83512a5, rebuilt from synthesis (run 6 in [runs/index.rst](runs/index.rst)); the sign-off figures come from whole sign-off run 2 and the own checks from `make checks` on the same layout ([runs/signoff-2-whole-run.rst](runs/signoff-2-whole-run.rst)).
+Measured on the layout of the release commit bf19e68, rebuilt from synthesis in release run 2 ([runs/release-2-whole-run.rst](runs/release-2-whole-run.rst), run 9 in [runs/index.rst](runs/index.rst)); the sign-off figures come from its whole sign-off run, the own checks and the views check from the same `make signoff`, and the starting utilization from the floorplan check on the same build.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -26,9 +26,31 @@ Measured on the layout of commit 83512a5, rebuilt from synthesis (run 6 in [runs
 | flops behind clock gates | at least 92% | 98.8% (11,431 of 11,570) |
 | size | 40,000 synthesized cells planned (corrected from a first estimate of 85,000 placed cells), at most 80,000 | 39,331 synthesized, 48,460 placed |
 | utilization | 62% at the start of the floorplan | 63.8% at the start (floorplan check, synthesized cells, taps and macros), 68.5% routed |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable |
+| pin order held | the four wide interfaces on the west edge in the neighbor's order, the rest on the south edge | held: the views check compares the LEF's pins with `floorplan/pin_order` pin by pin (19 of 19 checks passed) |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 29 checks passed, 5 not applicable |
 
 Power, IR drop and every path through the SRAMs are estimates, because the fakeram7_64x256 views are typical only and carry no layout.
+
+## Release 1.0
+
+Release 1.0 is commit **bf19e68**: the frozen RTL, the flow, the constraints, the sign-off configuration and the hand-off views' generator.
+Its release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone with an empty build folder and an empty HOME, gave **SIGNOFF PASS** twice with equal figures (release runs 1 and 2, [runs/release-1-whole-run.rst](runs/release-1-whole-run.rst) and [runs/release-2-whole-run.rst](runs/release-2-whole-run.rst)), with all 6 own checks and all 19 views checks passed.
+The commits after it add records, documents and the record scripts and targets (`report-*`, `drc-*`), and the pending row of the DRC coverage; whole sign-off run 4 with the release bars on commit 8c24819 ([runs/signoff-4-after-release.rst](runs/signoff-4-after-release.rst)) rebuilt the same DEF, the same GDS but for its dates, and the same views byte for byte.
+
+Where each view comes from (`make views`, into `build/views`; the integration notes' section Views has the table): the GDS is the flow's final merge, the LEF the router's abstract of the final database, the netlist and SPEF the final layout's, the Liberty at SS and at FF the timer's model of the final layout in a session with only that corner loaded, the SDC of each mode the mode's constraints with every port delay resolved to a number, the pin order `floorplan/pin_order` unchanged, and the power report the three loads of `make check-power`.
+
+Closed for the release:
+
+- every target of the table above, signed off with the release bars;
+- the hand-off views, their check and the integration notes ([doc/integration.rst](doc/integration.rst)), which give where each view comes from, the clock insertion, the port budgets' reference, scan, resets, supply and power;
+- the closure records: worst paths by class, repair by class and the clock tree ([runs/closure-1-paths-repair-tree.rst](runs/closure-1-paths-repair-tree.rst)).
+
+Open:
+
+- DRC coverage: 13 draws of the sign-off's drc group checked 231 of the die's 384 windows (60.2%), all with no violation, and the sampler reaches the windows over the SRAMs and along the north and south edges too rarely to reach 95% ([runs/drc-1-window-coverage.rst](runs/drc-1-window-coverage.rst)). `signoff/pending` holds the item with a reason starting 'tool:', and the project's own check of the windows never drawn (`make drc-undrawn`) stands in for them.
+- Scan-input hold buffers: 3,016 of the 4,791 hold buffers; stitching the chains by clock-tree leaf after the tree would remove about 2,520 of them. The stitch is unchanged in this release.
+
+Known limitations: the specification's list (section Known limitations) and the integration notes' list, among them the SRAMs' typical-only views, the timing views' lack of power and of a hold arc on `scan_en`, and the shift mode given by its SDC only.
 
 ## RTL freeze
 
@@ -45,9 +67,12 @@ Synthesis, place and route, simulation and the equivalence check use the tools n
 |---|---|
 | `make ci` | the test command: regenerates the test cases, runs the testbench with coverage and mutants under the sign-off command, the flow through detailed routing, the early sign-off run and the floorplan check on the placed design, the layout checks on the routed design, and the equivalence check |
 | `make place`, `make route`, `make final`, `make eco` | the flow up to that stage, in `build/flow` |
-| `make views` | the hand-off views from the final layout: GDS, LEF, Liberty at SS and FF (each written in a session of its own), netlist, SPEF, SDC and the pin order, in `build/views` |
+| `make views` | the hand-off views from the final layout: GDS, LEF, Liberty at SS and FF (each written in a session of its own), netlist, SPEF, an SDC for each mode, the pin order and the power report, in `build/views` |
+| `make check-views` | checks the views against the layout, the netlist, the pin order and flat timing |
 | `make checks` | the project's own checks on the final netlist: scan shift, unknown outputs after reset, SLVT share, clock gating share, power at idle, partial and full load, utilization, skew and insertion delay |
-| `make signoff` | rebuilds the macro from a clean checkout to GDS and runs the whole sign-off and the own checks |
+| `make signoff` | rebuilds the macro from a clean checkout to GDS and runs the whole sign-off, the own checks, the views and their check; `make signoff SIGNOFF_FLAGS=--release` is the release run |
+| `make report-paths`, `report-repair`, `report-tree`, `report-scan-enable` | records of the final layout in `build/reports`: worst paths by class, repair cells by class and scan hops, the clock tree's levels and insertion, and `scan_en` against the clock |
+| `make drc-seeds`, `drc-windows`, `drc-undrawn` | further draws of the sign-off's drc group, the tally of the windows drawn, and the own check of the windows that no draw reached |
 
 `build/` is a link to a folder outside the checkout in a working copy, so that CI and a release run start empty.
 
