@@ -141,13 +141,18 @@ Resets
 ------
 
 Each reset pin is asynchronous to its clock and passes a two-flop synchronizer and one more flop in its own domain, so the top need not time it to the clock; the constraints only bound each raw reset into its synchronizer, ``core_rst_n`` to two core periods and ``ring_rst_n`` to one ring period.
-A reset takes effect once its clock samples it low, so hold it low across at least one rising edge of its clock with the clock running; a core reset shorter than three ring cycles has the limitation listed below.
+A reset takes effect once its clock samples it low, so hold it low across at least one rising edge of its clock with the clock running.
+Keep ``ring_clk`` running and the ring out of reset while the core leaves reset, because the core waits for the ring's configuration, and run ``core_clk`` above 400 MHz whenever ``ring_rst_n`` can fall.
+At power-on hold ``ring_rst_n`` low for at least three ring cycles with both clocks running.
 If ``core_rst_n`` is low at rising edge ``k``, every ready output and ``res_valid`` is low from edge ``k + 2``; if it is high again at edge ``m``, the core leaves reset at edge ``m + 2`` and the ready outputs can rise from edge ``m + 3``.
 
 Restart rule for neighbors: a core reset alone empties the slots, the queues and the sorter, drops every block in flight without a result, and clears the error flags and the result count.
 Every neighbor must then discard its partial blocks and restart its stream at block 0 in slot 0, and the template slot restarts at 0.
-The ring keeps its configuration, and the core takes it again through one forced transfer about three core cycles after the reset ends.
-A ring reset alone returns the configuration to its reset values, with which the unit runs without any ring access, and traffic on the core interfaces continues; the ring ignores its controls for three ring cycles after its synchronized reset ends.
+The ring keeps its configuration and sends it again on its own, and the core loads only a transfer that it sees after the reset has ended.
+Until then ``desc_ready`` stays low and the status shows run = 0, while window writes and template beats are taken.
+The ring's configuration is in force no later than four ``ring_clk`` periods plus four ``core_clk`` periods after edge ``m + 3``, 43 ns at the specified clocks, and a ring write made meanwhile is applied in order, the last one in force.
+In release 1.0 (commit bf19e68) the core instead took the configuration in the first cycle after the reset, with the limitation that the specification lists.
+A ring reset alone returns the configuration to its reset values, with which the unit runs without any ring access, and traffic on the core interfaces continues; the ring ignores its controls for three ring cycles after its synchronized reset ends, and a status read up to edge ``m + 10`` can return 0.
 The interface document's section Resets gives the exact edges.
 
 Power
@@ -174,4 +179,4 @@ Known limitations
 * The sign-off's DRC draws a fifth of the die's 10 um windows in each run; the windows that no draw reached are listed in ``runs/drc-1-window-coverage.rst``.
 * The timing views have no power and no hold arc on ``scan_en``, and the shift mode is given by its SDC only.
 * 3,016 of the 4,791 hold buffers sit on scan inputs between leaves of the clock tree; stitching the chains by leaf would remove about 2,520 of them, and the stitch is unchanged in this release (``runs/closure-1-paths-repair-tree.rst``).
-* The specification's known limitations hold as listed there: only 16 lanes are built, small blocks give a result about every ten cycles, and a core reset shorter than three ring cycles can leave a wrong configuration for up to two core cycles.
+* The specification's known limitations hold as listed there: only 16 lanes are built, small blocks give a result about every ten cycles, and, in release 1.0 only, a core reset shorter than three ring cycles can leave a wrong configuration for up to two core cycles.

@@ -219,7 +219,7 @@ At a rising edge of ``ring_clk``:
 Bits       Name            Reset  Meaning
 =========  ==============  =====  ======================================================
 [0]        run             1      descriptors are accepted while 1
-[1]        clear_errors    0      the error flags are held at 0 while 1
+[1]        clear_errors    0      the error flags are held at 0 while 1 is in force in the core
 =========  ==============  =====  ======================================================
 
 The status is read only.
@@ -256,12 +256,27 @@ The ring domain behaves in the same way on ``ring_clk``.
 A core reset alone empties the slots, the queues and the sorter, drops every block in flight without a result, and clears the error flags and the result count.
 Block numbering restarts at block 0 in slot 0, and the template slot restarts at 0.
 Every neighbor must discard its partial blocks and restart its stream at block 0 in slot 0.
-The ring keeps its configuration, and the core takes it again through one forced transfer about three core cycles after the reset ends.
+The ring keeps its configuration, and the core takes it again by a complete handshake that the ring starts on its own:
 
-A ring reset alone clears the ring register, returns the configuration to its reset values, which let the unit run without any ring access, and the core takes them through one forced transfer.
+* The core's configuration register loads only on a request toggle whose synchronizer output changes at edge ``m + 3`` or later, so the earliest load is at edge ``m + 4``. A transfer that the synchronizer showed earlier is acknowledged without a load.
+* Until that load the register holds its reset values (run = 1, clear_errors = 0), but descriptors wait: ``desc_ready`` stays low and a status read shows run = 0. Window writes and template beats are taken, and since clear_errors is 0, a template error in this window sets ``err_template`` until a clear_errors = 1 from the ring is in force.
+* From the start of the core reset until that load, the ring sends its current configuration again once every handshake round trip, about three ring cycles, with no ring write.
+* The ring's configuration is in force no later than four ``ring_clk`` periods plus four ``core_clk`` periods after edge ``m + 3``, 43 ns at the specified clocks, if the ring is out of reset and ``ring_clk`` runs.
+* A ring write made during the core reset or before the configuration is in force is carried by the next transfer. The last value written is the one in force, and values apply in the order written, though an intermediate one can be skipped.
+
+A ring reset alone clears the ring register, returns the configuration to its reset values, which let the unit run without any ring access, and the core takes them.
+If the request toggle was 1 when the ring reset began and the core is out of reset, the reset's own change of the toggle carries the reset values at once, and the forced transfer after the reset carries them again; otherwise the core takes them once the ring leaves reset.
+During a ring reset the configuration that the core applies therefore depends on whether the ring had made an odd or even number of transfers before it, and only after the ring reset is the outcome the same.
 Traffic on the core interfaces continues.
 The ring ignores ``ring_shift``, ``ring_capture`` and ``ring_update`` for three ring cycles after its synchronized reset ends.
 If ``ring_rst_n`` is high again at rising edge ``m`` of ``ring_clk``, the ring leaves reset at edge ``m + 2``, controls at edges ``m + 3`` to ``m + 5`` are ignored, and the first control taken is the one at edge ``m + 6``.
+The ring holds the status acknowledge at 0 through the reset and the hold-off, and takes up the core's request without a load at edge ``m + 6``.
+Its status copy is 0 from the ring reset until the first status transfer that the core starts after that, so a capture up to edge ``m + 10`` can read a status of 0, and a capture from edge ``m + 11`` on reads a word that the core sent after the hold-off.
+Hold ``ring_rst_n`` low for at least three ring cycles at power-on, with both clocks running, so that the status handshake, which has no reset in the core, starts from known values.
+
+If both resets are asserted, in either order, the core takes the ring's configuration once both have ended, by the rules above.
+With the ring held in reset after a core reset, descriptors wait until the ring's reset values arrive.
+These rules hold with ``core_clk`` above 400 MHz, as the specification's section on clocks and resets requires whenever a ring reset can be asserted.
 
 West edge pin order
 -------------------

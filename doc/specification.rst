@@ -118,7 +118,14 @@ Clocks, resets and test
 ``core_clk`` times everything except the ring segment, which runs on ``ring_clk`` at 100 MHz, asynchronous to the core.
 The configuration crosses from the ring to the core, and the status from the core to the ring, by toggle handshakes with two-flop synchronizers.
 The data of each handshake is held stable from the toggle until the acknowledge returns, so it is captured only when the synchronized toggle says it is stable.
-Each reset forces one transfer, so that the outcome never depends on the number of earlier updates.
+Each reset forces a transfer, so that the outcome never depends on the number of earlier updates.
+
+A core reset sets a need flag in the core, which crosses to the ring through a third synchronizer.
+While the flag is set the ring repeats its current configuration once every handshake round trip, and the core acknowledges each transfer but loads only one whose request toggle its synchronizer shows after the reset has ended, which then clears the flag.
+Descriptors wait while the flag is set, so the unit never runs on a configuration that the ring did not send after the reset.
+A ring reset holds the status acknowledge at 0 until the ring's hold-off after the reset has ended, and the ring then takes the pending status request into its acknowledge without a load, so the first status word that it loads is one that the core sent after the reset.
+A ring reset changes the configuration word and its request without regard to the handshake, which is safe only while the core loads within one ring period of a request toggle.
+``core_clk`` must therefore run above 400 MHz, four of its periods within one ``ring_clk`` period, whenever a ring reset can be asserted.
 
 Each reset input passes a two-flop synchronizer and one more flop, and that last flop is the domain's synchronous reset.
 The ready outputs and ``res_valid`` are cleared already by the synchronizer's output, one cycle earlier, so they are low during the whole of the domain's reset and no transfer can be taken into logic in reset.
@@ -182,7 +189,7 @@ These follow from the design as built and are not covered by a target:
 
 * Only 16 lanes are built and verified, so the parameter ``LANES`` has no tested value of 8.
 * A block of four issue cycles (8x8, one hypothesis) takes 20 cycles from acceptance to result, and at most two descriptors wait for their result, so a stream of such blocks gets one result about every ten cycles rather than every four.
-* After a core reset shorter than three ring cycles, a configuration transfer that the ring starts just before the reset ends can be captured in the core while its word is still changing. The transfer's own toggle captures the word again within two core cycles, so the core holds a wrong configuration for at most those cycles.
+* In release 1.0 (commit bf19e68) only: after a core reset shorter than three ring cycles, a configuration transfer that the ring starts just before the reset ends can be captured in the core while its word is still changing. The transfer's own toggle captures the word again within two core cycles, so the core holds a wrong configuration for at most those cycles. Release 1.1 removes this by functional ECO 1, which gives the core reset the restart rule of the interface document's section Resets.
 * The SRAMs have a typical timing view and no layout, so their timing, power and IR drop are estimates, and DRC and LVS see them as their LEF pins only.
 
 Targets
