@@ -53,8 +53,15 @@ eco: final
 
 # Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for
 # each mode, pin order and power
+# A functional ECO's views come from its own flow variant, with its constraints
+# and testbench (make views-eco1).
 VIEWS_DIR = $(PROJECT_DIR)/build/views
 VIEWS_LOGS = $(VIEWS_DIR)/logs
+VIEWS_VARIANT = base
+VIEWS_RESULTS = $(BUILD_DIR)/results/$(PLATFORM)/$(DESIGN_NAME)/$(VIEWS_VARIANT)
+VIEWS_SDC = $(SDC_FILE)
+VIEWS_MODE_SDC = constraints/lopperon_spu.sdc
+VIEWS_TESTBENCH = tb/lopperon_spu_tb.sv
 VIEWS_THREADS = 4
 VIEW_MODES = func shift
 # The platform also holds a later SIMPLE RVT library at FF, so the libraries
@@ -62,8 +69,8 @@ VIEW_MODES = func shift
 view_libs = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*.lib*)) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 view_sdc = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS='$(call view_libs,$(3))' \
-	VIEW_CONSTRAINTS='constraints/$(1).sdc constraints/lopperon_spu.sdc' VIEW_LEFS='$(CHECK_LEFS)' \
-	VIEW_DEF=$(RESULTS_DIR)/6_final.def VIEW_SPEF=$(RESULTS_DIR)/6_final.spef \
+	VIEW_CONSTRAINTS='constraints/$(1).sdc $(VIEWS_MODE_SDC)' VIEW_LEFS='$(CHECK_LEFS)' \
+	VIEW_DEF=$(VIEWS_RESULTS)/6_final.def VIEW_SPEF=$(VIEWS_RESULTS)/6_final.spef \
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_LOGS) \
 	timeout 1800 openroad -threads 2 -exit -no_splash -no_init flow/views_sdc.tcl 2>&1 \
 	| tee $(VIEWS_LOGS)/sdc_$(1)_$(2).log | grep --line-buffered -e '^views' -e 'rror'; \
@@ -73,20 +80,22 @@ view_sdc = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS='$(call view_libs,$(3))' \
 # The power report is taken from make check-power.
 .PHONY: views check-views $(addprefix views-sdc-,$(VIEW_MODES))
 views:
-	test -f $(RESULTS_DIR)/6_final.odb
+	test -f $(VIEWS_RESULTS)/6_final.odb
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_LOGS)
 	python3 scripts/power_views.py --reports $(CHECK_DIR) --work $(CHECK_DIR)/power \
-		--testbench tb/lopperon_spu_tb.sv --limits signoff/lopperon_spu.limits.toml \
+		--testbench $(VIEWS_TESTBENCH) --limits signoff/lopperon_spu.limits.toml \
 		--out $(VIEWS_DIR)/lopperon_spu_power.rpt
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=8_views_slow \
+		FLOW_VARIANT=$(VIEWS_VARIANT) FLOW_SDC_FILE=$(VIEWS_SDC) \
 		VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) NUM_CORES=$(VIEWS_THREADS)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=8_views_fast \
+		FLOW_VARIANT=$(VIEWS_VARIANT) FLOW_SDC_FILE=$(VIEWS_SDC) \
 		VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) NUM_CORES=$(VIEWS_THREADS)
 	$(MAKE) --no-print-directory -j2 $(addprefix views-sdc-,$(VIEW_MODES))
-	cp $(RESULTS_DIR)/6_final.gds $(VIEWS_DIR)/lopperon_spu.gds
-	cp $(RESULTS_DIR)/6_final.v $(VIEWS_DIR)/lopperon_spu.v
-	cp $(RESULTS_DIR)/6_final.spef $(VIEWS_DIR)/lopperon_spu.spef
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/lopperon_spu.gds
+	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/lopperon_spu.v
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/lopperon_spu.spef
 	cp floorplan/pin_order $(VIEWS_DIR)/pin_order
 
 # The FF session measures the mean clock arrivals, and the SS session then
@@ -97,8 +106,8 @@ $(addprefix views-sdc-,$(VIEW_MODES)): views-sdc-%:
 
 # Check the views against the layout, the netlist and flat timing
 check-views:
-	python3 scripts/check_views.py $(VIEWS_DIR) --def $(RESULTS_DIR)/6_final.def \
-		--pin-order floorplan/pin_order --constraints constraints/lopperon_spu.sdc \
+	python3 scripts/check_views.py $(VIEWS_DIR) --def $(VIEWS_RESULTS)/6_final.def \
+		--pin-order floorplan/pin_order --constraints $(VIEWS_SDC) \
 		--lefs '$(CHECK_LEFS)' --slow-libs '$(call view_libs,SS)' --fast-libs '$(call view_libs,FF)' \
 		--jobs $(VIEWS_THREADS)
 
@@ -107,7 +116,7 @@ signoff-inputs: eco
 	python3 scripts/power_sources.py $(RESULTS_DIR)/6_final.def signoff/power_sources.toml
 
 clean:
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/results $(BUILD_DIR)/logs \
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/results $(BUILD_DIR)/logs $(PROJECT_DIR)/build/eco1 \
 		$(BUILD_DIR)/reports $(BUILD_DIR)/objects $(BUILD_DIR)/placed.png \
 		$(BUILD_DIR)/routed.png
 
@@ -147,22 +156,58 @@ layout-check: eco
 
 # The equivalence check picks its netlist when make starts, so it runs in a
 # make of its own once the flow has written the final layout.
-ci: cases bench early floorplan-check layout-check
+ci: cases bench early floorplan-check layout-check bench-eco1 layout-check-eco1
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(RESULTS_DIR)/6_final.odb
 
-# Rebuild from a clean build to GDS, run the whole sign-off and the own checks,
-# then write and check the hand-off views. A release run adds the sign-off's
-# release bars: make signoff SIGNOFF_FLAGS=--release
+# Functional ECO 1 on the released layout
+include eco/eco1.mk
+
+SIGNOFF_ECO1_RUN = signoff run signoff/lopperon_spu_eco1.toml
+ECO1_CHECK_VARS = CHECK_DIR=$(ECO1_DIR)/checks CHECK_NETLIST=$(ECO1_RESULTS)/6_final.v \
+	CHECK_DEF=$(ECO1_RESULTS)/6_final.def CHECK_SDC=$(ECO1_RESULTS)/6_final.sdc \
+	CHECK_SPEF=$(ECO1_RESULTS)/6_final.spef CHECK_CHAINS=$(ECO1_RESULTS)/scan_chains.txt \
+	CHECK_TESTBENCH=$(ECO1_SRC)/tb/lopperon_spu_tb.sv
+ECO1_VIEW_VARS = VIEWS_VARIANT=eco1 VIEWS_DIR=$(PROJECT_DIR)/build/views_eco1 \
+	VIEWS_SDC=$(ECO1_SRC)/lopperon_spu.sdc VIEWS_MODE_SDC='constraints/lopperon_spu.sdc eco/eco1.sdc' \
+	VIEWS_TESTBENCH=$(ECO1_SRC)/tb/lopperon_spu_tb.sv CHECK_DIR=$(ECO1_DIR)/checks
+
+.PHONY: bench-eco1 layout-check-eco1 checks-eco1 views-eco1 check-views-eco1
+
+# The patched copy's testbench, coverage and mutants, the mutants in the
+# changed module alone
+bench-eco1: eco1-sources
+	$(SIGNOFF_ECO1_RUN) --only lock,design,bench,coverage,mutants --out build/signoff_bench_eco1
+
+# Judge the patched layout as layout-check does, and hold it to its start
+layout-check-eco1: eco1
+	$(SIGNOFF_ECO1_RUN) --only placement,macros,grid,routing,slack,frozen,goals --out build/signoff_layout_eco1
+
+checks-eco1:
+	$(MAKE) --no-print-directory checks $(ECO1_CHECK_VARS)
+
+views-eco1:
+	$(MAKE) --no-print-directory views $(ECO1_VIEW_VARS)
+
+check-views-eco1:
+	$(MAKE) --no-print-directory check-views $(ECO1_VIEW_VARS)
+
+# Rebuild from a clean build to GDS and through ECO 1, run the whole sign-off
+# and the own checks of the release layout and of the ECO's, then write and
+# check the hand-off views from the ECO's layout. A release run adds the
+# sign-off's release bars: make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) clean
 	$(MAKE) signoff-inputs
+	$(MAKE) eco1
 	@status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory check-views || status=1; \
+	$(SIGNOFF_ECO1_RUN) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks-eco1 || status=1; \
+	$(MAKE) --no-print-directory views-eco1 || status=1; \
+	$(MAKE) --no-print-directory check-views-eco1 || status=1; \
 	exit $$status
 
 # Own checks on the final layout
@@ -178,6 +223,7 @@ CHECK_SPEF ?= $(RESULTS_DIR)/6_final.spef
 CHECK_CHAINS ?= $(RESULTS_DIR)/scan_chains.txt
 CHECK_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 CHECK_SRAM_MODEL = $(PROJECT_DIR)/tb/fakeram7_64x256.v
+CHECK_TESTBENCH ?= tb/lopperon_spu_tb.sv
 CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram7_64x256.lef
@@ -213,7 +259,7 @@ check-gating:
 check-power:
 	python3 scripts/check_power.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) \
 		--sdc $(CHECK_SDC) --spef $(CHECK_SPEF) --platform $(PLATFORM_DIR) \
-		--testbench tb/lopperon_spu_tb.sv --sram-model $(CHECK_SRAM_MODEL) \
+		--testbench $(CHECK_TESTBENCH) --sram-model $(CHECK_SRAM_MODEL) \
 		--work $(CHECK_DIR)/power --reports $(CHECK_DIR)
 
 check-clocks:

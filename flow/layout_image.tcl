@@ -22,4 +22,9 @@ if {$::env(LAYOUT_VIEW) eq "placed"} {
 } else {
   lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
 }
-save_image -resolution 0.15 {*}$options $::env(LAYOUT_IMAGE)
+# Draw at 0.15 um a pixel unless a coarser picture is asked for
+set resolution 0.15
+if {[info exists ::env(LAYOUT_RESOLUTION)]} {
+  set resolution $::env(LAYOUT_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(LAYOUT_IMAGE)
