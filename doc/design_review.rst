@@ -79,3 +79,85 @@ The last column names the testbench run (``+test=NAME``) or the flow run that co
      - medium
      - The ready flops and ``res_valid`` are cleared from the synchronizer's output, and the rest of the domain one flop later; that later flop defines the domain's reset, and the stated lag counts it.
      - run ``core_reset``
+
+Functional ECO 1
+----------------
+
+The change to the configuration crossing for release 1.1 was reviewed twice before its patch was written, each time by a reviewer who had only the specification's section on clocks and resets, the interface document's sections on the ring and on resets, and the proposed change.
+The first review found E1 to E6, and the revised change was reviewed again (E7 to E13).
+Runs named here are those of the patched testbench (``eco/tb.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Power-on with the core's status request at 1 and its acknowledge synchronizer at 0: the core never loads its status word, and the ring loads that power-on word at its first edge out of reset, so a read at edge ``m + 6`` returns a word that the core never sent.
+     - medium
+     - The ring takes the pending request into its acknowledge without a load at its first edge after the hold-off (see E7), so its first load is a word that the core has just sent.
+     - run ``status_reset``
+   * - E2
+     - With clear_errors = 1 in the ring, nine template beats right after a one-cycle core reset set ``err_template`` before the configuration has crossed, against the proposal's claim that the flags stay clear.
+     - low
+     - The claim is withdrawn: the interface document says that clear_errors holds its reset value 0 until the configuration is in force, and the ring table says the flags are held at 0 while 1 is in force in the core.
+     - run ``status_reset`` (template errors in the window)
+   * - E3
+     - A core reset of 1 us makes the ring send the configuration 34 times, against "each reset forces one transfer".
+     - low
+     - The texts say that the ring repeats the transfer once every handshake round trip until the core has loaded it.
+     - run ``core_reset_sweep`` (long reset)
+   * - E4
+     - The proposal's rule both loaded and ignored a toggle shown at edge ``m + 3``.
+     - low
+     - The rule names the edge at which the synchronizer output changes: ``m + 3`` or later loads, ``m + 2`` or earlier is acknowledged without a load.
+     - crossing assertion (a) in every run
+   * - E5
+     - A ring reset that begins with the request toggle at 1 sends the reset values at once, and the core loads twice.
+     - low
+     - Stated in the interface document, with the dependence on the parity of earlier transfers (E10).
+     - run ``ring_reset``
+   * - E6
+     - At a core clock of 250 MHz a ring reset one ring cycle after a transfer start changes ``cfg_xfer_q`` at the core's load edge, and the status word can change at a ring capture edge.
+     - low
+     - The specification requires ``core_clk`` above 400 MHz whenever a ring reset can be asserted.
+     - not simulated: the testbench runs the specified clocks only
+   * - E7
+     - A ring reset of exactly one ring edge, at one phase in three, clears the status acknowledge just after the core has toggled, so the core loads again and three toggles are in flight after the reset. At 290 MHz the ring then loads a mix of two words, and at 1.35 GHz the data stays correct only by a margin that nothing constrains.
+     - medium
+     - The ring holds the status acknowledge at 0 through the reset and the three-cycle hold-off, and takes up the request without a load at the first edge after it. Status reads up to edge ``m + 10`` can return 0.
+     - run ``status_reset`` (one-edge ring resets over the handshake's phase), crossing assertion (b)
+   * - E8
+     - Holding the core in reset across a ring reset does not make a slow core clock safe: at 300 MHz the ring started transfers that the core had not acknowledged.
+     - low
+     - The exception is dropped; ``core_clk`` must run above 400 MHz whenever a ring reset can be asserted.
+     - not simulated: the testbench runs the specified clocks only
+   * - E9
+     - With the ring reset beginning during a core reset, descriptors wait for the whole ring reset, not "at once".
+     - low
+     - The interface document says that the reset values arrive at once only if the core is out of reset when the ring reset begins.
+     - run ``core_reset_sweep`` (both resets)
+   * - E10
+     - During a ring reset the configuration that the core applies depends on whether the ring had made an odd or even number of transfers, as in release 1.0.
+     - low
+     - Stated in the interface document; after the ring reset the outcome is the same either way.
+     - run ``ring_reset`` (each reset after an even and an odd number of updates)
+   * - E11
+     - From all X, a ring reset of one or two edges, or one with ``core_clk`` stopped, leaves the status handshake X in four-state simulation.
+     - low
+     - The interface document and the integration notes ask for ``ring_rst_n`` low for at least three ring cycles at power-on with both clocks running.
+     - four-state runs of the testbench (Poppy) and ``make check-unknowns``
+   * - E12
+     - The first status read after a ring reset could return a word loaded a ring cycle before the reset.
+     - low
+     - Removed by the fix of E7: the first word loaded after the hold-off is one that the core sent after it.
+     - run ``status_reset``
+   * - E13
+     - The ring table said the error flags are held at 0 while clear_errors is 1, which the window after a core reset breaks.
+     - low
+     - The ring table now says while 1 is in force in the core.
+     - run ``status_reset`` (template errors in the window)

@@ -87,6 +87,7 @@ That generator is an xorshift in the testbench, so gaps and stalls fall on the s
 The testbench carries its own ``timescale`` of 1 ns / 1 ps.
 Where the simulator warns that the RTL has none, give it the same timescale as a default.
 Each run takes under a second in Verilator, and all twelve take about three seconds.
+The patched testbench of release 1.1 builds the same way from ``build/eco1/src`` after ``make eco1``.
 
 Runs
 ----
@@ -137,6 +138,46 @@ Run                         What it checks
 ==========================  ============================================================================================
 
 Every run stops with a miss if a wait for results exceeds its cycle budget, and a watchdog ends the run after 200 us of simulated time.
+
+Release 1.1 (functional ECO 1)
+------------------------------
+
+Release 1.1 changes the two clock-domain crossings of the ring, so its testbench is the one above with ``eco/tb.patch`` applied, which ``make eco1`` does in a copy in ``build/eco1/src``.
+The patched testbench adds two runs and checks bound to the crossings, and the sign-off configuration ``signoff/lopperon_spu_eco1.toml`` runs it on the patched RTL.
+
+============================  ==========================================================================================
+Run                           What it checks
+============================  ==========================================================================================
+``+test=core_reset_sweep``    The failing case of the released crossing: with ``run`` 1 and ``clear_errors`` 0 in force,
+                              a core reset of one cycle, timed so that a ring write of ``run`` 0 and ``clear_errors`` 1
+                              changes the transfer word 147 ps before edge ``m + 3``. Edge ``m + 3`` is then swept over
+                              most of a ring period in steps of half a core period, for resets of 1, 2, 14 and 41
+                              cycles in both directions of change. Further cases write three updates one ring cycle
+                              apart in the window after the reset and across the end of a longer one, read the status
+                              inside a long reset, assert both resets in either order, and make blocks resident before
+                              the configuration has crossed.
+``+test=status_reset``        The status crossing after a ring reset. A power-on state in which the core's status
+                              request is 1, its acknowledge synchronizer 0 and its status word one that it never loaded
+                              (5a5a), deposited at time 0 and again inside both resets, with captures from ``m + 6`` to
+                              ``m + 14``. Ring resets of one ring edge at each of the three edges of the status
+                              handshake, with captures from ``m + 6`` to ``m + 11``. Nine template beats in the window
+                              after a core reset, with ``clear_errors`` 1 in the ring.
+============================  ==========================================================================================
+
+These checks run in every run of the patched testbench:
+
+* (a) The configuration register loads only at a core edge at which the synchronized request differs from its value at the edge before, and the core was out of reset at that edge before.
+* (b) The transfer word is stable for one core period before and after every edge at which the configuration register loads it, and the status word likewise around every ring edge at which the ring's status copy loads it. When (b) fails for the configuration, the testbench writes into the register the mix of the two words that the ring never sent (``11`` for a change from ``01`` to ``10``), as a flop that samples a changing word may resolve, so that the ports show the fault.
+* (c) After a core reset, the first load comes within four ``ring_clk`` periods plus four ``core_clk`` periods of edge ``m + 3`` (or of the end of a ring reset, if later), and carries a value that the ring held at or after edge ``m + 3``. Loads follow the order in which the ring held the values.
+* (d) The ring's status copy loads only a word that the core loaded after the ring's hold-off ended.
+* ``desc_ready`` stays low after a core reset until one cycle after the first configuration load.
+* A status read returns 0 with a capture up to edge ``m + 10`` after a ring reset, and otherwise only a word that the core loaded after the hold-off and before the capture. A status read between a core reset and the first load shows ``run`` 0 and ``clear_errors`` 0, or a value that has crossed.
+* The error flags are 0 after every core edge at which ``clear_errors`` is 1 in the core.
+
+Each check was seen to fail on a bad input: (a), (b), (c), (d), the ``desc_ready`` hold and the status read on the released RTL with the testbench patch alone (``runs/eco1-1-failing-cases.rst``); (a) also on a copy without the live flag, (c) on one whose ring does not send again after a core reset, (d) and the status read on the first draft of the patch, whose ring took up the status request during its hold-off, and the flag check on a copy whose clear ignores ``clear_errors``.
+On the patched RTL every run of the list above and both new runs pass in Verilator and in Poppy, and across 186 core resets the slowest crossing took 30.4 ns from edge ``m + 3``.
+The runs use the specified clocks only, so the limits at slower core clocks (the design review's E6 and E8) are not simulated.
+The bit mix of (b) is written only when both configuration bits change, and a bit that goes metastable is not modelled.
 
 The two reset runs pace their blocks (one every 150 or 260 cycles), so that the traffic lasts through the ring accesses and every reset finds a block in the engine.
 A handshake across the clock domains may toggle on every update or only when the configuration changes.

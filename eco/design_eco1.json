@@ -59,7 +59,9 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=collide",
-      "+test=sequence"
+      "+test=sequence",
+      "+test=core_reset_sweep",
+      "+test=status_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -157,8 +157,21 @@ proc copy_cone {net} {
   if {[dict exists $net_map $net]} {
     return [dict get $net_map $net]
   }
+  # Read an input port behind the buffer that the flow put at it, because the
+  # sign-off wants a buffer between every port and its logic
   if {$net in $netlist_ports} {
     set mapped [[$block findBTerm $net] getNet]
+    foreach iterm [$mapped getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal]} {
+            set mapped [$output getNet]
+          }
+        }
+        break
+      }
+    }
     dict set net_map $net $mapped
     return $mapped
   }

@@ -28,7 +28,7 @@ except = [
 reason = "the gates _11633_ to _11642_, rebuffer544, rebuffer546 and the listed u_ring gates formed the release's cones of the changed points (the data of desc_ready, u_ring.st_xfer_q[0], cfg_core_q, cfg_ack_q, cfg_req_q and st_ack_q, and the enables of u_cg_status_ring and u_cg_cfg_xfer), and were removed once the patched cones replaced them; cfg_req_seen_q is the register that the patch removes, a sink of core_clk; cfg_need_q and cfg_live_q are new sinks of core_clk, and st_live_q and the two stages of u_cfg_need_sync new sinks of ring_clk"
 
 # Goals of the ECO
-# eqcheck between the release's synthesized netlist and the patched one finds
+# The equivalence check between the release's synthesized netlist and the patched one finds
 # 9 changed pins of the release: the data of desc_ready, u_ring.st_xfer_q[0],
 # cfg_core_q[1:0], cfg_ack_q, cfg_req_q and st_ack_q, and the enables of
 # u_cg_status_ring and u_cg_cfg_xfer. The patch adds 5 registers (cfg_need_q,
@@ -65,11 +65,8 @@ max = 205
 # Mutants
 # The patch changes spu_ring alone. The other modules are those of release 1.0,
 # whose own configuration draws its mutants over every module, so here they are
-# simulated as written and the draw falls in spu_ring.
-[[mutants.keep]]
-module = "lopperon_spu"
-reason = "unchanged from release 1.0, where the release configuration draws mutants in it"
-
+# simulated as written and the draw falls in spu_ring and in the top, which
+# the sign-off does not let a configuration keep.
 [[mutants.keep]]
 module = "spu_hypothesis"
 reason = "unchanged from release 1.0, where the release configuration draws mutants in it"
