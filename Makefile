@@ -178,9 +178,10 @@ ECO1_VIEW_VARS = VIEWS_VARIANT=eco1 VIEWS_DIR=$(PROJECT_DIR)/build/views_eco1 \
 bench-eco1: eco1-sources
 	$(SIGNOFF_ECO1_RUN) --only lock,design,bench,coverage,mutants --out build/signoff_bench_eco1
 
-# Judge the patched layout as layout-check does, and hold it to its start
+# Judge the patched layout as layout-check does, with the port buffers, and
+# hold it to its start. Its goals need the bench figures of a whole run.
 layout-check-eco1: eco1
-	$(SIGNOFF_ECO1_RUN) --only placement,macros,grid,routing,slack,frozen,goals --out build/signoff_layout_eco1
+	$(SIGNOFF_ECO1_RUN) --only placement,macros,grid,routing,slack,electrical,frozen --out build/signoff_layout_eco1
 
 checks-eco1:
 	$(MAKE) --no-print-directory checks $(ECO1_CHECK_VARS)

@@ -69,11 +69,12 @@ $(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_POINTS) $(ECO1_SDC) eco/eco1.tcl | $(RELEAS
 		ECO_START_SPEF=$(RELEASE_RESULTS)/6_final.spef ECO_START_CHAINS=$(RELEASE_RESULTS)/scan_chains.txt
 	test -f $@
 
+# The picture is drawn at 0.4 um a pixel, a few hundred kB for the README.
 $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_1_fill.odb
 	$(ECO1_ORFS) do-6_report do-gds
 	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
 	$(call stage_report,6_final) FLOW_VARIANT=eco1
-	LAYOUT_VIEW=routed LAYOUT_DEF=$(ECO1_RESULTS)/6_final.def LAYOUT_IMAGE=$(ECO1_DIR)/routed.png \
+	LAYOUT_VIEW=routed LAYOUT_RESOLUTION=0.4 LAYOUT_DEF=$(ECO1_RESULTS)/6_final.def LAYOUT_IMAGE=$(ECO1_DIR)/routed.png \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/layout_image.tcl
 
 # Check the chains of the patched netlist

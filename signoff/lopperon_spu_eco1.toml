@@ -88,10 +88,6 @@ module = "spu_sorter"
 reason = "unchanged from release 1.0, where the release configuration draws mutants in it"
 
 [[mutants.keep]]
-module = "spu_sram_64x256"
-reason = "unchanged from release 1.0, where the release configuration draws mutants in it"
-
-[[mutants.keep]]
 module = "spu_sync"
 reason = "unchanged from release 1.0, where the release configuration draws mutants in it"
 
