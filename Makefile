@@ -156,7 +156,7 @@ layout-check: eco
 
 # The equivalence check picks its netlist when make starts, so it runs in a
 # make of its own once the flow has written the final layout.
-ci: cases bench early floorplan-check layout-check bench-eco1 layout-check-eco1
+ci: cases bench early floorplan-check layout-check bench-eco1 check-crossings-eco1 layout-check-eco1
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(RESULTS_DIR)/6_final.odb
 
 # Functional ECO 1 on the released layout
@@ -184,7 +184,22 @@ layout-check-eco1: eco1
 	$(SIGNOFF_ECO1_RUN) --only placement,macros,grid,routing,slack,electrical,frozen --out build/signoff_layout_eco1
 
 checks-eco1:
-	$(MAKE) --no-print-directory checks $(ECO1_CHECK_VARS)
+	@status=0; \
+	$(MAKE) --no-print-directory check-crossings-eco1 || status=1; \
+	$(MAKE) --no-print-directory checks $(ECO1_CHECK_VARS) || status=1; \
+	exit $$status
+
+# The ring crossing cases with the checker that reaches into u_ring, which the
+# sign-off's bench may not do. CROSSINGS_RTL=rtl runs them on release 1.0's
+# RTL, where they fail.
+CROSSINGS_RTL ?= $(ECO1_SRC)/rtl
+CROSSINGS_TESTS = core_reset_sweep status_reset core_reset ring_reset
+.PHONY: check-crossings-eco1
+check-crossings-eco1: eco1-sources
+	python3 scripts/check_crossings.py --rtl $(CROSSINGS_RTL) \
+		--bench $(ECO1_SRC)/tb/lopperon_spu_tb.sv $(ECO1_SRC)/tb/ring_crossing_checks.sv \
+		--models $(CHECK_MODELS) --sram-model $(CHECK_SRAM_MODEL) --tests $(CROSSINGS_TESTS) \
+		--work $(ECO1_DIR)/checks/crossings
 
 views-eco1:
 	$(MAKE) --no-print-directory views $(ECO1_VIEW_VARS)

@@ -59,9 +59,7 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=collide",
-      "+test=sequence",
-      "+test=core_reset_sweep",
-      "+test=status_reset"
+      "+test=sequence"
     ],
     "timescale": "1ns/1ps"
   },

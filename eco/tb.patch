@@ -1,10 +1,10 @@
 Functional ECO 1 testbench: the failing cases of the configuration crossing after a core
 reset (+test=core_reset_sweep) and of the status crossing after a ring reset
-(+test=status_reset), with checks bound to both crossings. Applied by make eco1 to a
-copy of tb/.
+(+test=status_reset), with the checks of both crossings in a module bound to the
+testbench (tb/ring_crossing_checks.sv). Applied by make eco1 to a copy of tb/.
 
---- a/tb/lopperon_spu_tb.sv	2026-12-22 21:55:32.945842230 +0000
-+++ b/tb/lopperon_spu_tb.sv	2026-12-22 21:55:32.948871864 +0000
+--- a/tb/lopperon_spu_tb.sv	2026-12-22 22:26:45.039252662 +0000
++++ b/tb/lopperon_spu_tb.sv	2026-12-22 22:26:45.042206493 +0000
 @@ -12,6 +12,14 @@
    localparam longint NEVER = 64'sd1 << 60;
    localparam int ALL_BLOCKS = -2;
@@ -20,7 +20,7 @@ copy of tb/.
  
    // Ports
    logic         core_clk = 1'b0;
-@@ -113,6 +121,27 @@
+@@ -113,6 +121,34 @@
    always @(posedge core_clk) edge_num <= edge_num + 1;
    always @(posedge ring_clk) ring_edge <= ring_edge + 1;
  
@@ -45,10 +45,17 @@ copy of tb/.
 +    return ring_edge_ps + (number - ring_edge) * RING_PERIOD_PS;
 +  endfunction
 +
++  // Bound of the configuration crossing in core edges, rounded up
++  function automatic longint config_bound_edges();
++    longint bound_ps;
++    bound_ps = CONFIG_BOUND_PERIODS * (RING_PERIOD_PS + longint'(period_ps));
++    return (bound_ps + longint'(period_ps) - 1) / longint'(period_ps);
++  endfunction
++
    // Misses and the end of a run
    int misses = 0;
  
-@@ -288,6 +317,11 @@
+@@ -288,6 +324,18 @@
    longint reset_k = 1;
    longint reset_m = NEVER;
  
@@ -57,10 +64,17 @@ copy of tb/.
 +  int     window_words = 0;
 +  int     template_beats = 0;
 +
++  // Set by the crossing checks when they are bound. Without them every ring edge counts as a
++  // status capture, and the configuration counts as in force at the bound.
++  bit     crossing_checker = 1'b0;
++  bit     status_capture_next = 1'b1;
++  int     state_requests = 0;
++  longint template_error_edge = -1;
++
    // Outputs as they stood at the last edge
    logic        p_win_ready = 1'b0;
    logic        p_tpl_ready = 1'b0;
-@@ -486,6 +520,7 @@
+@@ -486,6 +534,7 @@
      if (win_xfer) begin
        if (w_item) begin
          if (win_last) win_last_edge[w_blk] = e;
@@ -68,7 +82,7 @@ copy of tb/.
          w_pos++;
          if (w_pos == blk_words[data_of(w_blk)]) begin
            w_pos = 0;
-@@ -499,6 +534,7 @@
+@@ -499,6 +548,7 @@
      if (tpl_xfer) begin
        if (t_item) begin
          if (tpl_last) tpl_last_edge[t_blk] = e;
@@ -76,16 +90,16 @@ copy of tb/.
          t_pos++;
          if (t_pos == blk_beats[data_of(t_blk)]) begin
            t_pos = 0;
-@@ -577,6 +613,8 @@
+@@ -577,6 +627,8 @@
      if (outstanding > 2) miss($sformatf("%0d results outstanding", outstanding));
      if (streams_on && desc_ready && outstanding >= 2)
        miss($sformatf("desc_ready after edge %0d with two results outstanding", e));
-+    if (desc_ready && (config_edge < 0 || e <= config_edge))
-+      miss($sformatf("desc_ready after edge %0d before the configuration crossed after the core reset", e));
++    if (desc_ready && reset_m != NEVER && e > reset_m + 2 && e <= reset_m + 4)
++      miss($sformatf("desc_ready after edge %0d, before the earliest configuration load at edge m + 4", e));
      if (streams_on && desc_ready && d_blk < MAX_SENT
          && (d_blk >= ep_end || win_last_edge[d_blk] < 0 || e + 1 < win_last_edge[d_blk] + 2))
        miss($sformatf("desc_ready after edge %0d before the windows of block %0d are complete", e, d_blk));
-@@ -603,6 +641,7 @@
+@@ -603,12 +655,16 @@
        reset_active = 1'b1;
        reset_k = e + 1;
        reset_m = NEVER;
@@ -93,245 +107,39 @@ copy of tb/.
        streams_on = 1'b0;
        note($sformatf("core reset low from edge %0d", reset_k));
      end else if (reset_release_req && reset_active) begin
-@@ -648,6 +687,303 @@
+       reset_release_req = 1'b0;
+       core_rst_n = 1'b1;
+       reset_m = e + 1;
++      window_words = 0;
++      template_beats = 0;
++      if (!crossing_checker) config_edge = reset_m + 3 + config_bound_edges();
+       note($sformatf("core reset high from edge %0d", reset_m));
+     end
+ 
+@@ -648,6 +704,56 @@
      if (ring_out !== seen) miss("ring_out changed between ring edges");
    end
  
-+  // Ring configurations in the order written, and the one that the core loaded last
++  // Ring configurations in the order written
 +  logic [1:0] ring_history [$];
-+  int         history_loaded = 0;
 +
-+  // Crossing state
-+  logic        crossing_reset = 1'bx;
-+  logic        crossing_request = 1'bx;
-+  logic        crossing_ring_reset = 1'bx;
-+  bit          crossing_open = 1'b0;
-+  bit          crossing_held = 1'b0;
-+  longint      crossing_edge = 0;
-+  longint      crossing_start_ps = 0;
-+  int          crossing_from = 0;
-+  int          crossing_misses = 0;
-+  longint      config_load_ps = -NEVER;
-+  longint      config_load_edge = 0;
-+  longint      transfer_change_ps = -NEVER;
-+  logic [1:0]  transfer_old = 2'bxx;
-+  logic [1:0]  transfer_word = 2'bxx;
-+  bit          mix_pending = 1'b0;
-+  logic [1:0]  mix_word = 2'b00;
-+  longint      status_load_ps = -NEVER;
-+  longint      status_load_edge = 0;
-+  longint      status_change_ps = -NEVER;
-+  logic [14:0] status_word = 'x;
-+
-+  // Status words that the core loaded after the hold-off of the last ring reset
-+  logic [14:0] sent_words [$];
-+  longint      sent_ps [$];
-+  bit          status_load_due = 1'b0;
-+  longint      status_xfer_ps = -NEVER;
++  // Ring resets and status reads, as seen at the ports
 +  bit          status_checked = 1'b0;
 +  bit          ring_low = 1'b0;
 +  int          ring_resets = 0;
 +  longint      ring_fence_edge = -1;
 +  longint      ring_high_edge = -NEVER;
-+  longint      holdoff_end_ps = -NEVER;
-+  bit          holdoff_missed = 1'b0;
 +  longint      read_edge = -1;
 +  longint      read_ps = 0;
 +  int          read_resets = 0;
-+  bit          clear_in_force = 1'b0;
++  int          status_reads = 0;
++  logic [14:0] read_word = '0;
 +
-+  task automatic crossing_miss(string text);
-+    crossing_misses++;
-+    miss({"crossing: ", text});
-+  endtask
-+
-+  function automatic longint distance_ps(longint first, longint second);
-+    return first > second ? first - second : second - first;
-+  endfunction
-+
-+  function automatic string bound_start();
-+    if (crossing_start_ps > core_edge_time(crossing_edge)) return "the ring reset ended";
-+    return "edge m + 3";
-+  endfunction
-+
-+  function automatic string before_after(longint change_ps, longint load_ps);
-+    if (change_ps < load_ps) return $sformatf("%0d ps before", load_ps - change_ps);
-+    return $sformatf("%0d ps after", change_ps - load_ps);
-+  endfunction
-+
-+  // Last ring edge at or before the given time, also where this time step has not yet updated
-+  // ring_edge_ps
-+  function automatic longint ring_edge_before(longint t);
-+    longint last;
-+    last = ring_edge_ps;
-+    while (last + RING_PERIOD_PS <= t) last += RING_PERIOD_PS;
-+    return last;
-+  endfunction
-+
-+  // Take each changing bit from a different word, with run from the word in which it is 1,
-+  // because that mix lets descriptors in. One changing bit gives no word that the ring never sent.
-+  function automatic bit changing_mix(logic [1:0] old_word, logic [1:0] new_word, output logic [1:0] mix);
-+    mix = new_word;
-+    if (old_word[0] == new_word[0] || old_word[1] == new_word[1]) return 1'b0;
-+    mix = {old_word[0] ? new_word[1] : old_word[1], 1'b1};
-+    return 1'b1;
-+  endfunction
-+
-+  function automatic int history_find(int first, logic [1:0] word);
-+    for (int i = first; i < ring_history.size(); i++) if (ring_history[i] == word) return i;
-+    return -1;
-+  endfunction
-+
-+  // Configuration loads, sampled at each core edge
-+  always @(posedge core_clk) begin : config_crossing
-+    longint t, number, bound_ps;
-+    logic reset_now, request_now, ring_reset_now;
-+    logic [1:0] word;
-+    int found;
-+    t = now_ps();
-+    number = edge_num + 1;
-+    reset_now = dut.u_ring.core_reset;
-+    request_now = dut.u_ring.cfg_req_sync;
-+    ring_reset_now = dut.u_ring.ring_reset_q;
-+    word = dut.u_ring.cfg_xfer_q;
-+    bound_ps = CONFIG_BOUND_PERIODS * (RING_PERIOD_PS + longint'(period_ps));
-+
-+    if (reset_now === 1'b0 && dut.u_ring.cfg_capture === 1'b1) begin
-+
-+      // Load only on a request toggle shown after the core reset
-+      if (crossing_reset !== 1'b0 || request_now === crossing_request)
-+        crossing_miss($sformatf("configuration loaded at core edge %0d with cfg_req_sync %b after %b and core_reset %b at the edge before",
-+                                number, request_now, crossing_request, crossing_reset));
-+
-+      // Transfer word stable for a core period before the load
-+      if (distance_ps(t, transfer_change_ps) < longint'(period_ps)) begin
-+        crossing_miss($sformatf("cfg_xfer_q changed from %b to %b %s the configuration load at core edge %0d",
-+                                transfer_old, word, before_after(transfer_change_ps, t), number));
-+        if (changing_mix(transfer_old, word, mix_word)) mix_pending = 1'b1;
-+      end
-+
-+      // Configurations in the order written
-+      if (!$isunknown(word)) begin
-+        found = history_find(history_loaded, word);
-+        if (found < 0)
-+          miss($sformatf("configuration %b loaded at core edge %0d, which the ring has not held since %b",
-+                         word, number, ring_history[history_loaded]));
-+        else history_loaded = found;
-+      end
-+
-+      // First load after the core reset
-+      if (crossing_open && number > crossing_edge) begin
-+        crossing_open = 1'b0;
-+        config_edge = number;
-+        if (history_find(crossing_from, word) < 0)
-+          crossing_miss($sformatf("configuration %b loaded first after the core reset, the ring held %b at edge m + 3",
-+                                  word, ring_history[crossing_from]));
-+        note($sformatf("configuration %b in force at core edge %0d, edge m + %0d, %0d ps after %s",
-+                       word, number, number - crossing_edge + 3, t - crossing_start_ps, bound_start()));
-+      end
-+      config_load_ps = t;
-+      config_load_edge = number;
-+    end
-+
-+    // Edge m + 3 starts the bound, or the end of a ring reset if later
-+    if (reset_now === 1'b0 && crossing_reset === 1'b1) begin
-+      crossing_open = 1'b1;
-+      crossing_edge = number;
-+      crossing_start_ps = t;
-+      crossing_held = ring_reset_now !== 1'b0;
-+      crossing_from = ring_history.size() - 1;
-+      window_words = 0;
-+      template_beats = 0;
-+    end
-+    if (reset_now === 1'b1) crossing_open = 1'b0;
-+    if (ring_reset_now !== 1'b0) crossing_held = 1'b1;
-+    else if (crossing_ring_reset !== 1'b0 && crossing_held) begin
-+      crossing_held = 1'b0;
-+      crossing_start_ps = ring_edge_before(t);
-+    end
-+
-+    if (crossing_open && !crossing_held && t - crossing_start_ps >= bound_ps) begin
-+      crossing_miss($sformatf("no configuration loaded %0d ps after %s, core edge %0d is edge m + 3",
-+                              t - crossing_start_ps, bound_start(), crossing_edge));
-+      crossing_open = 1'b0;
-+    end
-+
-+    crossing_reset = reset_now;
-+    crossing_request = request_now;
-+    crossing_ring_reset = ring_reset_now;
-+  end
-+
-+  // Changes of the transfer and status words, seen half a core cycle after each core edge. The
-+  // transfer word changes at ring edges, the status word at core edges.
-+  always @(negedge core_clk) begin : crossing_words
-+    longint changed_ps;
-+
-+    // Transfer word stable for a core period after the load
-+    if (dut.u_ring.cfg_xfer_q !== transfer_word) begin
-+      changed_ps = ring_edge_before(now_ps());
-+      if (!$isunknown(transfer_word) && distance_ps(changed_ps, config_load_ps) < longint'(period_ps)) begin
-+        crossing_miss($sformatf("cfg_xfer_q changed from %b to %b %s the configuration load at core edge %0d",
-+                                transfer_word, dut.u_ring.cfg_xfer_q, before_after(changed_ps, config_load_ps),
-+                                config_load_edge));
-+        if (changing_mix(transfer_word, dut.u_ring.cfg_xfer_q, mix_word)) mix_pending = 1'b1;
-+      end
-+      transfer_old = transfer_word;
-+      transfer_word = dut.u_ring.cfg_xfer_q;
-+      transfer_change_ps = changed_ps;
-+    end
-+
-+    // A zero-delay load takes one whole word, so the capture of a changing word never reaches
-+    // the ports. Deposit the mix instead, as a flop that samples a changing word may resolve,
-+    // and leave it until the register loads again.
-+    if (mix_pending) begin
-+      mix_pending = 1'b0;
-+      dut.u_ring.cfg_core_q = mix_word;
-+      note($sformatf("cfg_core_q set to %b, a mix of the changing words", mix_word));
-+    end
-+
-+    // Status word stable for a core period after each capture in the ring
-+    if (dut.u_ring.st_xfer_q !== status_word) begin
-+      changed_ps = core_edge_ps;
-+      if (distance_ps(changed_ps, status_load_ps) < longint'(period_ps))
-+        crossing_miss($sformatf("st_xfer_q changed %s status_ring_q loaded it at ring edge %0d",
-+                                before_after(changed_ps, status_load_ps), status_load_edge));
-+      status_word = dut.u_ring.st_xfer_q;
-+      status_change_ps = changed_ps;
-+    end
-+
-+    // Record the word of a status load after the hold-off
-+    if (status_load_due) begin
-+      status_load_due = 1'b0;
-+      if (status_xfer_ps > holdoff_end_ps) begin
-+        sent_words.push_back(dut.u_ring.st_xfer_q);
-+        sent_ps.push_back(status_xfer_ps);
-+      end
-+    end
-+
-+    // Error flags held at 0 while clear_errors is in force
-+    if (clear_in_force && {dut.err_template, dut.err_size, dut.err_index, dut.err_mask} !== 4'b0000)
-+      miss($sformatf("error flags %b after core edge %0d, with clear_errors in force at that edge",
-+                     {dut.err_template, dut.err_size, dut.err_index, dut.err_mask}, edge_num));
-+  end
-+
-+  // Status transfer loads. The word goes in at the edge and is recorded half a cycle later.
-+  always @(posedge core_clk) begin : status_loads
-+    if ((dut.u_ring.st_req_q == dut.u_ring.st_ack_sync) === 1'b1) begin
-+      status_xfer_ps = now_ps();
-+      status_load_due = 1'b1;
-+    end
-+    clear_in_force = dut.u_ring.cfg_clear_errors === 1'b1;
-+  end
-+
-+  // Status loads in the ring
-+  always @(posedge ring_clk) begin : status_capture
-+    longint t, number;
-+    string when;
-+    t = now_ps();
++  always @(posedge ring_clk) begin : ring_resets_seen
++    longint number;
 +    number = ring_edge + 1;
 +
-+    // Follow ring_rst_n. Low at edge r takes effect at edge r + 3, and high at edge m ends the
-+    // hold-off with edge m + 5.
++    // Follow ring_rst_n. Low at edge r takes effect at edge r + 3.
 +    if (ring_rst_n === 1'b0 && !ring_low) begin
 +      ring_low = 1'b1;
 +      ring_fence_edge = number + 3;
@@ -340,64 +148,32 @@ copy of tb/.
 +      ring_high_edge = number;
 +    end
 +    if (number == ring_fence_edge) begin
-+      holdoff_end_ps = NEVER;
-+      holdoff_missed = 1'b0;
 +      status_checked = 1'b1;
 +      ring_resets++;
-+    end
-+    if (number == ring_high_edge + 5) begin
-+      holdoff_end_ps = t;
-+      sent_words.delete();
-+      sent_ps.delete();
 +    end
 +
 +    // Mark a capture for the read that takes it
 +    if (ring_capture === 1'b1 && number >= ring_high_edge + 6) begin
 +      read_edge = number;
-+      read_ps = t;
++      read_ps = now_ps();
 +      read_resets = ring_resets;
-+    end
-+
-+    if (dut.u_ring.ring_reset_q === 1'b0 && dut.u_ring.st_capture === 1'b1) begin
-+
-+      // Status word stable for a core period before the capture
-+      if (distance_ps(t, status_change_ps) < longint'(period_ps))
-+        crossing_miss($sformatf("st_xfer_q changed %s status_ring_q loaded it at ring edge %0d",
-+                                before_after(status_change_ps, t), number));
-+      status_load_ps = t;
-+      status_load_edge = number;
-+
-+      // Only a word that the core loaded after the hold-off, reported once per ring reset
-+      if (status_checked && status_xfer_ps <= holdoff_end_ps && !holdoff_missed) begin
-+        holdoff_missed = 1'b1;
-+        when = "a word that the core loaded before the hold-off ended";
-+        if (holdoff_end_ps == NEVER) when = "before the hold-off ended";
-+        crossing_miss($sformatf("status_ring_q loaded %h at ring edge %0d, edge m + %0d, %s", dut.u_ring.st_xfer_q,
-+                                number, number - ring_high_edge, when));
-+      end
 +    end
 +  end
 +
-+  // A status read returns 0 up to edge m + 10 after a ring reset, and otherwise a word that the
-+  // core loaded after the hold-off and before the capture
++  // Pass a status read on to the crossing checks
 +  task automatic check_sent(logic [14:0] word);
-+    bit found;
 +    if (!status_checked || read_resets != ring_resets) begin
 +      miss($sformatf("status %h read without a capture since the last ring reset", word));
 +      return;
 +    end
-+    found = 1'b0;
-+    for (int i = sent_words.size() - 1; i >= 0 && !found; i--)
-+      if (sent_ps[i] < read_ps && sent_words[i] === word) found = 1'b1;
-+    if (!found && !(word === 15'd0 && read_edge <= ring_high_edge + 10))
-+      miss($sformatf("status %h captured at ring edge %0d, edge m + %0d, is not a word that the core sent after the hold-off",
-+                     word, read_edge, read_edge - ring_high_edge));
++    read_word = word;
++    status_reads++;
 +  endtask
 +
    // Waits
    task automatic wait_cycles(int count);
      repeat (count) @(negedge core_clk);
-@@ -706,6 +1042,7 @@
+@@ -706,6 +812,7 @@
      #1;
      ring_shift = 1'b0;
      ring_in = 1'b0;
@@ -405,7 +181,7 @@ copy of tb/.
    endtask
  
    task automatic ring_shift_in(logic [16:0] value);
-@@ -739,6 +1076,7 @@
+@@ -739,6 +846,7 @@
      ring_updates++;
      if (config_bits != ring_config) ring_changes++;
      ring_config = config_bits;
@@ -413,7 +189,7 @@ copy of tb/.
      note($sformatf("ring update %0d, change %0d: run %0d clear_errors %0d", ring_updates, ring_changes,
                     config_bits[0], config_bits[1]));
    endtask
-@@ -808,6 +1146,7 @@
+@@ -808,6 +916,7 @@
      @(negedge ring_clk);
      #1;
      ring_rst_n = 1'b0;
@@ -421,7 +197,7 @@ copy of tb/.
      note($sformatf("ring reset low from ring edge %0d", ring_edge + 1));
      ring_wait(low_cycles);
      #1;
-@@ -846,6 +1185,8 @@
+@@ -846,6 +955,8 @@
      end else if (seen[1:0] !== 2'b01)
        miss($sformatf("ring reset high from ring edge %0d, updates at edges %0d to %0d, capture at %0d: configuration %b, expected 01",
                       high_edge, high_edge + 3, high_edge + 5, high_edge + 6, seen[1:0]));
@@ -430,7 +206,7 @@ copy of tb/.
      if (shift_probe)
        note($sformatf("ring reset high from ring edge %0d, shifts at edges %0d to %0d ignored, shift at edge %0d taken",
                       high_edge, high_edge + 3, high_edge + 5, high_edge + 6));
-@@ -1163,7 +1504,7 @@
+@@ -1163,7 +1274,7 @@
      ring_shift_in({filler[14:0], 2'b00});
      do begin
        @(negedge ring_clk);
@@ -439,7 +215,7 @@ copy of tb/.
        offset = int'((ring_ps - 1000) % period_ps);
        distance = offset < period_ps - offset ? offset : period_ps - offset;
      end while (distance < period_ps / 5);
-@@ -1231,6 +1572,7 @@
+@@ -1231,6 +1342,7 @@
      ring_updates++;
      ring_changes++;
      ring_config = 2'b11;
@@ -447,7 +223,7 @@ copy of tb/.
      expect_status("update with a shift at the same edge", 3, 1, 1, 0, 1, 0);
      ring_write(2'b01);
  
-@@ -1329,6 +1671,443 @@
+@@ -1329,6 +1441,424 @@
      expect_status("after the sequence", 1, 1, 0, flags_of(0, block_count), 1, block_count);
    endtask
  
@@ -489,6 +265,10 @@ copy of tb/.
 +  task automatic early_status(string what, logic [1:0] config_bits, logic [3:0] allowed);
 +    logic [16:0] v;
 +    ring_read(v);
++    check_early(what, config_bits, allowed, v);
++  endtask
++
++  task automatic check_early(string what, logic [1:0] config_bits, logic [3:0] allowed, logic [16:0] v);
 +    note($sformatf("status %s: config %b run %0d clear_errors %0d errors %b idle %0d results %0d",
 +                   what, v[1:0], v[2], v[3], v[7:4], v[8], v[16:9]));
 +    if ($isunknown(v)) miss($sformatf("status %s has unknown bits: %b", what, v));
@@ -529,8 +309,8 @@ copy of tb/.
 +    ring_shift_in({filler[14:0], new_config});
 +
 +    // Pick the status capture edge nearest the wanted offset
-+    for (int i = 0; i < 8 && dut.u_ring.st_capture !== 1'b1; i++) @(negedge ring_clk);
-+    if (dut.u_ring.st_capture !== 1'b1) miss($sformatf("%s: no status capture in the ring for 8 ring cycles", what));
++    for (int i = 0; i < 8 && !status_capture_next; i++) @(negedge ring_clk);
++    if (!status_capture_next) miss($sformatf("%s: no status capture in the ring for 8 ring cycles", what));
 +    capture = ring_edge + 1;
 +    best_error = NEVER;
 +    tried = 0;
@@ -566,6 +346,9 @@ copy of tb/.
 +    // result count and the error flags.
 +    allowed = 4'b0001 | (4'b0001 << new_config);
 +    if (!update_first || status_sample_edge(best_transfer) <= best_first + 3) allowed |= 4'b0001 << old_config;
++
++    // Allow the old configuration as well when the capture edges are not known
++    if (!crossing_checker) allowed |= 4'b0001 << old_config;
 +    while (ring_edge < best_transfer + 3) @(negedge ring_clk);
 +    early_status({what, ", early"}, new_config, allowed);
 +    expect_status(what, int'(new_config), int'(new_config[0]), int'(new_config[1]), 0, 1, 0);
@@ -649,7 +432,7 @@ copy of tb/.
 +    first = edge_num + 4;
 +    core_reset_at(first, first + 1, 1);
 +    cycles = 0;
-+    while (config_edge < 0 && cycles < 400) begin
++    while ((config_edge < 0 || edge_num < config_edge) && cycles < 400) begin
 +      @(negedge core_clk);
 +      cycles++;
 +    end
@@ -721,28 +504,6 @@ copy of tb/.
 +    crossing_both_resets(1'b0);
 +    crossing_both_resets(1'b1);
 +    crossing_traffic();
-+    note($sformatf("%0d misses from the crossing checks", crossing_misses));
-+  endtask
-+
-+  // Status handshake with the core's request at 1, its acknowledge at 0 on both sides, and a
-+  // transfer word that the core never loaded
-+  task automatic set_status_state();
-+    dut.u_ring.st_req_q = 1'b1;
-+    dut.u_ring.u_st_ack_sync.stage1 = 1'b0;
-+    dut.u_ring.u_st_ack_sync.stage2 = 1'b0;
-+    dut.u_ring.st_xfer_q = 15'h5a5a;
-+    note("status request 1, acknowledge 0, st_xfer_q 5a5a set");
-+  endtask
-+
-+  // Set the power-on state at time 0. The ring's reset flops and its acknowledge are set to
-+  // their reset values too, because the ring otherwise starts out of reset in two-state
-+  // simulation and unknown in four-state, and would take up the request before its reset.
-+  task automatic set_power_on_state();
-+    dut.u_ring.u_ring_rst_sync.stage1 = 1'b0;
-+    dut.u_ring.u_ring_rst_sync.stage2 = 1'b0;
-+    dut.u_ring.ring_reset_q = 1'b1;
-+    dut.u_ring.st_ack_q = 1'b0;
-+    set_status_state();
 +  endtask
 +
 +  // Read the status with a capture at the given ring edge
@@ -750,6 +511,7 @@ copy of tb/.
 +    logic [16:0] v;
 +    while (ring_edge < number - 2) @(negedge ring_clk);
 +    ring_read(v);
++    check_early(what, 2'b01, 4'b1111, v);
 +    if (read_edge != number) miss($sformatf("%s: capture planned at ring edge %0d, taken at %0d", what, number, read_edge));
 +    note($sformatf("%s: status %h at ring edge %0d, edge m + %0d", what, v[16:2], read_edge, read_edge - ring_high_edge));
 +  endtask
@@ -764,7 +526,7 @@ copy of tb/.
 +    ring_rst_n = 1'b0;
 +    ring_history.push_back(2'b01);
 +    ring_wait(4);
-+    set_status_state();
++    state_requests++;
 +    #1;
 +    ring_rst_n = 1'b1;
 +    reset_release_req = 1'b1;
@@ -783,8 +545,8 @@ copy of tb/.
 +    longint capture, high_edge;
 +    ring_write(config_bits);
 +    ring_wait(8);
-+    for (int i = 0; i < 8 && dut.u_ring.st_capture !== 1'b1; i++) @(negedge ring_clk);
-+    if (dut.u_ring.st_capture !== 1'b1) miss("no status load in the ring for 8 ring cycles");
++    for (int i = 0; i < 8 && !status_capture_next; i++) @(negedge ring_clk);
++    if (!status_capture_next) miss("no status load in the ring for 8 ring cycles");
 +    capture = ring_edge + 1;
 +    while (ring_edge < capture + phase - 1) @(negedge ring_clk);
 +    #1;
@@ -804,7 +566,8 @@ copy of tb/.
 +
 +  // Nine template beats right after a one-cycle core reset, with clear_errors = 1 in the ring.
 +  // clear_errors holds its reset value 0 until the configuration has crossed, so the ninth beat
-+  // sets err_template, and the crossing clears it.
++  // sets err_template, and the crossing clears it. The error flag is seen by the crossing checks
++  // only, because a ring read takes longer than the window.
 +  task automatic window_template_error();
 +    longint first, ninth;
 +    int beats;
@@ -838,11 +601,8 @@ copy of tb/.
 +    tpl_valid = 1'b0;
 +    tpl_last = 1'b0;
 +
-+    // Set in the window, cleared once the configuration is in force
-+    if (ninth >= 0 && dut.err_template !== 1'b1)
-+      miss($sformatf("err_template %b after the ninth template beat at core edge %0d, edge m + %0d", dut.err_template,
-+                     ninth, ninth - reset_m));
-+    else if (ninth >= 0) note($sformatf("err_template set by the ninth template beat at edge m + %0d", ninth - reset_m));
++    // Ninth beat before the configuration is in force
++    if (ninth >= 0) template_error_edge = ninth;
 +    while (config_edge < 0 && edge_num < reset_m + 200) @(negedge core_clk);
 +    if (config_edge < 0) miss("no configuration load within 200 cycles of the core reset");
 +    else begin
@@ -852,9 +612,6 @@ copy of tb/.
 +        miss($sformatf("ninth template beat at core edge m + %0d, not before the configuration load at edge m + %0d",
 +                       ninth - reset_m, config_edge - reset_m));
 +      while (edge_num < config_edge + 1) @(negedge core_clk);
-+      if (dut.err_template !== 1'b0)
-+        miss($sformatf("err_template %b after core edge %0d, with clear_errors = 1 in force", dut.err_template,
-+                       edge_num));
 +    end
 +    expect_status("after a template error in the window", 3, 1, 1, 0, 1, 0);
 +    ring_write(2'b01);
@@ -891,13 +648,12 @@ copy of tb/.
    // Main sequence
    initial begin
      string path;
-@@ -1344,11 +2123,14 @@
+@@ -1344,11 +1874,13 @@
        tpl_last_edge[b] = -1;
        latency[b] = 0;
      end
 +    ring_history.push_back(2'b01);
      note($sformatf("test=%s seed=%0d core_clk %0d ps", test_name, seed, period_ps));
-+    if (test_name == "status_reset") set_power_on_state();
  
      case (test_name)
        "random": path = $sformatf("tests/cases/random_%0d.hex", seed);
@@ -907,7 +663,7 @@ copy of tb/.
        default: path = {"tests/cases/", test_name, ".hex"};
      endcase
      if (path != "") load_cases(path);
-@@ -1365,6 +2147,8 @@
+@@ -1365,6 +1897,8 @@
        "ring": run_ring();
        "collide": run_collide();
        "sequence": run_sequence();
@@ -916,3 +672,383 @@ copy of tb/.
        default: miss($sformatf("no test named %s", test_name));
      endcase
      if (streams_on && test_name != "idle") check_all_returned();
+--- a/tb/ring_crossing_checks.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/tb/ring_crossing_checks.sv	2026-12-22 22:26:45.042292635 +0000
+@@ -0,0 +1,377 @@
++// Ring crossing checks
++`timescale 1ns / 1ps
++
++module ring_crossing_checks;
++
++  localparam longint NEVER = 64'sd1 << 60;
++  localparam longint RING_PERIOD_PS = 10000;
++
++  // Crossing state
++  logic        crossing_reset = 1'bx;
++  logic        crossing_request = 1'bx;
++  logic        crossing_ring_reset = 1'bx;
++  bit          crossing_open = 1'b0;
++  bit          crossing_held = 1'b0;
++  longint      crossing_edge = 0;
++  longint      crossing_edge_ps = 0;
++  longint      crossing_start_ps = 0;
++  int          crossing_from = 0;
++  int          history_loaded = 0;
++  longint      load_edge = -1;
++  longint      config_load_ps = -NEVER;
++  longint      config_load_edge = 0;
++  longint      transfer_change_ps = -NEVER;
++  logic [1:0]  transfer_old = 2'bxx;
++  logic [1:0]  transfer_word = 2'bxx;
++  bit          mix_pending = 1'b0;
++  logic [1:0]  mix_word = 2'b00;
++  longint      status_load_ps = -NEVER;
++  longint      status_load_edge = 0;
++  longint      status_change_ps = -NEVER;
++  logic [14:0] status_word = 'x;
++  bit          clear_in_force = 1'b0;
++
++  // Status words that the core loaded after the hold-off of the last ring reset
++  logic [14:0] sent_words [$];
++  longint      sent_ps [$];
++  bit          status_load_due = 1'b0;
++  longint      status_xfer_ps = -NEVER;
++  bit          ring_low = 1'b0;
++  longint      ring_fence_edge = -1;
++  longint      ring_high_edge = -NEVER;
++  longint      holdoff_end_ps = -NEVER;
++  bit          holdoff_missed = 1'b0;
++  bit          status_checked = 1'b0;
++
++  function automatic longint now_ps();
++    realtime t;
++    t = $realtime;
++    return longint'(t * 1000.0);
++  endfunction
++
++  function automatic longint core_period_ps();
++    return longint'(lopperon_spu_tb.period_ps);
++  endfunction
++
++  task automatic crossing_miss(string text);
++    lopperon_spu_tb.miss({"crossing: ", text});
++  endtask
++
++  function automatic longint distance_ps(longint first, longint second);
++    return first > second ? first - second : second - first;
++  endfunction
++
++  function automatic string bound_start();
++    if (crossing_start_ps > crossing_edge_ps) return "the ring reset ended";
++    return "edge m + 3";
++  endfunction
++
++  function automatic string before_after(longint change_ps, longint load_ps);
++    if (change_ps < load_ps) return $sformatf("%0d ps before", load_ps - change_ps);
++    return $sformatf("%0d ps after", change_ps - load_ps);
++  endfunction
++
++  // Last ring edge at or before the given time, also where this time step has not yet updated
++  // the testbench's ring_edge_ps
++  function automatic longint ring_edge_before(longint t);
++    longint last;
++    last = lopperon_spu_tb.ring_edge_ps;
++    while (last + RING_PERIOD_PS <= t) last += RING_PERIOD_PS;
++    return last;
++  endfunction
++
++  // Take each changing bit from a different word, with run from the word in which it is 1,
++  // because that mix lets descriptors in. One changing bit gives no word that the ring never sent.
++  function automatic bit changing_mix(logic [1:0] old_word, logic [1:0] new_word, output logic [1:0] mix);
++    mix = new_word;
++    if (old_word[0] == new_word[0] || old_word[1] == new_word[1]) return 1'b0;
++    mix = {old_word[0] ? new_word[1] : old_word[1], 1'b1};
++    return 1'b1;
++  endfunction
++
++  function automatic int history_find(int first, logic [1:0] word);
++    for (int i = first; i < lopperon_spu_tb.ring_history.size(); i++)
++      if (lopperon_spu_tb.ring_history[i] == word) return i;
++    return -1;
++  endfunction
++
++  // Status handshake with the core's request at 1, its acknowledge at 0 on both sides, and a
++  // transfer word that the core never loaded
++  task automatic set_status_state();
++    lopperon_spu_tb.dut.u_ring.st_req_q = 1'b1;
++    lopperon_spu_tb.dut.u_ring.u_st_ack_sync.stage1 = 1'b0;
++    lopperon_spu_tb.dut.u_ring.u_st_ack_sync.stage2 = 1'b0;
++    lopperon_spu_tb.dut.u_ring.st_xfer_q = 15'h5a5a;
++    lopperon_spu_tb.note("status request 1, acknowledge 0, st_xfer_q 5a5a set");
++  endtask
++
++  // Set the power-on state at time 0. The ring's reset flops and its acknowledge are set to
++  // their reset values too, because the ring otherwise starts out of reset in two-state
++  // simulation and unknown in four-state, and would take up the request before its reset.
++  task automatic set_power_on_state();
++    lopperon_spu_tb.dut.u_ring.u_ring_rst_sync.stage1 = 1'b0;
++    lopperon_spu_tb.dut.u_ring.u_ring_rst_sync.stage2 = 1'b0;
++    lopperon_spu_tb.dut.u_ring.ring_reset_q = 1'b1;
++    lopperon_spu_tb.dut.u_ring.st_ack_q = 1'b0;
++    set_status_state();
++  endtask
++
++  // Announce the checks, and set the power-on state of status_reset
++  initial begin
++    string test_name;
++    lopperon_spu_tb.crossing_checker = 1'b1;
++    if ($value$plusargs("test=%s", test_name) && test_name == "status_reset") set_power_on_state();
++  end
++
++  // Set the status state again when the testbench asks for it
++  int state_requests = 0;
++
++  always @(lopperon_spu_tb.state_requests)
++    if (lopperon_spu_tb.state_requests != state_requests) begin
++      state_requests = lopperon_spu_tb.state_requests;
++      set_status_state();
++    end
++
++  // Show the testbench the ring edges that capture the status
++  always @(lopperon_spu_tb.dut.u_ring.st_capture)
++    lopperon_spu_tb.status_capture_next = lopperon_spu_tb.dut.u_ring.st_capture === 1'b1;
++
++  // Configuration loads, sampled at each core edge
++  always @(posedge lopperon_spu_tb.core_clk) begin : config_crossing
++    longint t, number, bound_ps;
++    logic reset_now, request_now, ring_reset_now;
++    logic [1:0] word;
++    int found;
++    t = now_ps();
++    number = lopperon_spu_tb.edge_num + 1;
++    reset_now = lopperon_spu_tb.dut.u_ring.core_reset;
++    request_now = lopperon_spu_tb.dut.u_ring.cfg_req_sync;
++    ring_reset_now = lopperon_spu_tb.dut.u_ring.ring_reset_q;
++    word = lopperon_spu_tb.dut.u_ring.cfg_xfer_q;
++    bound_ps = lopperon_spu_tb.CONFIG_BOUND_PERIODS * (RING_PERIOD_PS + core_period_ps());
++
++    if (reset_now === 1'b0 && lopperon_spu_tb.dut.u_ring.cfg_capture === 1'b1) begin
++
++      // Load only on a request toggle shown after the core reset
++      if (crossing_reset !== 1'b0 || request_now === crossing_request)
++        crossing_miss($sformatf("configuration loaded at core edge %0d with cfg_req_sync %b after %b and core_reset %b at the edge before",
++                                number, request_now, crossing_request, crossing_reset));
++
++      // Transfer word stable for a core period before the load
++      if (distance_ps(t, transfer_change_ps) < core_period_ps()) begin
++        crossing_miss($sformatf("cfg_xfer_q changed from %b to %b %s the configuration load at core edge %0d",
++                                transfer_old, word, before_after(transfer_change_ps, t), number));
++        if (changing_mix(transfer_old, word, mix_word)) mix_pending = 1'b1;
++      end
++
++      // Configurations in the order written
++      if (!$isunknown(word)) begin
++        found = history_find(history_loaded, word);
++        if (found < 0)
++          lopperon_spu_tb.miss($sformatf("configuration %b loaded at core edge %0d, which the ring has not held since %b",
++                                         word, number, lopperon_spu_tb.ring_history[history_loaded]));
++        else history_loaded = found;
++      end
++
++      // First load after the core reset
++      if (crossing_open && number > crossing_edge) begin
++        crossing_open = 1'b0;
++        load_edge = number;
++        lopperon_spu_tb.config_edge = number;
++        if (history_find(crossing_from, word) < 0)
++          crossing_miss($sformatf("configuration %b loaded first after the core reset, the ring held %b at edge m + 3",
++                                  word, lopperon_spu_tb.ring_history[crossing_from]));
++        lopperon_spu_tb.note($sformatf("configuration %b in force at core edge %0d, edge m + %0d, %0d ps after %s",
++                                       word, number, number - crossing_edge + 3, t - crossing_start_ps, bound_start()));
++      end
++      config_load_ps = t;
++      config_load_edge = number;
++    end
++
++    // Edge m + 3 starts the bound, or the end of a ring reset if later
++    if (reset_now === 1'b0 && crossing_reset === 1'b1) begin
++      crossing_open = 1'b1;
++      crossing_edge = number;
++      crossing_edge_ps = t;
++      crossing_start_ps = t;
++      crossing_held = ring_reset_now !== 1'b0;
++      crossing_from = lopperon_spu_tb.ring_history.size() - 1;
++    end
++    if (reset_now === 1'b1) begin
++      crossing_open = 1'b0;
++      load_edge = -1;
++    end
++    if (ring_reset_now !== 1'b0) crossing_held = 1'b1;
++    else if (crossing_ring_reset !== 1'b0 && crossing_held) begin
++      crossing_held = 1'b0;
++      crossing_start_ps = ring_edge_before(t);
++    end
++
++    if (crossing_open && !crossing_held && t - crossing_start_ps >= bound_ps) begin
++      crossing_miss($sformatf("no configuration loaded %0d ps after %s, core edge %0d is edge m + 3",
++                              t - crossing_start_ps, bound_start(), crossing_edge));
++      crossing_open = 1'b0;
++    end
++
++    crossing_reset = reset_now;
++    crossing_request = request_now;
++    crossing_ring_reset = ring_reset_now;
++  end
++
++  // Changes of the transfer and status words, seen half a core cycle after each core edge. The
++  // transfer word changes at ring edges, the status word at core edges.
++  always @(negedge lopperon_spu_tb.core_clk) begin : crossing_words
++    longint changed_ps, e;
++    logic [3:0] flags;
++    e = lopperon_spu_tb.edge_num;
++
++    // Transfer word stable for a core period after the load
++    if (lopperon_spu_tb.dut.u_ring.cfg_xfer_q !== transfer_word) begin
++      changed_ps = ring_edge_before(now_ps());
++      if (!$isunknown(transfer_word) && distance_ps(changed_ps, config_load_ps) < core_period_ps()) begin
++        crossing_miss($sformatf("cfg_xfer_q changed from %b to %b %s the configuration load at core edge %0d",
++                                transfer_word, lopperon_spu_tb.dut.u_ring.cfg_xfer_q,
++                                before_after(changed_ps, config_load_ps), config_load_edge));
++        if (changing_mix(transfer_word, lopperon_spu_tb.dut.u_ring.cfg_xfer_q, mix_word)) mix_pending = 1'b1;
++      end
++      transfer_old = transfer_word;
++      transfer_word = lopperon_spu_tb.dut.u_ring.cfg_xfer_q;
++      transfer_change_ps = changed_ps;
++    end
++
++    // A zero-delay load takes one whole word, so the capture of a changing word never reaches
++    // the ports. Deposit the mix instead, as a flop that samples a changing word may resolve,
++    // and leave it until the register loads again.
++    if (mix_pending) begin
++      mix_pending = 1'b0;
++      lopperon_spu_tb.dut.u_ring.cfg_core_q = mix_word;
++      lopperon_spu_tb.note($sformatf("cfg_core_q set to %b, a mix of the changing words", mix_word));
++    end
++
++    // Status word stable for a core period after each capture in the ring
++    if (lopperon_spu_tb.dut.u_ring.st_xfer_q !== status_word) begin
++      changed_ps = lopperon_spu_tb.core_edge_ps;
++      if (distance_ps(changed_ps, status_load_ps) < core_period_ps())
++        crossing_miss($sformatf("st_xfer_q changed %s status_ring_q loaded it at ring edge %0d",
++                                before_after(changed_ps, status_load_ps), status_load_edge));
++      status_word = lopperon_spu_tb.dut.u_ring.st_xfer_q;
++      status_change_ps = changed_ps;
++    end
++
++    // Record the word of a status load after the hold-off
++    if (status_load_due) begin
++      status_load_due = 1'b0;
++      if (status_xfer_ps > holdoff_end_ps) begin
++        sent_words.push_back(lopperon_spu_tb.dut.u_ring.st_xfer_q);
++        sent_ps.push_back(status_xfer_ps);
++      end
++    end
++
++    // Error flags held at 0 while clear_errors is in force
++    flags = {lopperon_spu_tb.dut.err_template, lopperon_spu_tb.dut.err_size, lopperon_spu_tb.dut.err_index,
++             lopperon_spu_tb.dut.err_mask};
++    if (clear_in_force && flags !== 4'b0000)
++      lopperon_spu_tb.miss($sformatf("error flags %b after core edge %0d, with clear_errors in force at that edge",
++                                     flags, e));
++
++    // desc_ready low until the configuration has crossed after a core reset
++    if (e >= 3 && lopperon_spu_tb.desc_ready && (load_edge < 0 || e <= load_edge))
++      lopperon_spu_tb.miss($sformatf("desc_ready after edge %0d before the configuration crossed after the core reset",
++                                     e));
++  end
++
++  // Status transfer loads. The word goes in at the edge and is recorded half a cycle later.
++  always @(posedge lopperon_spu_tb.core_clk) begin : status_loads
++    if ((lopperon_spu_tb.dut.u_ring.st_req_q == lopperon_spu_tb.dut.u_ring.st_ack_sync) === 1'b1) begin
++      status_xfer_ps = now_ps();
++      status_load_due = 1'b1;
++    end
++    clear_in_force = lopperon_spu_tb.dut.u_ring.cfg_clear_errors === 1'b1;
++  end
++
++  // Status loads in the ring
++  always @(posedge lopperon_spu_tb.ring_clk) begin : status_capture
++    longint t, number;
++    string when;
++    t = now_ps();
++    number = lopperon_spu_tb.ring_edge + 1;
++
++    // Follow ring_rst_n. Low at edge r takes effect at edge r + 3, and high at edge m ends the
++    // hold-off with edge m + 5.
++    if (lopperon_spu_tb.ring_rst_n === 1'b0 && !ring_low) begin
++      ring_low = 1'b1;
++      ring_fence_edge = number + 3;
++    end else if (lopperon_spu_tb.ring_rst_n === 1'b1 && ring_low) begin
++      ring_low = 1'b0;
++      ring_high_edge = number;
++    end
++    if (number == ring_fence_edge) begin
++      holdoff_end_ps = NEVER;
++      holdoff_missed = 1'b0;
++      status_checked = 1'b1;
++    end
++    if (number == ring_high_edge + 5) begin
++      holdoff_end_ps = t;
++      sent_words.delete();
++      sent_ps.delete();
++    end
++
++    if (lopperon_spu_tb.dut.u_ring.ring_reset_q === 1'b0 && lopperon_spu_tb.dut.u_ring.st_capture === 1'b1) begin
++
++      // Status word stable for a core period before the capture
++      if (distance_ps(t, status_change_ps) < core_period_ps())
++        crossing_miss($sformatf("st_xfer_q changed %s status_ring_q loaded it at ring edge %0d",
++                                before_after(status_change_ps, t), number));
++      status_load_ps = t;
++      status_load_edge = number;
++
++      // Only a word that the core loaded after the hold-off, reported once per ring reset
++      if (status_checked && status_xfer_ps <= holdoff_end_ps && !holdoff_missed) begin
++        holdoff_missed = 1'b1;
++        when = "a word that the core loaded before the hold-off ended";
++        if (holdoff_end_ps == NEVER) when = "before the hold-off ended";
++        crossing_miss($sformatf("status_ring_q loaded %h at ring edge %0d, edge m + %0d, %s",
++                                lopperon_spu_tb.dut.u_ring.st_xfer_q, number, number - ring_high_edge, when));
++      end
++    end
++  end
++
++  // A status read returns 0 up to edge m + 10 after a ring reset, and otherwise a word that the
++  // core loaded after the hold-off and before the capture
++  int status_reads = 0;
++
++  always @(lopperon_spu_tb.status_reads)
++    if (lopperon_spu_tb.status_reads != status_reads) begin : sent_check
++      logic [14:0] word;
++      longint read_edge;
++      bit found;
++      status_reads = lopperon_spu_tb.status_reads;
++      word = lopperon_spu_tb.read_word;
++      read_edge = lopperon_spu_tb.read_edge;
++      found = 1'b0;
++      for (int i = sent_words.size() - 1; i >= 0 && !found; i--)
++        if (sent_ps[i] < lopperon_spu_tb.read_ps && sent_words[i] === word) found = 1'b1;
++      if (!found && !(word === 15'd0 && read_edge <= ring_high_edge + 10))
++        lopperon_spu_tb.miss($sformatf("status %h captured at ring edge %0d, edge m + %0d, is not a word that the core sent after the hold-off",
++                                       word, read_edge, read_edge - ring_high_edge));
++    end
++
++  // Template error in the window after a core reset, set by the ninth beat and cleared once
++  // clear_errors = 1 is in force
++  always @(lopperon_spu_tb.template_error_edge)
++    if (lopperon_spu_tb.template_error_edge >= 0) begin : window_error
++      longint ninth;
++      ninth = lopperon_spu_tb.template_error_edge;
++      if (lopperon_spu_tb.dut.err_template !== 1'b1)
++        lopperon_spu_tb.miss($sformatf("err_template %b after the ninth template beat at core edge %0d",
++                                       lopperon_spu_tb.dut.err_template, ninth));
++      else lopperon_spu_tb.note($sformatf("err_template set by the ninth template beat at core edge %0d", ninth));
++      while (load_edge < 0 || lopperon_spu_tb.edge_num < load_edge + 1) @(negedge lopperon_spu_tb.core_clk);
++      if (lopperon_spu_tb.dut.err_template !== 1'b0)
++        lopperon_spu_tb.miss($sformatf("err_template %b after core edge %0d, with clear_errors = 1 in force",
++                                       lopperon_spu_tb.dut.err_template, lopperon_spu_tb.edge_num));
++    end
++
++endmodule
++
++bind lopperon_spu_tb ring_crossing_checks crossing_checks ();
