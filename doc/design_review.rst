@@ -85,7 +85,7 @@ Functional ECO 1
 
 The change to the configuration crossing for release 1.1 was reviewed twice before its patch was written, each time by a reviewer who had only the specification's section on clocks and resets, the interface document's sections on the ring and on resets, and the proposed change.
 The first review found E1 to E6, and the revised change was reviewed again (E7 to E13).
-Runs named here are those of the patched testbench (``eco/tb.patch``).
+Runs named here are those of the patched testbench (``eco/tb.patch``), with the checker bound to the crossings as ``make check-crossings-eco1`` runs them.
 
 .. list-table::
    :header-rows: 1

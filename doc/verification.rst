@@ -143,7 +143,10 @@ Release 1.1 (functional ECO 1)
 ------------------------------
 
 Release 1.1 changes the two clock-domain crossings of the ring, so its testbench is the one above with ``eco/tb.patch`` applied, which ``make eco1`` does in a copy in ``build/eco1/src``.
-The patched testbench adds two runs and checks bound to the crossings, and the sign-off configuration ``signoff/lopperon_spu_eco1.toml`` runs it on the patched RTL.
+The patch adds two runs to the testbench and a checker, ``tb/ring_crossing_checks.sv``, which is bound into the testbench and reaches into ``u_ring``.
+The sign-off's bench may not reach inside the design and has twelve runs at most, so it builds the testbench without the checker and keeps the twelve runs above, which check the 1.1 rule only as far as the ports show it.
+The checker and the four runs that exercise the crossings (``core_reset_sweep``, ``status_reset``, ``core_reset`` and ``ring_reset``) form the own check ``make check-crossings-eco1``, which runs them in Poppy and passes only if all four end with ``BENCH PASS`` and no miss.
+They do not run under the sign-off: its mutant runs simulate the design as Yosys flattens it, where ``u_ring`` no longer exists as a scope, so a bench with the checker does not build there.
 
 ============================  ==========================================================================================
 Run                           What it checks
@@ -164,18 +167,23 @@ Run                           What it checks
                               after a core reset, with ``clear_errors`` 1 in the ring.
 ============================  ==========================================================================================
 
-These checks run in every run of the patched testbench:
+The checker adds these checks to every run that it is built into:
 
 * (a) The configuration register loads only at a core edge at which the synchronized request differs from its value at the edge before, and the core was out of reset at that edge before.
 * (b) The transfer word is stable for one core period before and after every edge at which the configuration register loads it, and the status word likewise around every ring edge at which the ring's status copy loads it. When (b) fails for the configuration, the testbench writes into the register the mix of the two words that the ring never sent (``11`` for a change from ``01`` to ``10``), as a flop that samples a changing word may resolve, so that the ports show the fault.
 * (c) After a core reset, the first load comes within four ``ring_clk`` periods plus four ``core_clk`` periods of edge ``m + 3`` (or of the end of a ring reset, if later), and carries a value that the ring held at or after edge ``m + 3``. Loads follow the order in which the ring held the values.
 * (d) The ring's status copy loads only a word that the core loaded after the ring's hold-off ended.
 * ``desc_ready`` stays low after a core reset until one cycle after the first configuration load.
-* A status read returns 0 with a capture up to edge ``m + 10`` after a ring reset, and otherwise only a word that the core loaded after the hold-off and before the capture. A status read between a core reset and the first load shows ``run`` 0 and ``clear_errors`` 0, or a value that has crossed.
-* The error flags are 0 after every core edge at which ``clear_errors`` is 1 in the core.
+* A status read returns 0 with a capture up to edge ``m + 10`` after a ring reset, and otherwise only a word that the core loaded after the hold-off and before the capture.
+* The error flags are 0 after every core edge at which ``clear_errors`` is 1 in the core, and a ninth template beat in the window after a core reset sets ``err_template``.
 
-Each check was seen to fail on a bad input: (a), (b), (c), (d), the ``desc_ready`` hold and the status read on the released RTL with the testbench patch alone (``runs/eco1-1-failing-cases.rst``); (a) also on a copy without the live flag, (c) on one whose ring does not send again after a core reset, (d) and the status read on the first draft of the patch, whose ring took up the status request during its hold-off, and the flag check on a copy whose clear ignores ``clear_errors``.
-On the patched RTL every run of the list above and both new runs pass in Verilator and in Poppy, and across 186 core resets the slowest crossing took 30.4 ns from edge ``m + 3``.
+Without the checker the testbench checks at the ports that ``desc_ready`` stays low through edge ``m + 4`` after a core reset, that a status read between a core reset and the configuration's crossing shows ``run`` 0 and ``clear_errors`` 0 or a value that has crossed, and that a status read up to edge ``m + 10`` after a ring reset is 0 or carries no error flag, idle 1 and a result count of 0.
+On the released RTL the twelve runs of the sign-off's bench pass without the checker, because the released fault shows at the ports only in the new runs and through the checker's model of a changing word, so the sign-off's bench check alone does not catch it; ``make check-crossings-eco1`` does.
+The sign-off's mutants on ``signoff/lopperon_spu_eco1.toml`` are drawn in ``spu_ring`` and the top and judged by the twelve runs alone. Of those drawn on the working build three survived, within the bars: the status word's clock gate held open (``st_req_q == st_ack_sync`` stuck at 1), ``ring_reset_q`` stuck at 0 in the hold-off's ``ring_live``, and a bit of the descriptor port register that only a reserved input bit feeds. The checker's timestamp check (b) fails on a copy with the first of these, but no port-level test of the twelve runs catches them yet, and they are listed as open.
+
+Each check was seen to fail on a bad input: (a), (b), (c), (d), the ``desc_ready`` hold, the status read and the template error on the released RTL with the testbench patch alone (``make check-crossings-eco1 CROSSINGS_RTL=rtl``, ``runs/eco1-1-failing-cases.rst``); (a) also on a copy without the live flag, (c) on one whose ring does not send again after a core reset, (d) and the status read on the first draft of the patch, whose ring took up the status request during its hold-off, and the flag check on a copy whose clear ignores ``clear_errors``.
+On the patched RTL every run of the list above and both new runs pass in Verilator and in Poppy, with and without the checker, and across 186 core resets the slowest crossing took 30.4 ns from edge ``m + 3``.
+The checker reads variables of the testbench by name (edge counts, the ring's history, the miss count), so renaming them breaks it.
 The runs use the specified clocks only, so the limits at slower core clocks (the design review's E6 and E8) are not simulated.
 The bit mix of (b) is written only when both configuration bits change, and a bit that goes metastable is not modelled.
 

@@ -95,16 +95,6 @@ reason = "unchanged from release 1.0, where the release configuration draws muta
 module = "spu_clock_gate"
 reason = "unchanged from release 1.0, where the release configuration draws mutants in it"
 
-# Crossing checks
-# The failing cases of the ring crossings, with the checker that reaches into
-# u_ring, which the bench itself may not do. They count for coverage and
-# mutants; make check-crossings-eco1 runs them as an own check.
-[[extra_bench]]
-top = "lopperon_spu_tb"
-files = ["build/eco1/src/tb/lopperon_spu_tb.sv", "build/eco1/src/tb/ring_crossing_checks.sv"]
-plusargs = ["+test=core_reset_sweep", "+test=status_reset", "+test=core_reset", "+test=ring_reset"]
-timescale = "1ns/1ps"
-
 # fakeram7_64x256 ships only an empty stub, so the project's own model stands in
 [[macro]]
 name = "fakeram7_64x256"

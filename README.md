@@ -65,12 +65,14 @@ Synthesis, place and route, simulation and the equivalence check use the tools n
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: regenerates the test cases, runs the testbench with coverage and mutants under the sign-off command, the flow through detailed routing, the early sign-off run and the floorplan check on the placed design, the layout checks on the routed design, and the equivalence check |
+| `make ci` | the test command: regenerates the test cases, runs the testbench with coverage and mutants under the sign-off command, the flow through detailed routing, the early sign-off run and the floorplan check on the placed design, the layout checks on the routed design, and the equivalence check; then, for ECO 1, the patched copy's testbench with coverage and mutants, the crossing checks, the ECO stage on the routed database and its layout and frozen checks |
 | `make place`, `make route`, `make final`, `make eco` | the flow up to that stage, in `build/flow` |
+| `make eco1` | functional ECO 1 on the release's final database: patched copies of the RTL and testbench, their synthesis, the changed cones copied into the layout, repair, routing and a new GDS, in the flow variant `eco1` |
+| `make checks-eco1`, `check-crossings-eco1`, `views-eco1`, `check-views-eco1` | the own checks, the ring crossing checks, and the hand-off views and their check, on ECO 1's layout |
 | `make views` | the hand-off views from the final layout: GDS, LEF, Liberty at SS and FF (each written in a session of its own), netlist, SPEF, an SDC for each mode, the pin order and the power report, in `build/views` |
 | `make check-views` | checks the views against the layout, the netlist, the pin order and flat timing |
 | `make checks` | the project's own checks on the final netlist: scan shift, unknown outputs after reset, SLVT share, clock gating share, power at idle, partial and full load, utilization, skew and insertion delay |
-| `make signoff` | rebuilds the macro from a clean checkout to GDS and runs the whole sign-off, the own checks, the views and their check; `make signoff SIGNOFF_FLAGS=--release` is the release run |
+| `make signoff` | rebuilds the macro from a clean checkout to GDS and through ECO 1, runs the whole sign-off and the own checks of both configurations, and writes and checks the views of ECO 1's layout; `make signoff SIGNOFF_FLAGS=--release` is the release run |
 | `make report-paths`, `report-repair`, `report-tree`, `report-scan-enable` | records of the final layout in `build/reports`: worst paths by class, repair cells by class and scan hops, the clock tree's levels and insertion, and `scan_en` against the clock |
 | `make drc-seeds`, `drc-windows`, `drc-undrawn` | further draws of the sign-off's drc group, the tally of the windows drawn, and the own check of the windows that no draw reached |
 
