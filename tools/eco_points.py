@@ -35,7 +35,7 @@ def main():
 
     # Write one point a line, by its name in the patched netlist
     lines = []
-    for point in failing:
+    for point in sorted(failing, key=lambda point: point["candidate"]):
         name, _, kind = point["candidate"].rpartition(":")
         if not name:
             name, kind = point["candidate"], "port"
