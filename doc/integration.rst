@@ -8,6 +8,11 @@ The ports, their formats and the behaviour at the ports are in the Lopperon-SPU 
 Every figure here comes from release run 2 (``runs/release-2-whole-run.rst``): ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of the release commit bf19e68, which gave SIGNOFF PASS, followed by the records of ``make report-tree``, ``report-repair``, ``report-paths`` and ``report-scan-enable`` on the same build.
 Release run 1 of the same commit gave the same figures.
 
+Release 1.1 is release 1.0 with functional ECO 1, which changes the configuration ring's crossings (section Resets) on the released layout.
+Its views come from ECO 1's layout: ``make views-eco1`` writes them into ``build/views_eco1`` and ``make check-views-eco1`` checks them, and ``runs/release-1.1-whole-run.rst`` gives their figures against release 1.0's.
+The pins, the pin order, the outline and the placement of every release 1.0 cell are unchanged, and the figures below still hold within the differences listed there.
+In the SS timing view of release 1.1, ``desc_valid``'s setup is 4.83 ps larger than flat timing gives, which is on the safe side at the top.
+
 Views
 -----
 

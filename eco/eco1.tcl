@@ -124,6 +124,11 @@ while {[gets $points line] >= 0} {
     continue
   }
   lassign $line cell kind
+  # Skip a new register, which the checker lists now and then and which is a
+  # root of its own below
+  if {$cell in $new_registers} {
+    continue
+  }
   set inst [$block findInst $cell]
   if {$inst eq "NULL"} {
     utl::error FLW 965 "Point $cell names no cell of the layout."
@@ -141,7 +146,8 @@ close $points
 foreach cell $new_registers {
   lappend roots [list $cell D]
 }
-set roots [unique $roots]
+# Sort the pins, so that the copy does not follow the order of the point list
+set roots [lsort -unique $roots]
 
 # Copy a net's fan-in cone from the patched netlist
 # Registers, clock gates, macros and ports end the cone, and are found in the
