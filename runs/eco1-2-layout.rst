@@ -18,17 +18,17 @@ The first layout failed the sign-off's electrical check, because the copied cone
            fail port_buffers: 2 ports meet logic with no buffer or pad between: desc_valid, res_ready
 
 The script now reads an input port behind its buffer.
-The setup margin then moved from the lane filter (+27.6 ps in release 1.0) to the new cone of ``desc_ready``, whose path from ``res_ready`` passes the port buffer and five gates of the copied cone (+17.6 ps at SS).
-The repair in the script saw +11.4 ps on the release's parasitics with estimates for the edited nets, and added three setup buffers and two hold buffers.
+The setup margin then moved from the lane filter (+27.6 ps in release 1.0) to the new cone of ``desc_ready``, whose path from ``res_ready`` passes the port buffer and five gates of the copied cone (+17.2 ps at SS in release 1.1 run 2).
+The repair in the script saw +11.1 ps on the release's parasitics with estimates for the edited nets, and added three setup buffers and three hold buffers.
 
-The sign-off's frozen check holds the ports, pin shapes, pin order, outline, placement and clock tree to the release's final DEF, with the removed cells and the new sinks of the clock trees listed as exceptions:
+In release 1.1 run 2, the sign-off's frozen check holds the ports, pin shapes, pin order, outline, placement and clock tree to the release's final DEF, with the removed cells and the new sinks of the clock trees listed as exceptions:
 
 .. code-block:: text
 
-   PASS  frozen       7 of 7 items passed, 73 s
+   PASS  frozen       7 of 7 items passed, 167 s
            note: placement: frozen.except allows 26 changes
            note: clock_tree: frozen.except allows 6 changes
-   figures: cells_added=64 cells_removed=26 cells_resized=0 cells_moved=0 nets_rerouted=160
+   figures: cells_added=65 cells_removed=26 cells_resized=0 cells_moved=0 nets_rerouted=163
 
 =================  =====  ===================================================================================
 Goal               Bound  Derivation
@@ -43,3 +43,4 @@ nets rerouted      205    56 outputs of the copied gates, 5 new register outputs
 =================  =====  ===================================================================================
 
 The before-and-after figures of the whole sign-off are in ``runs/release-1.1-whole-run.rst``.
+The working build and release 1.1 run 2, two builds of the same commit, gave the same DEF, netlist and SPEF but for dates and paths, once the script copied the cones in a fixed order (``runs/release-1.1-whole-run.rst``).

@@ -19,9 +19,13 @@ Run  Commit   Stage      WNS    TNS     Hold   Overflow  DRC  Area  Cells   Reco
 8    bf19e68  ECO        +27.6  0       +7.8   0         0    8027  48,460  release-1-whole-run
 9    bf19e68  ECO        +27.6  0       +7.8   0         0    8027  48,460  release-2-whole-run
 10   8c24819  ECO        +27.6  0       +7.8   0         0    8027  48,460  signoff-4-after-release
+11   992b6a9  ECO 1      +17.6  0       +7.8   0         0    8031  48,498  release-1.1-whole-run
+12   c3974d6  ECO 1      +17.6  0       +7.8   0         0    8031  48,498  release-1.1-whole-run
 ===  =======  =========  =====  ======  =====  ========  ===  ====  ======  ========================
 
 The overflow of run 1 comes from a trial global route after placement; runs 2 and 3 were not routed.
 Run 4 gives the flow's own figures after the ECO, with the hold miss at FF; runs 5 to 10 give the whole sign-off run's figures on a clean rebuild, runs 7 to 10 from a fresh clone by ``make signoff``, runs 8 and 9 with the sign-off's release bars on the release commit, and run 10 with them on the commit of the records after it, to show that they change nothing that the release builds.
 The DRC figure of runs 5 to 10 counts the windows that each run drew; ``drc-1-window-coverage`` gives the further draws on the layout of run 9 and the windows that no draw reached.
 The worst paths, repair by class and clock tree of the layout of run 9 are in ``closure-1-paths-repair-tree``.
+Runs 11 and 12 are release 1.1's release runs 1 and 2 (``release-1.1-whole-run``), with the figures of ECO 1's configuration; release 1.0's configuration in the same runs gave the figures of run 9.
+Their ECO stage and its failing cases are in ``eco1-1-failing-cases`` and ``eco1-2-layout``.

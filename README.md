@@ -6,16 +6,16 @@ It holds ten fakeram7_64x256 SRAMs: eight window banks and two template banks.
 
 ![Routed layout](runs/layout.png)
 
-The routed layout of release 1.1, release 1.0's layout with functional ECO 1, from release 1.1 run 1 (RUNREF), drawn at 0.4 um a pixel by `flow/layout_image.tcl` in `make eco1`: the list-0 window banks west of the lane spine with their pins facing east, the list-1 banks on the east edge, the two template banks at the north end of the spine, and the 667 interface pins on the west edge.
+The routed layout of release 1.1, release 1.0's layout with functional ECO 1, from release 1.1 run 2 (run 12 in [runs/index.rst](runs/index.rst)), drawn at 0.4 um a pixel by `flow/layout_image.tcl` in `make eco1`: the list-0 window banks west of the lane spine with their pins facing east, the list-1 banks on the east edge, the two template banks at the north end of the spine, and the 667 interface pins on the west edge.
 
 ## Targets and results
 
-Measured on the layout of release 1.1 (commit REL11), rebuilt from synthesis and through ECO 1 in release 1.1 run 1 ([runs/release-1.1-whole-run.rst](runs/release-1.1-whole-run.rst)); the sign-off figures come from the whole sign-off run of the ECO's configuration, and the own checks and the views check from the same `make signoff`.
+Measured on the layout of release 1.1 (commit c3974d6), rebuilt from synthesis and through ECO 1 in release 1.1 run 2 ([runs/release-1.1-whole-run.rst](runs/release-1.1-whole-run.rst)); the sign-off figures come from the whole sign-off run of the ECO's configuration, and the own checks and the views check from the same `make signoff`.
 Release 1.0's figures, where they differ, are in parentheses; they come from its release run 2 ([runs/release-2-whole-run.rst](runs/release-2-whole-run.rst)).
 
 | Target | Specification | Measured |
 |---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 22 ps uncertainty | slack at least 0 | +17.7 ps (func; 1.0: +27.6 ps), +5.31 ns (shift) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 22 ps uncertainty | slack at least 0 | +17.2 ps (func; 1.0: +27.6 ps), +5.31 ns (shift) |
 | hold at SS and FF, 10 ps uncertainty | slack at least 0 | +17.7 ps at SS (1.0: +17.8 ps), +7.8 ps at FF |
 | port budgets, both modes | win 300, tpl 370, desc 333, res 370 ps, ring 4 ns | met (sign-off slack and sdc checks) |
 | throughput, worst-case blocks | one every 128 cycles | 128 cycles (testbench workload run) |
@@ -25,30 +25,30 @@ Release 1.0's figures, where they differ, are in parentheses; they come from its
 | idle standard-cell power | at most 15% of full load | 2.0% (0.69 of 34.7 mW) |
 | partial load, one worst-case block in four slots | at most 40% of full load | 28.1% (9.7 of 34.7 mW) |
 | flops behind clock gates | at least 92% | 98.8% (11,431 of 11,574) |
-| size | 40,000 synthesized cells planned (corrected from a first estimate of 85,000 placed cells), at most 80,000 | 39,288 synthesized (1.0: 39,331), 48,498 placed (1.0: 48,460) |
+| size | 40,000 synthesized cells planned (corrected from a first estimate of 85,000 placed cells), at most 80,000 | 39,288 synthesized (1.0: 39,331), 48,499 placed (1.0: 48,460) |
 | utilization | 62% at the start of the floorplan | 63.8% at the start (release 1.0's floorplan check), 68.6% routed |
 | pin order held | the four wide interfaces on the west edge in the neighbor's order, the rest on the south edge | held: the sign-off's frozen check holds ports, pins and pin order to release 1.0's layout, and the views check compares the LEF's pins with `floorplan/pin_order` pin by pin |
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS for both configurations, VERDICTS |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS for both configurations: release 1.0's 29 passed, ECO 1's 30 passed (5 and 4 not applicable); own checks 6 of 6 on both layouts and the crossing checks 4 of 4; views 18 of 19 (see Release 1.1) |
 
 Power, IR drop and every path through the SRAMs are estimates, because the fakeram7_64x256 views are typical only and carry no layout.
 
 ## Release 1.1
 
-Release 1.1 is commit **REL11**: release 1.0 with functional ECO 1, which closes release 1.0's third known limitation, a configuration word captured while changing after a short core reset.
+Release 1.1 is commit **c3974d6**: release 1.0 with functional ECO 1, which closes release 1.0's third known limitation, a configuration word captured while changing after a short core reset.
 The frozen RTL and flow are untouched, so `make` still rebuilds release 1.0's database; the ECO is a patch and a script on that database:
 
 - `eco/rtl.patch` changes `spu_ring` alone. The core loads the configuration only on a request toggle that its synchronizer shows after the core reset has ended, and sets a need flag that makes the ring send its configuration again on its own; descriptors wait until the configuration has crossed, at most four ring and four core periods after the reset ends. The ring also takes up the status request without a load after its hold-off, so a status read never returns a word that the core did not send after a ring reset. The interface document's section Resets gives the rule, and the design review's ECO 1 table the thirteen findings of the two reviews that the change passed before its patch was written.
 - `eco/tb.patch` adds the failing cases and a checker bound to both crossings, which fail on release 1.0's RTL ([runs/eco1-1-failing-cases.rst](runs/eco1-1-failing-cases.rst)); `make check-crossings-eco1` runs them.
 - `eco/eco1.tcl` (`make eco1`) synthesizes the patched copy, copies the changed cones into the release's final database, places the new cells with every start cell locked, stitches the five new flops into chains of their own clocks, repairs, routes the touched nets and streams a new GDS ([runs/eco1-2-layout.rst](runs/eco1-2-layout.rst)).
-- `signoff/lopperon_spu_eco1.toml` signs it off with the same limits, holding ports, pins, pin order, outline, placement and clock tree to release 1.0's final layout, with its own goals: 64 cells added (at most 71), 26 removed (at most 68), 160 nets rerouted (at most 205), none moved or resized.
+- `signoff/lopperon_spu_eco1.toml` signs it off with the same limits, holding ports, pins, pin order, outline, placement and clock tree to release 1.0's final layout, with its own goals: 65 cells added (at most 71), 26 removed (at most 68), 163 nets rerouted (at most 205), none moved or resized.
 
-Its release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone with an empty build folder and an empty HOME, RELRUN ([runs/release-1.1-whole-run.rst](runs/release-1.1-whole-run.rst)).
+Its release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone with an empty build folder and an empty HOME, gave **SIGNOFF PASS** for both configurations in release 1.1 run 2, with release 1.0's DEF and date-free GDS digest unchanged, the own checks of both layouts and the crossing checks passed, and 18 of the 19 views checks passed on ECO 1's views; its LEF holds release 1.0's 697 pins shape for shape ([runs/release-1.1-whole-run.rst](runs/release-1.1-whole-run.rst)).
 
 Open in release 1.1:
 
-- The views check on ECO 1's layout misses one figure: the SS timing view gives `desc_valid` a setup 4.83 ps above flat timing, beyond the check's 2 ps, because the layout tool's model of the new cone's path, which has two full adders, is pessimistic; both timers agree on the path itself. `signoff/pending` lists it.
+- The views check on ECO 1's layout misses one figure: the SS timing view gives `desc_valid` a setup 4.80 ps above flat timing (86.91 against 82.11 ps), beyond the check's 2 ps, because the layout tool's model of the new cone's path, which has two full adders, is pessimistic; both timers agree on the path itself. `signoff/pending` lists it.
 - DRC coverage, as in release 1.0; a further draw (seed 14) on release 1.0's layout again checked 77 of the 384 windows.
-- The sign-off's mutants of the ECO configuration left three survivors, within the bars: the status word's clock gate held open, `ring_reset_q` stuck at 0 in the ring's hold-off term, and a descriptor register bit that only a reserved input feeds. No port-level run catches them yet.
+- The sign-off's mutants of the ECO configuration caught 28 of 30 and 19 of 20 in control logic, and left three survivors, within the bars: the status word's clock gate held open, `ring_reset_q` stuck at 0 in the ring's hold-off term, and a descriptor register bit that only a reserved input feeds. No port-level run catches them yet.
 - The sign-off's bench may not reach inside the design, so its twelve runs pass on release 1.0's RTL too; the failing cases need the checker, which only `make check-crossings-eco1` runs.
 - The rule that `core_clk` must run above 400 MHz whenever a ring reset can be asserted comes from review, not simulation; the testbench runs the specified clocks only.
 
