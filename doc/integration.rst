@@ -11,7 +11,7 @@ Release run 1 of the same commit gave the same figures.
 Release 1.1 is release 1.0 with functional ECO 1, which changes the configuration ring's crossings (section Resets) on the released layout.
 Its views come from ECO 1's layout: ``make views-eco1`` writes them into ``build/views_eco1`` and ``make check-views-eco1`` checks them, and ``runs/release-1.1-whole-run.rst`` gives their figures against release 1.0's.
 The pins, the pin order, the outline and the placement of every release 1.0 cell are unchanged, and the figures below still hold within the differences listed there.
-In the SS timing view of release 1.1, ``desc_valid``'s setup is 4.83 ps larger than flat timing gives, which is on the safe side at the top.
+In the SS timing view of release 1.1, ``desc_valid``'s setup is 4.80 ps larger than flat timing gives (86.91 against 82.11 ps in release 1.1 run 2), which is on the safe side at the top.
 
 Views
 -----
