@@ -30,6 +30,11 @@ export OPENROAD_EXE = /usr/local/bin/laypnr
 export CTS_ARGS = -max_skew 40 -max_slew 55 \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 
+# Release 1.2 narrows setup repair at global route to steps that change a few
+# cells at a time (flow/r12/grt.tcl), where laypnr's sizing step otherwise
+# resized thousands of cells for one end that missed by a few ps.
+export GRT_REPAIR_ARGS = -few_cells
+
 # laypnr's hold repair also pads ends that already meet the margin, which in
 # an ECO on routed wires adds hundreds of cells for a handful of misses.
 export ECO_HOLD_ARGS = -hold_missed_only
