@@ -78,11 +78,12 @@ view_sdc = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS='$(call view_libs,$(3))' \
 
 # They are written from the final layout as it stands, so run make eco first.
 # The power report is taken from make check-power.
-.PHONY: views check-views $(addprefix views-sdc-,$(VIEW_MODES))
+.PHONY: views check-views views-chains check-scan-view $(addprefix views-sdc-,$(VIEW_MODES))
 views:
 	test -f $(VIEWS_RESULTS)/6_final.odb
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_LOGS)
+	$(MAKE) --no-print-directory views-chains
 	python3 scripts/power_views.py --reports $(CHECK_DIR) --work $(CHECK_DIR)/power \
 		--testbench $(VIEWS_TESTBENCH) --limits signoff/lopperon_spu.limits.toml \
 		--out $(VIEWS_DIR)/lopperon_spu_power.rpt
@@ -97,6 +98,21 @@ views:
 	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/lopperon_spu.v
 	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/lopperon_spu.spef
 	cp floorplan/pin_order $(VIEWS_DIR)/pin_order
+
+# Chain order view
+# It is traced from the final netlist and not copied from the stitch's list,
+# which a stitch later in the flow would leave stale.
+views-chains:
+	mkdir -p $(VIEWS_DIR)
+	python3 scripts/chain_order.py --netlist $(VIEWS_RESULTS)/6_final.v \
+		--models $(CHECK_MODELS) --sram-model $(CHECK_SRAM_MODEL) --out $(VIEWS_DIR)/lopperon_spu_chains.txt
+
+# Shift through the chains as the view lists them, and hold the view to the
+# stitch's list
+check-scan-view:
+	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(VIEWS_RESULTS)/6_final.v \
+		CHECK_CHAINS=$(VIEWS_DIR)/lopperon_spu_chains.txt CHECK_STITCH_CHAINS=$(VIEWS_RESULTS)/scan_chains.txt \
+		CHECK_DIR=$(VIEWS_LOGS)
 
 # The FF session measures the mean clock arrivals, and the SS session then
 # writes the mode's SDC from both corners' means.
@@ -237,6 +253,8 @@ CHECK_DEF ?= $(RESULTS_DIR)/6_final.def
 CHECK_SDC ?= $(RESULTS_DIR)/6_final.sdc
 CHECK_SPEF ?= $(RESULTS_DIR)/6_final.spef
 CHECK_CHAINS ?= $(RESULTS_DIR)/scan_chains.txt
+# A second chain list, which CHECK_CHAINS must equal chain by chain
+CHECK_STITCH_CHAINS ?=
 CHECK_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 CHECK_SRAM_MODEL = $(PROJECT_DIR)/tb/fakeram7_64x256.v
 CHECK_TESTBENCH ?= tb/lopperon_spu_tb.sv
@@ -259,7 +277,14 @@ checks:
 
 check-scan:
 	python3 scripts/check_scan.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
-		--models $(CHECK_MODELS) --sram-model $(CHECK_SRAM_MODEL) --work $(CHECK_DIR)/scan
+		--models $(CHECK_MODELS) --sram-model $(CHECK_SRAM_MODEL) --work $(CHECK_DIR)/scan \
+		$(if $(CHECK_STITCH_CHAINS),--compare $(CHECK_STITCH_CHAINS))
+
+# Bad copies of the final netlist, each of which the chain trace must refuse
+.PHONY: test-chain-order
+test-chain-order:
+	python3 tests/chain_order/run_tests.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+		--models $(CHECK_MODELS) --sram-model $(CHECK_SRAM_MODEL) --work $(CHECK_DIR)/chain_order
 
 check-unknowns:
 	python3 scripts/check_unknowns.py --netlist $(CHECK_NETLIST) \

@@ -44,6 +44,33 @@ def read_chains(path):
     return chains
 
 
+def compare_chains(chains, others, path, other_path):
+    """Where two chain lists differ, chain by chain."""
+    differences = []
+    for listing, holder in ((chains, path), (others, other_path)):
+        indices = [chain["index"] for chain in listing]
+        for index in sorted({index for index in indices if indices.count(index) > 1}):
+            differences.append(f"chain {index} is listed more than once in {holder}")
+    by_index = {chain["index"]: chain for chain in others}
+    for index in sorted({chain["index"] for chain in chains} ^ set(by_index)):
+        holder = other_path if index in by_index else path
+        differences.append(f"chain {index} is listed in {holder} only")
+    for chain in chains:
+        other = by_index.get(chain["index"])
+        if other is None:
+            continue
+        for field in ("clock", "length", "scan_in", "scan_out"):
+            if chain[field] != other[field]:
+                differences.append(f"chain {chain['index']}: {field} is {chain[field]} in {path} "
+                                   f"but {other[field]} in {other_path}")
+        moved = [position for position, pair in enumerate(zip(chain["flops"], other["flops"])) if pair[0] != pair[1]]
+        if moved:
+            first = moved[0]
+            differences.append(f"chain {chain['index']}: flop {first + 1} is {chain['flops'][first]} in {path} "
+                               f"but {other['flops'][first]} in {other_path}, {len(moved)} positions differ")
+    return differences
+
+
 def check_structure(netlist, connect, chains):
     """Chain list against the netlist, flop by flop."""
     listed = {}
@@ -132,7 +159,7 @@ def write_harness(path, netlist, chains, cycles):
         "  initial begin",
         "    scan_en = 1'b1;",
         f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin",
-        *[f"      scan_in[{chain['index']}] = pattern_{chain['index']}[cycle];" for chain in chains],
+        *[f"      {chain['scan_in']} = pattern_{chain['index']}[cycle];" for chain in chains],
         f"      #{half:g};",
         "      core_clk = 1'b1;",
         "      ring_clk = 1'b1;",
@@ -175,6 +202,7 @@ def main():
     parser.add_argument("--models", type=Path, required=True, help="folder of the kit's cell models")
     parser.add_argument("--sram-model", type=Path, required=True)
     parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--compare", type=Path, help="chain list, such as the stitch's, that --chains must equal")
     args = parser.parse_args()
     args.work.mkdir(parents=True, exist_ok=True)
     start = time.monotonic()
@@ -184,6 +212,14 @@ def main():
         print(f"scan: reading {args.chains}", flush=True)
         chains = read_chains(args.chains)
         print(f"scan: {len(chains)} chains, {sum(chain['length'] for chain in chains)} flops listed")
+        if args.compare:
+            print(f"scan: comparing with {args.compare}", flush=True)
+            differences = compare_chains(chains, read_chains(args.compare), args.chains, args.compare)
+            for difference in differences[:20]:
+                print(f"  {difference}")
+            if differences:
+                raise NetlistError(f"{len(differences)} differences between {args.chains} and {args.compare}")
+            print(f"scan: {args.chains} lists the same chains as {args.compare}")
         print(f"scan: reading {args.netlist}", flush=True)
         netlist = Netlist(args.netlist)
         directions = read_cell_pins([*kit_models(args.models), args.sram_model])
@@ -225,7 +261,7 @@ def main():
     print(f"  {'chain':>5}  {'clock':8}  {'listed':>6}  {'seen':>6}  {'inverts':>7}  result")
     for chain in chains:
         index = chain["index"]
-        column = width - 1 - index
+        column = width - 1 - int(re.search(r"\[(\d+)\]", chain["scan_out"]).group(1))
         bits = [samples[cycle][column] for cycle in range(cycles)]
         seen, misses = measure(bits, stream(cycles, index), marker_start(index), chain["length"],
                                parity[index])
