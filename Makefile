@@ -51,6 +51,15 @@ eco: final
 	LAYOUT_VIEW=routed LAYOUT_DEF=$(RESULTS_DIR)/6_final.def LAYOUT_IMAGE=$(BUILD_DIR)/routed.png \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/layout_image.tcl
 
+# Small picture of a final layout for the README: cells by unit, the macros
+# with their names and the pins, without routing
+LAYOUT_DEF ?= $(BUILD_DIR)/results/$(PLATFORM)/$(DESIGN_NAME)/r12/6_final.def
+LAYOUT_IMAGE ?= $(PROJECT_DIR)/build/layout_r12.png
+.PHONY: layout-picture
+layout-picture:
+	timeout 300 $(PYTHON_EXE) scripts/layout_picture.py --def $(LAYOUT_DEF) --lefs $(CHECK_LEFS) \
+		--out $(LAYOUT_IMAGE)
+
 # Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for
 # each mode, pin order and power
 # A functional ECO's views come from its own flow variant, with its constraints
