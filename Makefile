@@ -196,12 +196,27 @@ ECO1_VIEW_VARS = VIEWS_VARIANT=eco1 VIEWS_DIR=$(PROJECT_DIR)/build/views_eco1 \
 	VIEWS_SDC=$(ECO1_SRC)/lopperon_spu.sdc VIEWS_MODE_SDC='constraints/lopperon_spu.sdc eco/eco1.sdc' \
 	VIEWS_TESTBENCH=$(ECO1_SRC)/tb/lopperon_spu_tb.sv CHECK_DIR=$(ECO1_DIR)/checks
 
-.PHONY: bench-eco1 layout-check-eco1 checks-eco1 views-eco1 check-views-eco1
+.PHONY: bench-eco1 bench-eco1-on-release layout-check-eco1 checks-eco1 views-eco1 check-views-eco1
 
 # The patched copy's testbench, coverage and mutants, the mutants in the
 # changed module alone
 bench-eco1: eco1-sources
 	$(SIGNOFF_ECO1_RUN) --only lock,design,bench,coverage,mutants --out build/signoff_bench_eco1
+
+# The same bench on release 1.0's RTL with the testbench patch alone, where it
+# must fail. It builds a copy of its own, because the date of build/eco1/src
+# drives the ECO's layout, and the configuration reads the macro model from
+# that folder.
+ECO1_RELEASE_SRC = build/eco1_tbonly/src
+ECO1_RELEASE_DESIGN = build/eco1_tbonly/design_eco1.json
+bench-eco1-on-release: eco1-sources
+	rm -rf $(dir $(ECO1_RELEASE_SRC))
+	mkdir -p $(ECO1_RELEASE_SRC)
+	cp -r rtl tb $(ECO1_RELEASE_SRC)
+	patch -p1 -d $(ECO1_RELEASE_SRC) --no-backup-if-mismatch < $(ECO_TB_PATCH)
+	sed 's|build/eco1/src/|$(ECO1_RELEASE_SRC)/|' eco/design_eco1.json > $(ECO1_RELEASE_DESIGN)
+	$(SIGNOFF_ECO1_RUN) -D eco1_design=$(ECO1_RELEASE_DESIGN) --only lock,design,bench \
+		--out build/signoff_bench_eco1_on_release
 
 # Judge the patched layout as layout-check does, with the port buffers, and
 # hold it to its start. Its goals need the bench figures of a whole run.

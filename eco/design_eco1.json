@@ -49,7 +49,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=idle",
+      "+test=core_reset_sweep",
       "+test=partial",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -1,10 +1,13 @@
 Functional ECO 1 testbench: the failing cases of the configuration crossing after a core
 reset (+test=core_reset_sweep) and of the status crossing after a ring reset
 (+test=status_reset), with the checks of both crossings in a module bound to the
-testbench (tb/ring_crossing_checks.sv). Applied by make eco1 to a copy of tb/.
+testbench (tb/ring_crossing_checks.sv). Without that module the sweep finds the ring's
+status captures at the ports, so the sign-off's bench runs it as well, after the idle
+watch, and the back-pressure run bounds the age of a status read. Applied by make eco1
+to a copy of tb/.
 
---- a/tb/lopperon_spu_tb.sv	2026-12-22 22:26:45.039252662 +0000
-+++ b/tb/lopperon_spu_tb.sv	2026-12-22 22:26:45.042206493 +0000
+--- a/tb/lopperon_spu_tb.sv
++++ b/tb/lopperon_spu_tb.sv
 @@ -12,6 +12,14 @@
    localparam longint NEVER = 64'sd1 << 60;
    localparam int ALL_BLOCKS = -2;
@@ -55,7 +58,15 @@ testbench (tb/ring_crossing_checks.sv). Applied by make eco1 to a copy of tb/.
    // Misses and the end of a run
    int misses = 0;
  
-@@ -288,6 +324,18 @@
+@@ -251,6 +287,7 @@
+   int limit = 0;
+   int repeat_to = 0;
+   bit quiet = 1'b0;
++  bit res_pulse = 1'b0;
+ 
+   // Requests to the core process, which alone changes the stream state
+   int start_req = -1;
+@@ -288,6 +325,20 @@
    longint reset_k = 1;
    longint reset_m = NEVER;
  
@@ -64,17 +75,31 @@ testbench (tb/ring_crossing_checks.sv). Applied by make eco1 to a copy of tb/.
 +  int     window_words = 0;
 +  int     template_beats = 0;
 +
-+  // Set by the crossing checks when they are bound. Without them every ring edge counts as a
-+  // status capture, and the configuration counts as in force at the bound.
++  // Set by the crossing checks when they are bound. Without them the status captures come from
++  // the phase that find_status_phase measures at the ports, or else every ring edge counts as one,
++  // and the configuration counts as in force at the bound.
 +  bit     crossing_checker = 1'b0;
 +  bit     status_capture_next = 1'b1;
++  int     status_phase = -1;
 +  int     state_requests = 0;
 +  longint template_error_edge = -1;
 +
    // Outputs as they stood at the last edge
    logic        p_win_ready = 1'b0;
    logic        p_tpl_ready = 1'b0;
-@@ -486,6 +534,7 @@
+@@ -438,7 +489,10 @@
+       end
+     end
+ 
+-    if (res_hold) res_ready = 1'b0;
++    if (res_pulse) begin
++      res_pulse = 1'b0;
++      res_ready = 1'b1;
++    end else if (res_hold) res_ready = 1'b0;
+     else if (stall_left > 0) begin
+       stall_left--;
+       res_ready = 1'b0;
+@@ -486,6 +540,7 @@
      if (win_xfer) begin
        if (w_item) begin
          if (win_last) win_last_edge[w_blk] = e;
@@ -82,7 +107,7 @@ testbench (tb/ring_crossing_checks.sv). Applied by make eco1 to a copy of tb/.
          w_pos++;
          if (w_pos == blk_words[data_of(w_blk)]) begin
            w_pos = 0;
-@@ -499,6 +548,7 @@
+@@ -499,6 +554,7 @@
      if (tpl_xfer) begin
        if (t_item) begin
          if (tpl_last) tpl_last_edge[t_blk] = e;
@@ -90,7 +115,7 @@ testbench (tb/ring_crossing_checks.sv). Applied by make eco1 to a copy of tb/.
          t_pos++;
          if (t_pos == blk_beats[data_of(t_blk)]) begin
            t_pos = 0;
-@@ -577,6 +627,8 @@
+@@ -577,6 +633,8 @@
      if (outstanding > 2) miss($sformatf("%0d results outstanding", outstanding));
      if (streams_on && desc_ready && outstanding >= 2)
        miss($sformatf("desc_ready after edge %0d with two results outstanding", e));
@@ -99,7 +124,7 @@ testbench (tb/ring_crossing_checks.sv). Applied by make eco1 to a copy of tb/.
      if (streams_on && desc_ready && d_blk < MAX_SENT
          && (d_blk >= ep_end || win_last_edge[d_blk] < 0 || e + 1 < win_last_edge[d_blk] + 2))
        miss($sformatf("desc_ready after edge %0d before the windows of block %0d are complete", e, d_blk));
-@@ -603,12 +655,16 @@
+@@ -603,12 +661,16 @@
        reset_active = 1'b1;
        reset_k = e + 1;
        reset_m = NEVER;
@@ -116,7 +141,7 @@ testbench (tb/ring_crossing_checks.sv). Applied by make eco1 to a copy of tb/.
        note($sformatf("core reset high from edge %0d", reset_m));
      end
  
-@@ -648,6 +704,56 @@
+@@ -648,6 +710,63 @@
      if (ring_out !== seen) miss("ring_out changed between ring edges");
    end
  
@@ -143,6 +168,7 @@ testbench (tb/ring_crossing_checks.sv). Applied by make eco1 to a copy of tb/.
 +    if (ring_rst_n === 1'b0 && !ring_low) begin
 +      ring_low = 1'b1;
 +      ring_fence_edge = number + 3;
++      status_phase = -1;
 +    end else if (ring_rst_n === 1'b1 && ring_low) begin
 +      ring_low = 1'b0;
 +      ring_high_edge = number;
@@ -170,10 +196,16 @@ testbench (tb/ring_crossing_checks.sv). Applied by make eco1 to a copy of tb/.
 +    status_reads++;
 +  endtask
 +
++  // Whether the next ring edge captures the status
++  function automatic bit capture_next();
++    if (crossing_checker || status_phase < 0) return status_capture_next;
++    return (ring_edge + 1) % 3 == status_phase;
++  endfunction
++
    // Waits
    task automatic wait_cycles(int count);
      repeat (count) @(negedge core_clk);
-@@ -706,6 +812,7 @@
+@@ -706,6 +825,7 @@
      #1;
      ring_shift = 1'b0;
      ring_in = 1'b0;
@@ -181,7 +213,7 @@ testbench (tb/ring_crossing_checks.sv). Applied by make eco1 to a copy of tb/.
    endtask
  
    task automatic ring_shift_in(logic [16:0] value);
-@@ -739,6 +846,7 @@
+@@ -739,6 +859,7 @@
      ring_updates++;
      if (config_bits != ring_config) ring_changes++;
      ring_config = config_bits;
@@ -189,7 +221,7 @@ testbench (tb/ring_crossing_checks.sv). Applied by make eco1 to a copy of tb/.
      note($sformatf("ring update %0d, change %0d: run %0d clear_errors %0d", ring_updates, ring_changes,
                     config_bits[0], config_bits[1]));
    endtask
-@@ -808,6 +916,7 @@
+@@ -808,6 +929,7 @@
      @(negedge ring_clk);
      #1;
      ring_rst_n = 1'b0;
@@ -197,7 +229,7 @@ testbench (tb/ring_crossing_checks.sv). Applied by make eco1 to a copy of tb/.
      note($sformatf("ring reset low from ring edge %0d", ring_edge + 1));
      ring_wait(low_cycles);
      #1;
-@@ -846,6 +955,8 @@
+@@ -846,6 +968,8 @@
      end else if (seen[1:0] !== 2'b01)
        miss($sformatf("ring reset high from ring edge %0d, updates at edges %0d to %0d, capture at %0d: configuration %b, expected 01",
                       high_edge, high_edge + 3, high_edge + 5, high_edge + 6, seen[1:0]));
@@ -206,7 +238,80 @@ testbench (tb/ring_crossing_checks.sv). Applied by make eco1 to a copy of tb/.
      if (shift_probe)
        note($sformatf("ring reset high from ring edge %0d, shifts at edges %0d to %0d ignored, shift at edge %0d taken",
                       high_edge, high_edge + 3, high_edge + 5, high_edge + 6));
-@@ -1163,7 +1274,7 @@
+@@ -890,6 +1014,10 @@
+ 
+   task automatic run_idle();
+     reset_all();
++    watch_idle();
++  endtask
++
++  task automatic watch_idle();
+     wait_cycles(16);
+     idle_snapshot = {win_ready, tpl_ready, desc_ready, res_valid, res_data};
+     if ({win_ready, tpl_ready, desc_ready, res_valid} !== 4'b1100)
+@@ -977,6 +1105,53 @@
+     end
+   endtask
+ 
++  // Take one held result just after ring edge r - 1 and read the status with a capture at ring
++  // edge r + 2. The ring loads a status word two synchronizer edges after the core's request
++  // toggle, so that read must still show the count from before the take. The handshake repeats
++  // every three ring cycles, so the trials put r at each phase of it.
++  task automatic status_age(int phase);
++    longint target;
++    logic [16:0] v;
++    int count, cycles;
++    bit early;
++
++    // Wait for a held result and a ring edge of the given phase
++    cycles = 0;
++    while (!(res_valid && outstanding > 0) && cycles < 4000) begin
++      @(negedge core_clk);
++      cycles++;
++    end
++    if (!res_valid) begin
++      miss($sformatf("status age, phase %0d: no result held", phase));
++      return;
++    end
++    do @(negedge ring_clk); while ((ring_edge + 1) % 3 != phase);
++    target = ring_edge + 1;
++    count = taken;
++
++    // Take it at the core edge after the next falling edge
++    res_pulse = 1'b1;
++    wait (!res_pulse);
++    @(negedge core_clk);
++    early = ring_edge < target;
++    #1;
++    if (taken != count + 1 || !early)
++      miss($sformatf("status age, phase %0d: %0d results taken, expected %0d before ring edge %0d", phase, taken,
++                     count + 1, target));
++
++    // Capture at ring edge r + 2
++    while (ring_edge < target) @(negedge ring_clk);
++    ring_read(v);
++    note($sformatf("status age, phase %0d: result %0d taken before ring edge %0d, read at ring edge %0d shows count %0d",
++                   phase, count + 1, target, read_edge, v[16:9]));
++    if (read_edge != target + 2)
++      miss($sformatf("status age, phase %0d: capture planned at ring edge %0d, taken at %0d", phase, target + 2,
++                     read_edge));
++    if (v[16:9] !== 8'(count))
++      miss($sformatf("status age, phase %0d: result count %0d at ring edge %0d, expected %0d from before ring edge %0d",
++                     phase, v[16:9], read_edge, count, target));
++  endtask
++
+   task automatic run_backpressure();
+     int held;
+     reset_all();
+@@ -993,6 +1168,7 @@
+     if (!res_valid) miss("no result offered while res_ready is low");
+     expect_status("two results held", 1, 1, 0, 0, 0, 0);
+     if (accepted != 2) miss($sformatf("%0d descriptors accepted while two results were held", accepted));
++    for (int phase = 0; phase < 3; phase++) status_age(phase);
+     res_hold = 1'b0;
+     wait_taken(held, 2000);
+     if (accepted != held) miss($sformatf("%0d accepted for %0d results", accepted, held));
+@@ -1163,7 +1339,7 @@
      ring_shift_in({filler[14:0], 2'b00});
      do begin
        @(negedge ring_clk);
@@ -215,7 +320,7 @@ testbench (tb/ring_crossing_checks.sv). Applied by make eco1 to a copy of tb/.
        offset = int'((ring_ps - 1000) % period_ps);
        distance = offset < period_ps - offset ? offset : period_ps - offset;
      end while (distance < period_ps / 5);
-@@ -1231,6 +1342,7 @@
+@@ -1231,6 +1407,7 @@
      ring_updates++;
      ring_changes++;
      ring_config = 2'b11;
@@ -223,7 +328,7 @@ testbench (tb/ring_crossing_checks.sv). Applied by make eco1 to a copy of tb/.
      expect_status("update with a shift at the same edge", 3, 1, 1, 0, 1, 0);
      ring_write(2'b01);
  
-@@ -1329,6 +1441,424 @@
+@@ -1329,6 +1506,462 @@
      expect_status("after the sequence", 1, 1, 0, flags_of(0, block_count), 1, block_count);
    endtask
  
@@ -309,8 +414,8 @@ testbench (tb/ring_crossing_checks.sv). Applied by make eco1 to a copy of tb/.
 +    ring_shift_in({filler[14:0], new_config});
 +
 +    // Pick the status capture edge nearest the wanted offset
-+    for (int i = 0; i < 8 && !status_capture_next; i++) @(negedge ring_clk);
-+    if (!status_capture_next) miss($sformatf("%s: no status capture in the ring for 8 ring cycles", what));
++    for (int i = 0; i < 8 && !capture_next(); i++) @(negedge ring_clk);
++    if (!capture_next()) miss($sformatf("%s: no status capture in the ring for 8 ring cycles", what));
 +    capture = ring_edge + 1;
 +    best_error = NEVER;
 +    tried = 0;
@@ -348,7 +453,7 @@ testbench (tb/ring_crossing_checks.sv). Applied by make eco1 to a copy of tb/.
 +    if (!update_first || status_sample_edge(best_transfer) <= best_first + 3) allowed |= 4'b0001 << old_config;
 +
 +    // Allow the old configuration as well when the capture edges are not known
-+    if (!crossing_checker) allowed |= 4'b0001 << old_config;
++    if (!crossing_checker && status_phase < 0) allowed |= 4'b0001 << old_config;
 +    while (ring_edge < best_transfer + 3) @(negedge ring_clk);
 +    early_status({what, ", early"}, new_config, allowed);
 +    expect_status(what, int'(new_config), int'(new_config[0]), int'(new_config[1]), 0, 1, 0);
@@ -479,9 +584,47 @@ testbench (tb/ring_crossing_checks.sv). Applied by make eco1 to a copy of tb/.
 +    expect_status({ring_first ? "ring" : "core", " reset first"}, 1, 1, 0, 0, 1, 0);
 +  endtask
 +
++  // Find the ring edges that capture the status, at the ports. A configuration change whose
++  // transfer starts at ring edge x is loaded at the core's third edge after x, and the core samples
++  // its status three core edges after each capture. A read captured at ring edge x + 5 therefore
++  // shows the change only if edge x + 1 captured. The handshake repeats every three ring cycles,
++  // so one probe at each phase must find exactly one.
++  task automatic find_status_phase();
++    logic [31:0] filler;
++    logic [16:0] v;
++    logic [1:0] config_bits;
++    longint transfer;
++    int found;
++    found = -1;
++    for (int phase = 0; phase < 3; phase++) begin
++      config_bits = {~ring_config[1], 1'b1};
++      filler = rnd();
++      ring_shift_in({filler[14:0], config_bits});
++      do @(negedge ring_clk); while ((ring_edge + 3) % 3 != phase);
++      ring_update_pulse(config_bits);
++      transfer = ring_edge + 1;
++      while (ring_edge < transfer + 3) @(negedge ring_clk);
++      ring_read(v);
++      note($sformatf("status phase probe: transfer at ring edge %0d, capture at %0d shows clear_errors %b, %b in force",
++                     transfer, read_edge, v[3], config_bits[1]));
++      if (v[3] === config_bits[1]) begin
++        if (found >= 0) miss($sformatf("status phase probe: captures at phases %0d and %0d", found, phase));
++        found = phase;
++      end
++    end
++    if (found < 0) miss("status phase probe: no capture found");
++    else begin
++      status_phase = found;
++      note($sformatf("status captured at ring edges of phase %0d", status_phase));
++    end
++    ring_write(2'b01);
++    ring_wait(4);
++  endtask
++
 +  task automatic run_core_reset_sweep();
 +    reset_all();
-+    expect_status("after reset", 1, 1, 0, 0, 1, 0);
++    watch_idle();
++    if (!crossing_checker) find_status_phase();
 +
 +    // Update's transfer on edge m + 3 of a one-cycle reset
 +    crossing_case("transfer at edge m + 3", 1, 0, 2'b01, 2'b10);
@@ -545,8 +688,8 @@ testbench (tb/ring_crossing_checks.sv). Applied by make eco1 to a copy of tb/.
 +    longint capture, high_edge;
 +    ring_write(config_bits);
 +    ring_wait(8);
-+    for (int i = 0; i < 8 && !status_capture_next; i++) @(negedge ring_clk);
-+    if (!status_capture_next) miss("no status load in the ring for 8 ring cycles");
++    for (int i = 0; i < 8 && !capture_next(); i++) @(negedge ring_clk);
++    if (!capture_next()) miss("no status load in the ring for 8 ring cycles");
 +    capture = ring_edge + 1;
 +    while (ring_edge < capture + phase - 1) @(negedge ring_clk);
 +    #1;
@@ -648,7 +791,7 @@ testbench (tb/ring_crossing_checks.sv). Applied by make eco1 to a copy of tb/.
    // Main sequence
    initial begin
      string path;
-@@ -1344,11 +1874,13 @@
+@@ -1344,11 +1977,13 @@
        tpl_last_edge[b] = -1;
        latency[b] = 0;
      end
@@ -663,7 +806,7 @@ testbench (tb/ring_crossing_checks.sv). Applied by make eco1 to a copy of tb/.
        default: path = {"tests/cases/", test_name, ".hex"};
      endcase
      if (path != "") load_cases(path);
-@@ -1365,6 +1897,8 @@
+@@ -1365,6 +2000,8 @@
        "ring": run_ring();
        "collide": run_collide();
        "sequence": run_sequence();
@@ -672,8 +815,8 @@ testbench (tb/ring_crossing_checks.sv). Applied by make eco1 to a copy of tb/.
        default: miss($sformatf("no test named %s", test_name));
      endcase
      if (streams_on && test_name != "idle") check_all_returned();
---- a/tb/ring_crossing_checks.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/ring_crossing_checks.sv	2026-12-22 22:26:45.042292635 +0000
+--- a/tb/ring_crossing_checks.sv
++++ b/tb/ring_crossing_checks.sv
 @@ -0,0 +1,377 @@
 +// Ring crossing checks
 +`timescale 1ns / 1ps

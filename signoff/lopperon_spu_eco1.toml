@@ -1,7 +1,12 @@
 # ECO 1 of Lopperon-SPU: the configuration ring fix on the released layout
 # The power grid is the release's, so its IR feed points are too.
 include = ["signoff/lopperon_spu.limits.toml", "signoff/power_sources.toml"]
-design = "eco/design_eco1.json"
+design = "$eco1_design"
+
+# make bench-eco1-on-release points this at a copy whose sources are release
+# 1.0's RTL with the testbench patch alone.
+[vars]
+eco1_design = "eco/design_eco1.json"
 
 [files]
 synth = "build/flow/synth/eco1/lopperon_spu.v"
