@@ -187,6 +187,9 @@ ci: cases bench early floorplan-check layout-check bench-eco1 check-crossings-ec
 # Functional ECO 1 on the released layout
 include eco/eco1.mk
 
+# Release 1.2: a new layout of ECO 1's netlist
+include flow/r12/r12.mk
+
 SIGNOFF_ECO1_RUN = signoff run signoff/lopperon_spu_eco1.toml
 ECO1_CHECK_VARS = CHECK_DIR=$(ECO1_DIR)/checks CHECK_NETLIST=$(ECO1_RESULTS)/6_final.v \
 	CHECK_DEF=$(ECO1_RESULTS)/6_final.def CHECK_SDC=$(ECO1_RESULTS)/6_final.sdc \
@@ -424,3 +427,36 @@ drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py --die $(DIE_SIZE) $(SIGNOFF_DRC) \
 		$(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed$(seed)/drc) | tee $(DRC_DIR)/windows.log; \
 	test $${PIPESTATUS[0]} -eq 0
+
+# Release 1.2
+SIGNOFF_R12_RUN = signoff run signoff/lopperon_spu_r12.toml
+R12_CHECK_VARS = CHECK_DIR=$(R12_DIR)/checks CHECK_NETLIST=$(R12_RESULTS)/6_final.v \
+	CHECK_DEF=$(R12_RESULTS)/6_final.def CHECK_SDC=$(R12_RESULTS)/6_final.sdc \
+	CHECK_SPEF=$(R12_RESULTS)/6_final.spef CHECK_CHAINS=$(R12_VIEWS_DIR)/lopperon_spu_chains.txt \
+	CHECK_STITCH_CHAINS=$(R12_RESULTS)/scan_chains.txt \
+	CHECK_TESTBENCH=$(ECO1_SRC)/tb/lopperon_spu_tb.sv REPORT_DIR=$(R12_DIR)/reports
+R12_VIEWS_DIR = $(PROJECT_DIR)/build/views_r12
+R12_VIEW_VARS = VIEWS_VARIANT=r12 VIEWS_DIR=$(R12_VIEWS_DIR) \
+	VIEWS_SDC=$(ECO1_SRC)/lopperon_spu.sdc VIEWS_MODE_SDC='constraints/lopperon_spu.sdc eco/eco1.sdc' \
+	VIEWS_TESTBENCH=$(ECO1_SRC)/tb/lopperon_spu_tb.sv CHECK_DIR=$(R12_DIR)/checks
+
+.PHONY: layout-check-r12 checks-r12 views-r12 check-views-r12 report-repair-r12
+
+# Judge the new layout as layout-check-eco1 does, against release 1.1's
+layout-check-r12: r12
+	$(SIGNOFF_R12_RUN) --only placement,macros,grid,routing,slack,electrical,frozen --out build/signoff_layout_r12
+
+# The scan check shifts through the chains in the order of the hand-off view,
+# which is traced from the final netlist, and holds it to the stitch's list.
+checks-r12:
+	$(MAKE) --no-print-directory views-chains $(R12_VIEW_VARS)
+	$(MAKE) --no-print-directory checks $(R12_CHECK_VARS)
+
+report-repair-r12:
+	$(MAKE) --no-print-directory report-repair $(R12_CHECK_VARS)
+
+views-r12:
+	$(MAKE) --no-print-directory views $(R12_VIEW_VARS)
+
+check-views-r12:
+	$(MAKE) --no-print-directory check-views $(R12_VIEW_VARS)
