@@ -30,9 +30,12 @@ export OPENROAD_EXE = /usr/local/bin/laypnr
 export CTS_ARGS = -max_skew 40 -max_slew 55 \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 
-# Release 1.2 narrows setup repair at global route to steps that change a few
-# cells at a time (flow/r12/grt.tcl), where laypnr's sizing step otherwise
-# resized thousands of cells for one end that missed by a few ps.
+# Release 1.2 narrows setup repair after the tree and at global route to steps
+# that change a few cells at a time (flow/r12/cts.tcl and grt.tcl), where
+# laypnr's sizing step otherwise resized thousands of cells for one end that
+# missed by a few ps. Before placement it stays as it is: narrowed there too,
+# the run lost 11 ps of setup and no power.
+export CTS_REPAIR_ARGS = -few_cells
 export GRT_REPAIR_ARGS = -few_cells
 
 # laypnr's hold repair also pads ends that already meet the margin, which in
