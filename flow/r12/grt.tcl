@@ -6,9 +6,5 @@ source $::env(DESIGN_DIR)/grt_layers.tcl
 # With the release's settings one end at -8.8 ps made the repair size 6,383
 # cells at once, 1,719 of them up, to keep every end a margin above its aim.
 # GRT_REPAIR_ARGS holds the repair's own options for this stage.
-if {[info commands ::repair_timing_stage] eq ""} {
-  rename ::repair_timing_helper ::repair_timing_stage
-  proc ::repair_timing_helper {args} {
-    ::repair_timing_stage {*}$args {*}$::env(GRT_REPAIR_ARGS)
-  }
-}
+source $::env(DESIGN_DIR)/r12/repair_args.tcl
+narrow_repair GRT_REPAIR_ARGS
