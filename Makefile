@@ -60,6 +60,31 @@ layout-picture:
 	timeout 300 $(PYTHON_EXE) scripts/layout_picture.py --def $(LAYOUT_DEF) --lefs $(CHECK_LEFS) \
 		--out $(LAYOUT_IMAGE)
 
+# Threshold recovery on a routed layout
+# The start is copied into the variant's results, and the script swaps cells
+# to a higher threshold where setup at SS keeps VT_SLACK_PS, then writes the
+# fill stage, from which the final report and GDS merge run as after the ECO.
+VT_VARIANT ?= vt
+VT_RESULTS = $(BUILD_DIR)/results/$(PLATFORM)/$(DESIGN_NAME)/$(VT_VARIANT)
+VT_START ?= $(BUILD_DIR)/results/$(PLATFORM)/$(DESIGN_NAME)/eco1/6_1_fill
+# The setup threshold is release 1.1's worst slack at sign-off plus the layout
+# tool's largest optimism against it (Leakage recovery 1, Threshold).
+VT_SLACK_PS ?= 26.0
+VT_HOLD_PS ?=
+.PHONY: vt-recover
+vt-recover:
+	test -f $(VT_START).odb
+	mkdir -p $(VT_RESULTS)
+	cp $(VT_START).odb $(VT_RESULTS)/6_vt_start.odb
+	cp $(VT_START).sdc $(VT_RESULTS)/6_vt_start.sdc
+	cp $(dir $(VT_START))scan_chains.txt $(VT_RESULTS)/scan_chains.txt
+	rm -f $(VT_RESULTS)/6_1_fill.odb
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/vt_recover.tcl RUN_LOG_NAME_STEM=7_vt FLOW_VARIANT=$(VT_VARIANT) \
+		VT_SLACK_PS=$(VT_SLACK_PS) VT_HOLD_PS=$(VT_HOLD_PS)
+	test -f $(VT_RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_report do-gds FLOW_VARIANT=$(VT_VARIANT)
+	cp $(VT_RESULTS)/6_1_fill.sdc $(VT_RESULTS)/6_final.sdc
+
 # Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for
 # each mode, pin order and power
 # A functional ECO's views come from its own flow variant, with its constraints
@@ -383,6 +408,17 @@ report_paths = PATHS_CORNER=$(1) PATHS_MODE=func PATHS_CHECK=$(2) PATHS_LIBS='$(
 report-paths:
 	$(call report_paths,SS,setup,$(CHECK_SLOW_LIBS))
 	$(call report_paths,FF,hold,$(CHECK_FAST_LIBS))
+
+# Leakage and total power by threshold and cell class at the power corner
+# It runs in OpenROAD, like the power check, on the typical Liberty.
+# LEAKAGE_CORNER=SS gives the slow corner's figures.
+LEAKAGE_CORNER ?= TT
+.PHONY: report-leakage
+report-leakage:
+	LEAKAGE_DEF=$(CHECK_DEF) LEAKAGE_SDC=$(CHECK_SDC) LEAKAGE_SPEF=$(CHECK_SPEF) LEAKAGE_LEFS='$(CHECK_LEFS)' \
+	LEAKAGE_CORNER=$(LEAKAGE_CORNER) LEAKAGE_LIBS='$(call view_libs,$(LEAKAGE_CORNER))' \
+	LEAKAGE_REPORT=$(REPORT_DIR)/leakage_$(LEAKAGE_CORNER).rpt \
+	timeout 1800 openroad -threads 4 -exit -no_splash -no_init scripts/leakage_report.tcl
 
 # scan_en against the clock at the scan flops and gates, each corner in a
 # session of its own

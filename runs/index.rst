@@ -29,3 +29,4 @@ The DRC figure of runs 5 to 10 counts the windows that each run drew; ``drc-1-wi
 The worst paths, repair by class and clock tree of the layout of run 9 are in ``closure-1-paths-repair-tree``.
 Runs 11 and 12 are release 1.1's release runs 1 and 2 (``release-1.1-whole-run``), with the figures of ECO 1's configuration; release 1.0's configuration in the same runs gave the figures of run 9.
 Their ECO stage and its failing cases are in ``eco1-1-failing-cases`` and ``eco1-2-layout``.
+Leakage by threshold and cell class on release 1.1's layout, the setup threshold for swapping cells to a higher threshold, and a recovery run on a copy of that layout are in ``vt-1-leakage-recovery``.
