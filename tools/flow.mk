@@ -38,6 +38,12 @@ export CTS_ARGS = -max_skew 40 -max_slew 55 \
 export CTS_REPAIR_ARGS = -few_cells
 export GRT_REPAIR_ARGS = -few_cells
 
+# Release 1.2 builds its tree from LVT buffers. At the same skew and slew
+# bounds that took standard-cell power at full load from 34.03 to 33.62 mW
+# (clock buffers switch every cycle), for 25 ps more insertion delay.
+export R12_CTS_ARGS = -max_skew 40 -max_slew 55 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
 # laypnr's hold repair also pads ends that already meet the margin, which in
 # an ECO on routed wires adds hundreds of cells for a handful of misses.
 export ECO_HOLD_ARGS = -hold_missed_only
