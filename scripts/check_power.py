@@ -52,7 +52,12 @@ def window_of(run, lines):
 
 
 def cut_vcd(source, target, start, end):
-    """Copy the part of a VCD between two times, with the state at the start as its dump."""
+    """Copy the part of a VCD between two times, with the state at the start as its dump.
+
+    Values of real variables are left out. They belong to the testbench, and
+    the power tool's reader stopped on them (stoll) in the dumps of release
+    1.2's layout.
+    """
     state = {}
     written = 0
     now = 0
@@ -71,7 +76,7 @@ def cut_vcd(source, target, start, end):
                     break
             elif first in b"01xzXZ" and first:
                 state[line[1:]] = line
-            elif first in b"bBrR" and first:
+            elif first in b"bB" and first:
                 state[line.split(b" ", 1)[1]] = line
         else:
             raise NetlistError(f"{source} ends before the window")
@@ -90,7 +95,7 @@ def cut_vcd(source, target, start, end):
                     break
                 out.write(b"#%d\n" % (now - start))
                 last = now
-            else:
+            elif line[:1] not in (b"r", b"R"):
                 out.write(line)
                 written += 1
         else:
