@@ -298,6 +298,39 @@ foreach path_end $near_paths {
 }
 puts "vt: [dict size $frozen] cells within two nets of [llength $near_paths] paths under the threshold left alone"
 
+# Leave drivers with slow edges alone
+# A higher threshold drives its net more weakly. On release 1.2's layout five
+# swapped buffers then went over the sign-off's 320 ps slew limit, from under
+# it, so a cell whose output slew at SS is over VT_SLEW_PS keeps its threshold.
+set slew_bound 250.0
+if {[info exists ::env(VT_SLEW_PS)] && $::env(VT_SLEW_PS) ne ""} {
+  set slew_bound $::env(VT_SLEW_PS)
+}
+set slow_edges 0
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen [$inst getName]] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      utl::error FLW 965 "No slew at [$inst getName]."
+    }
+    if {$slew > $slew_bound} {
+      dict set frozen [$inst getName] 1
+      incr slow_edges
+    }
+  }
+}
+puts [format "vt: %d cells with an output slew over %.0f ps at SS left alone" $slow_edges $slew_bound]
+
 # Swap one threshold up, in two steps
 # Cells far above the threshold are swapped together and checked after. The
 # others are swapped one at a time, highest slack first, each kept only if
@@ -391,6 +424,24 @@ foreach {from to} {SLVT LVT LVT RVT} {
     [llength $bulk] [expr {[clock seconds] - $step_start}] [worst max] [worst min]]
 }
 
+# Take back swaps whose output edge grew past the slew bound
+set slew_back 0
+foreach name [dict keys $swaps] {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+    if {$pin ne "NULL" && [get_property $pin slew_max] > $slew_bound && [dict exists $swaps $name]} {
+      swap $inst [lindex [dict get $swaps $name] 0]
+      dict unset swaps $name
+      incr slew_back
+    }
+  }
+}
+puts [format "vt: %d swaps taken back for an output slew over %.0f ps" $slew_back $slew_bound]
+
 # Take back swaps near paths under their floor
 # Setup keeps the threshold, or the start's slack at an end that was under it.
 # Hold keeps its floor: a swapped cell loads its driver less, so the driver's
@@ -408,9 +459,10 @@ proc swapped_near {path_end depth} {
   return $found
 }
 
-# Allow 0.05 ps for loads and slews more than two nets away, which move
-# the frozen paths by a few hundredths of a ps.
-set tolerance 0.05
+# Allow 0.1 ps for loads and slews more than two nets away, which move
+# the frozen paths by a few hundredths of a ps (up to 0.05 ps on release
+# 1.2's layout).
+set tolerance 0.1
 
 proc misses {side} {
   set found {}

@@ -4,7 +4,7 @@ R12_RESULTS = $(BUILD_DIR)/results/$(PLATFORM)/$(DESIGN_NAME)/r12
 R12_LOGS = $(BUILD_DIR)/logs/$(PLATFORM)/$(DESIGN_NAME)/r12
 R12_DIR = $(PROJECT_DIR)/build/r12
 R12_ORFS = $(ORFS) FLOW_VARIANT=r12 DESIGN_CONFIG=$(PROJECT_DIR)/flow/r12/config.mk \
-	SYNTH_NETLIST_FILES=$(ECO1_NETLIST) \
+	SYNTH_NETLIST_FILES=$(ECO1_NETLIST) CTS_ARGS='$(R12_CTS_ARGS)' \
 	-o $(R12_RESULTS)/1_2_yosys.v -o $(R12_RESULTS)/1_2_yosys.sdc
 r12_report = $(R12_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/stage_report.tcl \
 	RUN_LOG_NAME_STEM=$(1)_report REPORT_STAGE=$(1)
@@ -45,12 +45,24 @@ r12-final: r12-route
 	$(R12_ORFS) finish
 	$(call r12_report,6_final)
 
-# Timing ECO on the routed layout, as in the frozen flow
+# Timing ECO on the routed layout, as in the frozen flow, then threshold
+# recovery on its result
+# The threshold is release 1.1's worst setup at sign-off, 17.2 ps, plus the
+# layout tool's largest optimism against the sign-off, 8.6 ps (Leakage
+# recovery 1, Threshold).
+R12_VT_SLACK_PS = 26.0
 .PHONY: r12-eco
 r12-eco: r12-final
 	$(R12_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 		ECO_SPEF_DIR= ECO_SPEF_FILES='slow SS.spef fast FF.spef'
+	cp $(R12_RESULTS)/6_1_fill.odb $(R12_RESULTS)/6_vt_start.odb
+	cp $(R12_RESULTS)/6_1_fill.sdc $(R12_RESULTS)/6_vt_start.sdc
+	rm -f $(R12_RESULTS)/6_1_fill.odb
+	$(R12_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/vt_recover.tcl RUN_LOG_NAME_STEM=7_vt \
+		VT_SLACK_PS=$(R12_VT_SLACK_PS) VT_HOLD_PS=
+	test -f $(R12_RESULTS)/6_1_fill.odb
 	$(R12_ORFS) do-6_report do-gds
+	cp $(R12_RESULTS)/6_1_fill.sdc $(R12_RESULTS)/6_final.sdc
 	$(call r12_report,6_final)
 
 # Release 1.2's layout, with the chains checked
