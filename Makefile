@@ -166,7 +166,7 @@ signoff-inputs: eco
 	python3 scripts/power_sources.py $(RESULTS_DIR)/6_final.def signoff/power_sources.toml
 
 clean:
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/results $(BUILD_DIR)/logs $(PROJECT_DIR)/build/eco1 \
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/results $(BUILD_DIR)/logs $(PROJECT_DIR)/build/eco1 $(PROJECT_DIR)/build/r12 \
 		$(BUILD_DIR)/reports $(BUILD_DIR)/objects $(BUILD_DIR)/placed.png \
 		$(BUILD_DIR)/routed.png
 
@@ -206,7 +206,9 @@ layout-check: eco
 
 # The equivalence check picks its netlist when make starts, so it runs in a
 # make of its own once the flow has written the final layout.
-ci: cases bench early floorplan-check layout-check bench-eco1 check-crossings-eco1 layout-check-eco1
+ci: cases bench early floorplan-check layout-check bench-eco1 check-crossings-eco1 layout-check-eco1 layout-check-r12
+	$(MAKE) --no-print-directory test-chain-order CHECK_NETLIST=$(R12_RESULTS)/6_final.v \
+		CHECK_CHAINS=$(R12_RESULTS)/scan_chains.txt CHECK_DIR=$(R12_DIR)/checks
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(RESULTS_DIR)/6_final.odb
 
 # Functional ECO 1 on the released layout
@@ -275,9 +277,9 @@ views-eco1:
 check-views-eco1:
 	$(MAKE) --no-print-directory check-views $(ECO1_VIEW_VARS)
 
-# Rebuild from a clean build to GDS and through ECO 1, run the whole sign-off
-# and the own checks of the release layout and of the ECO's, then write and
-# check the hand-off views from the ECO's layout. A release run adds the
+# Rebuild from a clean build to GDS, through ECO 1 and release 1.2's layout,
+# run the whole sign-off and the own checks of each layout, then write and
+# check the hand-off views of release 1.2. A release run adds the
 # sign-off's release bars: make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
@@ -285,13 +287,16 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) signoff-inputs
 	$(MAKE) eco1
+	$(MAKE) r12
 	@status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(SIGNOFF_ECO1_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks-eco1 || status=1; \
-	$(MAKE) --no-print-directory views-eco1 || status=1; \
-	$(MAKE) --no-print-directory check-views-eco1 || status=1; \
+	$(SIGNOFF_R12_RUN) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks-r12 || status=1; \
+	$(MAKE) --no-print-directory views-r12 || status=1; \
+	$(MAKE) --no-print-directory check-views-r12 || status=1; \
 	exit $$status
 
 # Own checks on the final layout

@@ -20,7 +20,7 @@ Run  Commit   Stage      WNS    TNS     Hold   Overflow  DRC  Area  Cells   Reco
 9    bf19e68  ECO        +27.6  0       +7.8   0         0    8027  48,460  release-2-whole-run
 10   8c24819  ECO        +27.6  0       +7.8   0         0    8027  48,460  signoff-4-after-release
 11   992b6a9  ECO 1      +17.6  0       +7.8   0         0    8031  48,498  release-1.1-whole-run
-12   c3974d6  ECO 1      +17.6  0       +7.8   0         0    8031  48,498  release-1.1-whole-run
+12   c3974d6  ECO 1      +17.2  0       +7.8   0         0    8031  48,499  release-1.1-whole-run
 ===  =======  =========  =====  ======  =====  ========  ===  ====  ======  ========================
 
 The overflow of run 1 comes from a trial global route after placement; runs 2 and 3 were not routed.
