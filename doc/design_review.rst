@@ -86,6 +86,7 @@ Functional ECO 1
 The change to the configuration crossing for release 1.1 was reviewed twice before its patch was written, each time by a reviewer who had only the specification's section on clocks and resets, the interface document's sections on the ring and on resets, and the proposed change.
 The first review found E1 to E6, and the revised change was reviewed again (E7 to E13).
 Runs named here are those of the patched testbench (``eco/tb.patch``), with the checker bound to the crossings as ``make check-crossings-eco1`` runs them.
+The review of release 1.1 found R1.1-a to R1.1-d. R1.1-b and R1.1-c concern the bench and end the table, and their runs are those of the sign-off's bench, without the checker. R1.1-a (records that gave run 1's figures for run 2) and R1.1-d (the README picture) are closed by release 1.2's records and README.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +162,13 @@ Runs named here are those of the patched testbench (``eco/tb.patch``), with the 
      - low
      - The ring table now says while 1 is in force in the core.
      - run ``status_reset`` (template errors in the window)
+   * - R1.1-b
+     - The twelve runs of ECO 1's bench pass on release 1.0's RTL, so the configuration cannot show the fault that the ECO fixes. The failing case needed the checker bound into ``u_ring``, which the sign-off's bench may not use.
+     - medium
+     - The bench runs ``core_reset_sweep`` in place of ``idle``, whose checks it runs first. Without the checker the sweep finds the ring's status capture edges at the ports, so a read shows the configuration that the core ran on at the edge where the transfer's own load is due. ``make bench-eco1-on-release`` runs the bench on release 1.0's RTL with the testbench patch alone and fails there, because the released core loads the stale configuration at edge ``m + 3``.
+     - run ``core_reset_sweep`` (port-level), ``make bench-eco1-on-release``
+   * - R1.1-c
+     - Three mutants of ECO 1's configuration survived: the status word's clock gate held open, ``ring_reset_q`` stuck at 0 in ``ring_live``, and ``desc_port_data[63]`` stuck at 0.
+     - low
+     - The back-pressure run takes a held result just after a ring edge at each phase of the status handshake and reads the status two ring edges later, where it must show the count from before the take. This catches the first. The other two cannot change any port: bit 63 of the descriptor register is read nowhere, and the ``ring_live`` mutant differs only for one ring cycle at the start of a ring reset, which the hold-off absorbs. Both stay listed as survivors.
+     - run ``backpressure`` (status age), mutants 29 of 30 and 19 of 20

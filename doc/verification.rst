@@ -178,8 +178,17 @@ The checker adds these checks to every run that it is built into:
 * The error flags are 0 after every core edge at which ``clear_errors`` is 1 in the core, and a ninth template beat in the window after a core reset sets ``err_template``.
 
 Without the checker the testbench checks at the ports that ``desc_ready`` stays low through edge ``m + 4`` after a core reset, that a status read between a core reset and the configuration's crossing shows ``run`` 0 and ``clear_errors`` 0 or a value that has crossed, and that a status read up to edge ``m + 10`` after a ring reset is 0 or carries no error flag, idle 1 and a result count of 0.
-On the released RTL the twelve runs of the sign-off's bench pass without the checker, because the released fault shows at the ports only in the new runs and through the checker's model of a changing word, so the sign-off's bench check alone does not catch it; ``make check-crossings-eco1`` does.
-The sign-off's mutants on ``signoff/lopperon_spu_eco1.toml`` are drawn in ``spu_ring`` and the top and judged by the twelve runs alone. In release 1.1 run 2 they caught 28 of 30 and 19 of 20 in control logic, and three survived, within the bars: the status word's clock gate held open (``st_req_q == st_ack_sync`` stuck at 1), ``ring_reset_q`` stuck at 0 in the hold-off's ``ring_live``, and a bit of the descriptor port register that only a reserved input bit feeds. The checker's timestamp check (b) fails on a copy with the first of these, but no port-level test of the twelve runs catches them yet, and they are listed as open.
+The sign-off's bench runs ``core_reset_sweep`` in place of ``idle``, and the sweep starts with the idle run's checks.
+Without the checker the sweep finds the ring edges that capture the status at the ports: three configuration changes, one at each phase of the three-cycle handshake, each read with a capture five ring edges after its transfer starts, and exactly one of the reads must show the change.
+The early reads of the crossing cases are then judged as with the checker, so the sweep fails on release 1.0's RTL with the testbench patch alone, where the core loads at edge ``m + 3`` a configuration that the ring had already replaced.
+``make bench-eco1-on-release`` runs that case: it judges the bench of ``signoff/lopperon_spu_eco1.toml`` on a copy in ``build/eco1_tbonly`` and must fail, with 8 misses in ``core_reset_sweep`` (the run stops at eight).
+A word that changes while the core loads it does not show at the ports, so that case still needs ``make check-crossings-eco1``.
+
+The back-pressure run also bounds the age of a status read.
+It takes one held result just after ring edge ``r - 1``, with ``r`` at each phase of the handshake, and reads the status with a capture at edge ``r + 2``, which must still show the result count from before the take.
+This catches the status word's clock gate held open (``st_req_q == st_ack_sync`` stuck at 1).
+The sign-off's mutants on ``signoff/lopperon_spu_eco1.toml`` are drawn in ``spu_ring`` and the top and judged by the twelve runs alone; they catch 29 of 30 and 19 of 20 in control logic.
+Two survive, and no run can see them at the ports: bit 63 of the descriptor port register, which only a reserved input bit feeds and which ``u_hypothesis`` never reads, and ``ring_reset_q`` stuck at 0 in ``ring_live``, which changes the status handshake for one ring cycle at the start of a ring reset only, inside the hold-off, where simulations of a copy with it gave the same port logs as the patched RTL.
 
 Each check was seen to fail on a bad input: (a), (b), (c), (d), the ``desc_ready`` hold, the status read and the template error on the released RTL with the testbench patch alone (``make check-crossings-eco1 CROSSINGS_RTL=rtl``, ``runs/eco1-1-failing-cases.rst``); (a) also on a copy without the live flag, (c) on one whose ring does not send again after a core reset, (d) and the status read on the first draft of the patch, whose ring took up the status request during its hold-off, and the flag check on a copy whose clear ignores ``clear_errors``.
 On the patched RTL every run of the list above and both new runs pass in Verilator and in Poppy, with and without the checker, and across 186 core resets the slowest crossing took 30.4 ns from edge ``m + 3``.

@@ -29,3 +29,18 @@ lopperon_spu_eco1,setup_slack_ns,0.017694
 lopperon_spu_eco1,synth_cells,39288
 lopperon_spu_eco1,timed_endpoints,50194
 lopperon_spu_eco1,wire_length_um,389118
+lopperon_spu_r12,bench_block_interval_cycles,128
+lopperon_spu_r12,bench_latency_cycles,144
+lopperon_spu_r12,cell_area_um2,7739.97
+lopperon_spu_r12,core_area_um2,34618.8
+lopperon_spu_r12,die_area_um2,36279.7
+lopperon_spu_r12,excepted_endpoints,92
+lopperon_spu_r12,exceptions,19
+lopperon_spu_r12,hold_slack_ns,0.008198
+lopperon_spu_r12,max_delays_ns,32.223
+lopperon_spu_r12,period_ns,0.741
+lopperon_spu_r12,power_mw,52.7687
+lopperon_spu_r12,setup_slack_ns,0.012927
+lopperon_spu_r12,synth_cells,39288
+lopperon_spu_r12,timed_endpoints,50194
+lopperon_spu_r12,wire_length_um,388356

@@ -56,7 +56,8 @@ The script extracts the routed wires, and leaves alone the clock tree cells (any
 It also leaves every cell within two nets of the paths under the threshold, because a swap reaches such a path through the slew at side inputs and the load on shared nets.
 It then swaps SLVT cells to LVT and LVT cells to RVT, cells far above the threshold together and the rest one at a time from the highest slack down.
 A swap is kept only where setup at SS through the cell and the outputs of every cell on its nets stays at the threshold.
-A final pass takes back the swaps near any end under its floor (the threshold, or the start's slack where that was lower, less 0.05 ps) and near any hold end under the start's worst FF hold.
+A final pass takes back the swaps near any end under its floor (the threshold, or the start's slack where that was lower, less 0.05 ps in this run) and near any hold end under the start's worst FF hold.
+On release 1.2 the allowance became 0.1 ps and cells with slow output edges were kept out of the swaps (``r12-2-repair-and-power``), so the script differs from the one of this run in those two rules.
 A twin must have the same size, site, pins and routing-layer shapes. Every LVT and SLVT cell in the layout has one, since the kit's three LEFs differ only in the threshold implant.
 The flow's final report and GDS merge then run from the written fill stage.
 The layout tool's own power recovery changed no threshold on this database and opened the wires of 20 to 30 nets, so the stage swaps the cells itself (Flow tools, Threshold recovery).
