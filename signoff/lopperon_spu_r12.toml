@@ -14,7 +14,7 @@ gds = "build/flow/results/asap7/lopperon_spu/r12/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/lopperon_spu/eco1/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 places, builds the clock tree and stitches the scan chains anew from ECO 1's synthesized netlist, so placement and clock tree are new on purpose; logic is left out because the chains are stitched by clock tree leaf, so the scan inputs of 11,574 flops are driven by other flops than in release 1.1"
+reason = "release 1.2 places, builds the clock tree and stitches the scan chains anew from ECO 1's synthesized netlist, so placement and clock tree are new on purpose; logic is left out: with it kept, the check failed on 11,114 registers whose cell or an input differs from release 1.1, because the stitch by leaf connects the scan inputs anew"
 
 # Goals of release 1.2
 # Release 1.1 placed 48,499 standard cells in 8,031.3 um2, with 4,794 hold
