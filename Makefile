@@ -210,6 +210,7 @@ ci: cases bench early floorplan-check layout-check bench-eco1 check-crossings-ec
 	$(MAKE) --no-print-directory test-chain-order CHECK_NETLIST=$(R12_RESULTS)/6_final.v \
 		CHECK_CHAINS=$(R12_RESULTS)/scan_chains.txt CHECK_DIR=$(R12_DIR)/checks
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(RESULTS_DIR)/6_final.odb
+	$(MAKE) --no-print-directory equiv-r12
 
 # Functional ECO 1 on the released layout
 include eco/eco1.mk
@@ -501,3 +502,9 @@ views-r12:
 
 check-views-r12:
 	$(MAKE) --no-print-directory check-views $(R12_VIEW_VARS)
+
+# Equivalence of release 1.2's final database with ECO 1's RTL
+.PHONY: equiv-r12
+equiv-r12: eco1-sources
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(R12_RESULTS)/6_final.odb \
+		VERILOG_FILES="$$(ls $(ECO1_SRC)/rtl/*.v | LC_ALL=C sort | tr '\n' ' ')" EQUIV_DIR=$(R12_DIR)/equiv
