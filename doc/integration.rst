@@ -13,6 +13,55 @@ Its views come from ECO 1's layout: ``make views-eco1`` writes them into ``build
 The pins, the pin order, the outline and the placement of every release 1.0 cell are unchanged, and the figures below still hold within the differences listed there.
 In the SS timing view of release 1.1, ``desc_valid``'s setup is 4.80 ps larger than flat timing gives (86.91 against 82.11 ps in release 1.1 run 2), which is on the safe side at the top.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of release 1.1's synthesized netlist, so its function, ports, pins, pin order, outline, SRAM placement, supply straps and constraints are release 1.1's, and the landing points of the supply grid are unchanged.
+Replace every view of the macro: the GDS, the LEF (its pins are the same shape for shape), the netlist, the SPEF, both timing views, both SDCs and the power report come from the new layout (``make views-r12`` into ``build/views_r12``), and the chain order is a new view, ``lopperon_spu_chains.txt``.
+The figures in this section come from release 1.2's release run (``runs/release-1.2-whole-run.rst``) and ``make report-tree`` on its layout. The sections below give release 1.0's figures where they differ.
+
+The clock tree is new and built from LVT buffers, so the insertion delay is longer:
+
+========  ======  ==============================  ==============================  =======
+Clock     Corner  From an ideal edge at the pin   With the sign-off's driver      Skew
+                  min / mean / max                min / mean / max
+========  ======  ==============================  ==============================  =======
+core_clk  SS      249.1 / 269.4 / 284.4 ps        288.2 / 308.5 / 323.5 ps        35.3 ps
+core_clk  FF      142.5 / 154.5 / 169.3 ps        157.9 / 169.9 / 184.7 ps        26.8 ps
+ring_clk  SS      137.7 / 140.6 / 141.3 ps        159.2 / 162.1 / 162.8 ps        3.6 ps
+ring_clk  FF      83.0 / 83.9 / 85.2 ps           92.0 / 92.9 / 94.3 ps           2.3 ps
+========  ======  ==============================  ==============================  =======
+
+The SRAM clock pins see 296.4 to 309.6 ps at SS with the driver.
+Balance the top's tree to the new means. The hand-off SDCs of release 1.2 resolve the port delays from this tree, so use them in place of release 1.0's.
+
+The chains are stitched by clock tree leaf after the tree is built, so their order differs from release 1.1's, and the lengths are:
+
+=======  =========  =================================  ==============================
+Chains   Clock      Length                             Inverts
+=======  =========  =================================  ==============================
+0 to 7   core_clk   1,441 for chains 3, 5 and 7,       chains 3, 5 and 7
+                    1,440 for the others
+8        ring_clk   51                                 yes
+=======  =========  =================================  ==============================
+
+``lopperon_spu_chains.txt`` lists each chain's scan input, its flops in shift order by flat instance name, and its scan output. ``make views`` traces it from the final netlist, and the own scan check shifts through every chain in that order.
+A full load takes 1,441 ``core_clk`` cycles and 51 ``ring_clk`` cycles.
+
+Power at the three loads, from the release run's ``lopperon_spu_power.rpt``:
+
+============  ================  ================
+Load          Standard cells    SRAMs (estimate)
+============  ================  ================
+idle          0.596 mW (1.8%)   1.289 mW
+partial load  9.258 mW (27.9%)  3.006 mW
+full load     33.153 mW         8.208 mW
+============  ================  ================
+
+The sign-off's own power figure for the workload run is 52.77 mW at TT with the SRAMs' budget included (53.94 mW in release 1.1).
+The static drop from the same landing points is 1.73% on VDD (12.1 mV) and 1.68% on VSS (11.8 mV).
+On 351 inputs the hold repair put an HB delay cell in place of the port buffer, so those pins' capacitance in the timing views differs from release 1.1's; take it from the new views.
+
 Views
 -----
 
@@ -31,6 +80,7 @@ View                           Where it comes from
 ``lopperon_spu_shift.sdc``     the same for the shift mode
 ``pin_order``                  ``floorplan/pin_order`` unchanged
 ``lopperon_spu_power.rpt``     power at idle, partial and full load, from ``make check-power``
+``lopperon_spu_chains.txt``    the scan chains in shift order, traced from the final netlist (release 1.2)
 =============================  ===============================================================================
 
 The views check holds the LEF's size to the die, its pins to the netlist's ports and to the pin order file, and its supply pins to the M7 straps; each Liberty file's ports, directions and arcs, and one input setup and one output delay of each of the four interfaces against flat timing of the same corner within 2 ps; and each SDC against the netlist in the timer with no port left unconstrained.

@@ -21,6 +21,9 @@ Run  Commit   Stage      WNS    TNS     Hold   Overflow  DRC  Area  Cells   Reco
 10   8c24819  ECO        +27.6  0       +7.8   0         0    8027  48,460  signoff-4-after-release
 11   992b6a9  ECO 1      +17.6  0       +7.8   0         0    8031  48,498  release-1.1-whole-run
 12   c3974d6  ECO 1      +17.2  0       +7.8   0         0    8031  48,499  release-1.1-whole-run
+13   24c3ae3  R1.2       +16.4  0       +7.5   n/a       n/a  7850  45,817  r12-1-stitch-by-leaf
+14   c2c736b  R1.2       +12.9  0       +8.2   0         0    7740  45,254  r12-2-repair-and-power
+15   2d36e97  R1.2       +12.9  0       +8.2   0         0    7740  45,254  release-1.2-whole-run
 ===  =======  =========  =====  ======  =====  ========  ===  ====  ======  ========================
 
 The overflow of run 1 comes from a trial global route after placement; runs 2 and 3 were not routed.
@@ -29,4 +32,6 @@ The DRC figure of runs 5 to 10 counts the windows that each run drew; ``drc-1-wi
 The worst paths, repair by class and clock tree of the layout of run 9 are in ``closure-1-paths-repair-tree``.
 Runs 11 and 12 are release 1.1's release runs 1 and 2 (``release-1.1-whole-run``), with the figures of ECO 1's configuration; release 1.0's configuration in the same runs gave the figures of run 9.
 Their ECO stage and its failing cases are in ``eco1-1-failing-cases`` and ``eco1-2-layout``.
+Run 13 is release 1.2's first layout, with the chains stitched by leaf after the tree (the sign-off's slack group on it), run 14 the whole sign-off run of the layout that release 1.2 keeps, on the working build, and run 15 release 1.2's release run, with the figures of its configuration; releases 1.0 and 1.1 gave the figures of runs 9 and 12 in it.
+``runs/signoff.csv``, which the sign-off's record check reads, holds the figures of run 15 for all three configurations.
 Leakage by threshold and cell class on release 1.1's layout, the setup threshold for swapping cells to a higher threshold, and a recovery run on a copy of that layout are in ``vt-1-leakage-recovery``.

@@ -16,7 +16,7 @@ lopperon_spu,timed_endpoints,50178
 lopperon_spu,wire_length_um,388206
 lopperon_spu_eco1,bench_block_interval_cycles,128
 lopperon_spu_eco1,bench_latency_cycles,144
-lopperon_spu_eco1,cell_area_um2,8031.28
+lopperon_spu_eco1,cell_area_um2,8031.35
 lopperon_spu_eco1,core_area_um2,34618.8
 lopperon_spu_eco1,die_area_um2,36279.7
 lopperon_spu_eco1,excepted_endpoints,92
@@ -24,11 +24,11 @@ lopperon_spu_eco1,exceptions,19
 lopperon_spu_eco1,hold_slack_ns,0.00775
 lopperon_spu_eco1,max_delays_ns,32.223
 lopperon_spu_eco1,period_ns,0.741
-lopperon_spu_eco1,power_mw,53.9361
-lopperon_spu_eco1,setup_slack_ns,0.017694
+lopperon_spu_eco1,power_mw,53.9355
+lopperon_spu_eco1,setup_slack_ns,0.017206
 lopperon_spu_eco1,synth_cells,39288
 lopperon_spu_eco1,timed_endpoints,50194
-lopperon_spu_eco1,wire_length_um,389118
+lopperon_spu_eco1,wire_length_um,389063
 lopperon_spu_r12,bench_block_interval_cycles,128
 lopperon_spu_r12,bench_latency_cycles,144
 lopperon_spu_r12,cell_area_um2,7739.97

@@ -4,33 +4,66 @@ Lopperon-SPU is the motion-vector-difference sign predictor of each video decode
 For an inter block with up to four nonzero MVD components it scores all sign hypotheses, up to 16, by bilinear template matching over 16 interpolation lanes, sorts the costs and returns the signed MVDs that the coded index selects.
 It holds ten fakeram7_64x256 SRAMs: eight window banks and two template banks.
 
-![Routed layout](runs/layout.png)
+![Layout of release 1.2](runs/layout.png)
 
-The routed layout of release 1.1, release 1.0's layout with functional ECO 1, from release 1.1 run 2 (run 12 in [runs/index.rst](runs/index.rst)), drawn at 0.4 um a pixel by `flow/layout_image.tcl` in `make eco1`: the list-0 window banks west of the lane spine with their pins facing east, the list-1 banks on the east edge, the two template banks at the north end of the spine, and the 667 interface pins on the west edge.
+The layout of release 1.2 from its release run (run 15 in [runs/index.rst](runs/index.rst)), drawn by `scripts/layout_picture.py` (`make layout-picture`) without routing: the ten SRAMs by name, the standard cells coloured by unit with the 16 lanes shaded along the spine, and the 667 interface pins on the west edge by interface.
 
 ## Targets and results
 
-Measured on the layout of release 1.1 (commit c3974d6), rebuilt from synthesis and through ECO 1 in release 1.1 run 2 ([runs/release-1.1-whole-run.rst](runs/release-1.1-whole-run.rst)); the sign-off figures come from the whole sign-off run of the ECO's configuration, and the own checks and the views check from the same `make signoff`.
-Release 1.0's figures, where they differ, are in parentheses; they come from its release run 2 ([runs/release-2-whole-run.rst](runs/release-2-whole-run.rst)).
+Measured on the layout of release 1.2 in its release run ([runs/release-1.2-whole-run.rst](runs/release-1.2-whole-run.rst)); the sign-off figures come from the whole sign-off run of its configuration, and the own checks and the views check from the same `make signoff`.
+Release 1.1's figures, where they differ, are in parentheses; they come from release 1.1 run 2 ([runs/release-1.1-whole-run.rst](runs/release-1.1-whole-run.rst)).
 
 | Target | Specification | Measured |
 |---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 22 ps uncertainty | slack at least 0 | +17.2 ps (func; 1.0: +27.6 ps), +5.31 ns (shift) |
-| hold at SS and FF, 10 ps uncertainty | slack at least 0 | +17.7 ps at SS (1.0: +17.8 ps), +7.8 ps at FF |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 22 ps uncertainty | slack at least 0 | +12.9 ps (func; 1.1: +17.2 ps), +5.30 ns (shift; 1.1: +5.31 ns) |
+| hold at SS and FF, 10 ps uncertainty | slack at least 0 | +23.6 ps at SS (1.1: +17.7 ps), +8.2 ps at FF (1.1: +7.8 ps) |
 | port budgets, both modes | win 300, tpl 370, desc 333, res 370 ps, ring 4 ns | met (sign-off slack and sdc checks) |
 | throughput, worst-case blocks | one every 128 cycles | 128 cycles (testbench workload run) |
 | latency, descriptor to result | at most 148 cycles | 144 cycles (testbench workload run) |
-| static IR drop per rail, SRAMs at 2.0 mW | at most 3% | 1.77% (12.4 mV), fed at the top's M8 landing points |
-| SLVT cells | at most 28% | 8.1% |
-| idle standard-cell power | at most 15% of full load | 2.0% (0.69 of 34.7 mW) |
-| partial load, one worst-case block in four slots | at most 40% of full load | 28.1% (9.7 of 34.7 mW) |
+| static IR drop per rail, SRAMs at 2.0 mW | at most 3% | 1.73% (12.1 mV; 1.1: 1.77%), fed at the top's M8 landing points |
+| SLVT cells | at most 28% | 4.0% (1.1: 8.1%) |
+| idle standard-cell power | at most 15% of full load | 1.8% (0.60 of 33.2 mW; 1.1: 2.0%, 0.69 of 34.7 mW) |
+| partial load, one worst-case block in four slots | at most 40% of full load | 27.9% (9.3 of 33.2 mW; 1.1: 28.1%) |
 | flops behind clock gates | at least 92% | 98.8% (11,431 of 11,574) |
-| size | 40,000 synthesized cells planned (corrected from a first estimate of 85,000 placed cells), at most 80,000 | 39,288 synthesized (1.0: 39,331), 48,499 placed (1.0: 48,460) |
-| utilization | 62% at the start of the floorplan | 63.8% at the start (release 1.0's floorplan check), 68.6% routed |
-| pin order held | the four wide interfaces on the west edge in the neighbor's order, the rest on the south edge | held: the sign-off's frozen check holds ports, pins and pin order to release 1.0's layout, and the views check compares the LEF's pins with `floorplan/pin_order` pin by pin |
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS for both configurations: release 1.0's 29 passed, ECO 1's 30 passed (5 and 4 not applicable); own checks 6 of 6 on both layouts and the crossing checks 4 of 4; views 18 of 19 (see Release 1.1) |
+| size | 40,000 synthesized cells planned (corrected from a first estimate of 85,000 placed cells), at most 80,000 | 39,288 synthesized, 45,254 placed (1.1: 48,499) |
+| utilization | 62% at the start of the floorplan | 63.8% at the start (release 1.0's floorplan check), 67.7% routed (1.1: 68.6%) |
+| pin order held | the four wide interfaces on the west edge in the neighbor's order, the rest on the south edge | held: the sign-off's frozen check holds ports, pins and pin order to release 1.1's layout, and the views check compares the LEF's pins with `floorplan/pin_order` pin by pin |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS for all three configurations (release 1.0, 1.1 and 1.2); own checks 6 of 6 on each layout and the crossing checks 4 of 4; views of release 1.2 19 of 19 |
+
+Release 1.2's own targets, against release 1.1:
+
+| Figure | Release 1.1 | Target | Release 1.2 |
+|---|---|---|---|
+| hold buffers, all classes (`make report-repair`) | 4,794 | at most 2,400 | 2,236 |
+| hold buffers on scan inputs | 3,019 | at most 700 | 75 |
+| placed standard cells (sign-off) | 48,499 | at most 46,300 | 45,254 |
+| cell_area_um2 (sign-off) | 8,031.3 | at most 7,900 | 7,740.0 |
+| power_mw (sign-off workload, SRAMs included) | 53.935 | at most 53.4 | 52.769 |
+| standard-cell power at full load (`make check-power`) | 34.654 mW | at most 34.0 mW | 33.153 mW |
+| standard-cell power at idle | 0.693 mW | lower than 1.1's | 0.596 mW |
 
 Power, IR drop and every path through the SRAMs are estimates, because the fakeram7_64x256 views are typical only and carry no layout.
+
+## Release 1.2
+
+Release 1.2 is a new layout of release 1.1's synthesized netlist, with the same function, outline, SRAM placement, pins, pin order, power grid and constraints, which recovers area and power from the hold repair and the clock tree:
+
+- The flow variant `r12` (`flow/r12/`, `make r12`) places ECO 1's netlist with the frozen flow's settings and scan inputs open, and stitches the nine chains by clock tree leaf once the tree is built: each chain finishes one leaf before it moves on, so the chains cross between leaves 535 times instead of 5,950 and need 75 hold buffers instead of 3,019 ([runs/r12-1-stitch-by-leaf.rst](runs/r12-1-stitch-by-leaf.rst)).
+- The setup repair after the tree and at global route changes a few cells at a time, the tree is built from LVT buffers, hold repair may use the HB delay cells, and after the timing ECO a threshold recovery swaps 3,985 cells to a higher threshold where SS setup keeps 26 ps ([runs/r12-2-repair-and-power.rst](runs/r12-2-repair-and-power.rst), [runs/vt-1-leakage-recovery.rst](runs/vt-1-leakage-recovery.rst)).
+- `signoff/lopperon_spu_r12.toml` signs it off with the same limits, the power sources and crossings of ECO 1, the goals above, and a frozen check against release 1.1's final layout that holds ports, pins, pin order and outline. Placement and clock tree are new on purpose, and the logic check is left out because the chains' scan inputs are connected anew.
+- The chain order is a new hand-off view, `lopperon_spu_chains.txt`, traced from the final netlist by `scripts/chain_order.py`; the own scan check shifts through every chain in its order and holds it to the stitch's list. The integration notes' section Release 1.2 gives what changes for the chip.
+- ECO 1's bench now shows the fault that the ECO fixes at the ports: `core_reset_sweep` replaces `idle` in its twelve runs, and `make bench-eco1-on-release` fails on release 1.0's RTL with the test patch alone. A status age test kills the held-open status gate mutant.
+
+Release 1.2's worst setup at SS is 4.3 ps below release 1.1's (+12.9 against +17.2 ps), because the narrowed repairs no longer buy margin beyond their aim. The threshold recovery keeps every end that it touches at 26 ps in its own timer and does not move the worst end.
+
+Open in release 1.2:
+
+- Two mutants of ECO 1's configuration survive, and no run can see them at the ports: bit 63 of the descriptor port register, which only a reserved input feeds and nothing reads, and `ring_reset_q` stuck at 0 in `ring_live`, which differs for one ring cycle inside the ring's hold-off.
+- A word that changes while the core loads it still shows only through the checker (`make check-crossings-eco1`), not in the sign-off's bench.
+- DRC coverage, as in release 1.0.
+- The views check of release 1.1's layout (`make check-views-eco1`) still misses one figure; `signoff/pending` lists it. The release run no longer writes release 1.1's views.
+
+CI runs, besides the steps of releases 1.0 and 1.1, release 1.2's flow through detailed routing, the timing ECO and the threshold recovery, its layout, electrical and frozen checks, and the chain trace's test of bad netlists.
 
 ## Release 1.1
 
@@ -48,8 +81,8 @@ Open in release 1.1:
 
 - The views check on ECO 1's layout misses one figure: the SS timing view gives `desc_valid` a setup 4.80 ps above flat timing (86.91 against 82.11 ps), beyond the check's 2 ps, because the layout tool's model of the new cone's path, which has two full adders, is pessimistic; both timers agree on the path itself. `signoff/pending` lists it.
 - DRC coverage, as in release 1.0; a further draw (seed 14) on release 1.0's layout again checked 77 of the 384 windows.
-- The sign-off's mutants of the ECO configuration caught 28 of 30 and 19 of 20 in control logic, and left three survivors, within the bars: the status word's clock gate held open, `ring_reset_q` stuck at 0 in the ring's hold-off term, and a descriptor register bit that only a reserved input feeds. No port-level run catches them yet.
-- The sign-off's bench may not reach inside the design, so its twelve runs pass on release 1.0's RTL too; the failing cases need the checker, which only `make check-crossings-eco1` runs.
+- The sign-off's mutants of the ECO configuration caught 28 of 30 and 19 of 20 in control logic, and left three survivors, within the bars: the status word's clock gate held open, `ring_reset_q` stuck at 0 in the ring's hold-off term, and a descriptor register bit that only a reserved input feeds. No port-level run catches them yet (release 1.2 adds one for the first and shows that no run can see the other two).
+- The sign-off's bench may not reach inside the design, so its twelve runs pass on release 1.0's RTL too; the failing cases need the checker, which only `make check-crossings-eco1` runs. Release 1.2 adds a port-level case to the twelve runs.
 - The rule that `core_clk` must run above 400 MHz whenever a ring reset can be asserted comes from review, not simulation; the testbench runs the specified clocks only.
 
 CI runs, besides release 1.0's steps, the ECO configuration's lock, design, bench, coverage and mutants on the patched copy, the crossing checks, the ECO stage on the routed database, and its layout, electrical and frozen checks. It leaves out the whole sign-off of both configurations (gate-level runs, power, IR drop, DRC, LVS and the equivalence checks), the own checks other than the crossings, and the views, which `make signoff` runs.
@@ -88,14 +121,19 @@ Synthesis, place and route, simulation and the equivalence check use the tools n
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: regenerates the test cases, runs the testbench with coverage and mutants under the sign-off command, the flow through detailed routing, the early sign-off run and the floorplan check on the placed design, the layout checks on the routed design, and the equivalence check; then, for ECO 1, the patched copy's testbench with coverage and mutants, the crossing checks, the ECO stage on the routed database and its layout and frozen checks |
+| `make ci` | the test command: regenerates the test cases, runs the testbench with coverage and mutants under the sign-off command, the flow through detailed routing, the early sign-off run and the floorplan check on the placed design, the layout checks on the routed design, and the equivalence check; then, for ECO 1, the patched copy's testbench with coverage and mutants, the crossing checks, the ECO stage on the routed database and its layout and frozen checks; then release 1.2's flow, its layout and frozen checks and the chain trace's test |
 | `make place`, `make route`, `make final`, `make eco` | the flow up to that stage, in `build/flow` |
 | `make eco1` | functional ECO 1 on the release's final database: patched copies of the RTL and testbench, their synthesis, the changed cones copied into the layout, repair, routing and a new GDS, in the flow variant `eco1` |
 | `make checks-eco1`, `check-crossings-eco1`, `views-eco1`, `check-views-eco1` | the own checks, the ring crossing checks, and the hand-off views and their check, on ECO 1's layout |
+| `make bench-eco1-on-release` | ECO 1's bench on release 1.0's RTL with the test patch alone, which must fail |
+| `make r12` | release 1.2's layout of ECO 1's netlist in the flow variant `r12`: placement, the tree, the stitch by leaf, repair, routing, the timing ECO and the threshold recovery, and the chains' shift check |
+| `make checks-r12`, `views-r12`, `check-views-r12`, `layout-check-r12`, `report-repair-r12` | the own checks (the scan check in the order of the chain view), the hand-off views and their check, the layout and frozen checks, and repair by class, on release 1.2's layout |
+| `make test-chain-order` | bad copies of a final netlist that the chain trace must refuse |
+| `make report-leakage`, `layout-picture` | leakage and power by threshold and cell class; the small picture of a final layout |
 | `make views` | the hand-off views from the final layout: GDS, LEF, Liberty at SS and FF (each written in a session of its own), netlist, SPEF, an SDC for each mode, the pin order and the power report, in `build/views` |
 | `make check-views` | checks the views against the layout, the netlist, the pin order and flat timing |
 | `make checks` | the project's own checks on the final netlist: scan shift, unknown outputs after reset, SLVT share, clock gating share, power at idle, partial and full load, utilization, skew and insertion delay |
-| `make signoff` | rebuilds the macro from a clean checkout to GDS and through ECO 1, runs the whole sign-off and the own checks of both configurations, and writes and checks the views of ECO 1's layout; `make signoff SIGNOFF_FLAGS=--release` is the release run |
+| `make signoff` | rebuilds the macro from a clean checkout to GDS, through ECO 1 and release 1.2's layout, runs the whole sign-off and the own checks of all three configurations, and writes and checks the views of release 1.2; `make signoff SIGNOFF_FLAGS=--release` is the release run |
 | `make report-paths`, `report-repair`, `report-tree`, `report-scan-enable` | records of the final layout in `build/reports`: worst paths by class, repair cells by class and scan hops, the clock tree's levels and insertion, and `scan_en` against the clock |
 | `make drc-seeds`, `drc-windows`, `drc-undrawn` | further draws of the sign-off's drc group, the tally of the windows drawn, and the own check of the windows that no draw reached |
 
