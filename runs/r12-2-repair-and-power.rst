@@ -51,6 +51,23 @@ Cells and area are placed standard cells as the sign-off counts them, hold buffe
 Step d was dropped. Step e's first run (slew limit broken) is not in the table.
 The power at full load of step g was measured after the power check stopped reading the testbench's real variables, which its reader failed on for that layout. Those variables are no nets of the design, so the figures of the other steps stand.
 
+Power by class
+--------------
+
+From ``make check-power`` at full load (``power_workload.rpt``) of release 1.1 run 2's layout and of release 1.2's release run, in mW:
+
+==============  ==========================  ==========================
+Group           Release 1.1                 Release 1.2
+                internal, switching, total  internal, switching, total
+==============  ==========================  ==========================
+sequential      13.432, 1.571, 15.017       13.443, 1.540, 14.997
+combinational   4.332, 8.490, 12.846        3.683, 8.181, 11.877
+clock           2.612, 4.164, 6.792         2.248, 4.029, 6.279
+all cells       34.654                      33.153
+==============  ==========================  ==========================
+
+The hold buffers and the higher thresholds save 0.97 mW in the combinational group and the LVT tree 0.51 mW in the clock group. At idle the clock group falls from 0.442 to 0.353 mW.
+
 Threshold and leakage
 ---------------------
 
