@@ -144,7 +144,7 @@ Release 1.1 (functional ECO 1)
 
 Release 1.1 changes the two clock-domain crossings of the ring, so its testbench is the one above with ``eco/tb.patch`` applied, which ``make eco1`` does in a copy in ``build/eco1/src``.
 The patch adds two runs to the testbench and a checker, ``tb/ring_crossing_checks.sv``, which is bound into the testbench and reaches into ``u_ring``.
-The sign-off's bench may not reach inside the design and has twelve runs at most, so it builds the testbench without the checker and keeps the twelve runs above, which check the 1.1 rule only as far as the ports show it.
+The sign-off's bench may not reach inside the design and has twelve runs at most, so it builds the testbench without the checker and runs the twelve runs above with ``core_reset_sweep`` in place of ``idle``, which check the 1.1 rule as far as the ports show it.
 The checker and the four runs that exercise the crossings (``core_reset_sweep``, ``status_reset``, ``core_reset`` and ``ring_reset``) form the own check ``make check-crossings-eco1``, which runs them in Poppy and passes only if all four end with ``BENCH PASS`` and no miss.
 They do not run under the sign-off: its mutant runs simulate the design as Yosys flattens it, where ``u_ring`` no longer exists as a scope, so a bench with the checker does not build there.
 
