@@ -63,7 +63,7 @@ Open in release 1.2:
 - DRC coverage, as in release 1.0.
 - The views check of release 1.1's layout (`make check-views-eco1`) still misses one figure; `signoff/pending` lists it. The release run no longer writes release 1.1's views.
 
-CI runs, besides the steps of releases 1.0 and 1.1, release 1.2's flow through detailed routing, the timing ECO and the threshold recovery, its layout, electrical and frozen checks, and the chain trace's test of bad netlists.
+CI runs, besides the steps of releases 1.0 and 1.1, release 1.2's flow through detailed routing, the timing ECO and the threshold recovery, its layout, electrical and frozen checks, the chain trace's test of bad netlists, and the equivalence check of its final database with ECO 1's RTL; on a fresh clone it took 18.5 minutes. It leaves out the whole sign-off, the own checks and the views of release 1.2, which `make signoff` runs.
 
 ## Release 1.1
 
