@@ -57,7 +57,13 @@ read_sdc -read_dir $helper_dir $::env(SDC_FILE)
 # The flow swaps every flop for its SDFH twin after the floorplan, which adds
 # about 45 ps of clock-to-output and setup at the slow corner, so synthesis
 # builds against a setup uncertainty that is larger by that much.
-set_clock_uncertainty -setup 70 [get_clocks core_clk]
+# SYNTH_SETUP_MARGIN replaces it for the 1,500 MHz grade, whose area at 70 ps
+# would leave the floorplan's utilization band.
+set setup_margin 70
+if {[info exists ::env(SYNTH_SETUP_MARGIN)] && $::env(SYNTH_SETUP_MARGIN) ne ""} {
+  set setup_margin $::env(SYNTH_SETUP_MARGIN)
+}
+set_clock_uncertainty -setup $setup_margin [get_clocks core_clk]
 
 # Keep instantiated clock gates, also those held open
 set clock_gates [get_cells -hierarchical u_icg]
