@@ -218,6 +218,9 @@ include eco/eco1.mk
 # Release 1.2: a new layout of ECO 1's netlist
 include flow/r12/r12.mk
 
+# 1,500 MHz grade
+include flow/g1500/g1500.mk
+
 SIGNOFF_ECO1_RUN = signoff run signoff/lopperon_spu_eco1.toml
 ECO1_CHECK_VARS = CHECK_DIR=$(ECO1_DIR)/checks CHECK_NETLIST=$(ECO1_RESULTS)/6_final.v \
 	CHECK_DEF=$(ECO1_RESULTS)/6_final.def CHECK_SDC=$(ECO1_RESULTS)/6_final.sdc \

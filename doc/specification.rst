@@ -182,6 +182,40 @@ At idle the coarse gates stop every unit's clock and the SRAM gates stop the mem
 The specification's limits are 15% of full-load standard-cell power at idle and 40% with one worst-case block in every four block slots.
 The testbench's workload, idle and partial-load runs give the activity for the three power reports.
 
+Speed grades
+------------
+
+The macro comes in two speed grades with the same function, outline, pins and pin order, so that the top can place either in the same slot.
+The 1,350 MHz grade is release 1.2.
+The 1,500 MHz grade is ECO 1's RTL synthesized and laid out again at a core period of 666 ps, which is 1.5 GHz rounded down to the ps (1,501.5 MHz).
+Its limits are the 1,350 MHz grade's with these changes:
+
+=============================  ===============  ===============  ==============================================
+Figure                         1,350 MHz grade  1,500 MHz grade  Derivation
+=============================  ===============  ===============  ==============================================
+``core_clk`` period, func      741 ps           666 ps           1.5 GHz, rounded down to the ps
+window write budget            300 ps           270 ps           times 666/741, rounded up
+template budget                370 ps           333 ps           times 666/741, rounded up
+descriptor budget              333 ps           300 ps           times 666/741, rounded up
+result budget                  370 ps           333 ps           times 666/741, rounded up
+SRAM power for IR analysis     2.0 mW each      2.23 mW each     full rate scales with the clock, rounded up
+=============================  ===============  ===============  ==============================================
+
+The top budgets each west interface as a share of the period, so the budgets scale with it.
+The uncertainty (22 ps setup, 10 ps hold) is jitter and skew margin, which does not scale with the period.
+The ring ports, the shift mode and ``ring_clk`` keep their 100 MHz timing.
+Everything else holds as for the 1,350 MHz grade: SS at 0.63 V and 100 C with 5% OCV, hold at SS and FF, SLVT at most 28% of cells, static IR drop at most 3% per rail, idle at most 15% and partial load at most 40% of full load at the grade's clock, at least 92% of flops behind clock gates, one worst-case block every 128 cycles, latency at most 148 cycles, the outline, signals on M1 to M7 and the ceiling of 80,000 synthesized cells.
+
+Inside the macro a path between registers loses the whole 75 ps.
+A port path loses the change of its interface's own time, which is the period's change less the budget's: 45 ps for the window write, 38 ps for the template, 42 ps for the descriptor and 38 ps for the result.
+The route across the core does not shrink with the clock, so a top that kept the 1,350 MHz grade's absolute arrivals would give each input less time than the budgets above assume.
+The integration notes give the grade's slack at those arrivals.
+
+The outline is fixed, and the starting utilization must stay at 62% within 2 points.
+The 1,350 MHz grade starts at 63.8%, so synthesis at the grade's period may add only about 1% of cell area.
+Synthesis therefore builds against 10 ps of setup margin in place of 70 ps, and layout recovers the rest of the period: threshold assignment first, since it keeps every cell's footprint, then sizing and buffering, and the placement of the lane spine.
+An RTL change is the last resort, because a stage added in front of ``desc_ready`` costs a cycle of throughput.
+
 Known limitations
 -----------------
 
