@@ -151,7 +151,7 @@ The review of release 1.1 found R1.1-a to R1.1-d. R1.1-b and R1.1-c concern the 
      - From all X, a ring reset of one or two edges, or one with ``core_clk`` stopped, leaves the status handshake X in four-state simulation.
      - low
      - The interface document and the integration notes ask for ``ring_rst_n`` low for at least three ring cycles at power-on with both clocks running.
-     - four-state runs of the testbench (Poppy) and ``make check-unknowns``
+     - four-state runs of the testbench (the simulator) and ``make check-unknowns``
    * - E12
      - The first status read after a ring reset could return a word loaded a ring cycle before the reset.
      - low

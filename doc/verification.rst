@@ -145,7 +145,7 @@ Release 1.1 (functional ECO 1)
 Release 1.1 changes the two clock-domain crossings of the ring, so its testbench is the one above with ``eco/tb.patch`` applied, which ``make eco1`` does in a copy in ``build/eco1/src``.
 The patch adds two runs to the testbench and a checker, ``tb/ring_crossing_checks.sv``, which is bound into the testbench and reaches into ``u_ring``.
 The sign-off's bench may not reach inside the design and has twelve runs at most, so it builds the testbench without the checker and runs the twelve runs above with ``core_reset_sweep`` in place of ``idle``, which check the 1.1 rule as far as the ports show it.
-The checker and the four runs that exercise the crossings (``core_reset_sweep``, ``status_reset``, ``core_reset`` and ``ring_reset``) form the own check ``make check-crossings-eco1``, which runs them in Poppy and passes only if all four end with ``BENCH PASS`` and no miss.
+The checker and the four runs that exercise the crossings (``core_reset_sweep``, ``status_reset``, ``core_reset`` and ``ring_reset``) form the own check ``make check-crossings-eco1``, which runs them in the four-state simulator and passes only if all four end with ``BENCH PASS`` and no miss.
 They do not run under the sign-off: its mutant runs simulate the design as Yosys flattens it, where ``u_ring`` no longer exists as a scope, so a bench with the checker does not build there.
 
 ============================  ==========================================================================================
@@ -191,7 +191,7 @@ The sign-off's mutants on ``signoff/lopperon_spu_eco1.toml`` are drawn in ``spu_
 Two survive, and no run can see them at the ports: bit 63 of the descriptor port register, which only a reserved input bit feeds and which ``u_hypothesis`` never reads, and ``ring_reset_q`` stuck at 0 in ``ring_live``, which changes the status handshake for one ring cycle at the start of a ring reset only, inside the hold-off, where simulations of a copy with it gave the same port logs as the patched RTL.
 
 Each check was seen to fail on a bad input: (a), (b), (c), (d), the ``desc_ready`` hold, the status read and the template error on the released RTL with the testbench patch alone (``make check-crossings-eco1 CROSSINGS_RTL=rtl``, ``runs/eco1-1-failing-cases.rst``); (a) also on a copy without the live flag, (c) on one whose ring does not send again after a core reset, (d) and the status read on the first draft of the patch, whose ring took up the status request during its hold-off, and the flag check on a copy whose clear ignores ``clear_errors``.
-On the patched RTL every run of the list above and both new runs pass in Verilator and in Poppy, with and without the checker, and across 186 core resets the slowest crossing took 30.4 ns from edge ``m + 3``.
+On the patched RTL every run of the list above and both new runs pass in Verilator and in the four-state simulator, with and without the checker, and across 186 core resets the slowest crossing took 30.4 ns from edge ``m + 3``.
 The checker reads variables of the testbench by name (edge counts, the ring's history, the miss count), so renaming them breaks it.
 The runs use the specified clocks only, so the limits at slower core clocks (the design review's E6 and E8) are not simulated.
 The bit mix of (b) is written only when both configuration bits change, and a bit that goes metastable is not modelled.

@@ -1,7 +1,7 @@
 ECO 1: the failing cases on the released RTL
 ============================================
 
-The testbench patch of functional ECO 1 (``eco/tb.patch``) was written first, and run on the RTL of release 1.0 (``rtl/``, unpatched) with the testbench patch alone applied, in Verilator 5.046 and in Poppy.
+The testbench patch of functional ECO 1 (``eco/tb.patch``) was written first, and run on the RTL of release 1.0 (``rtl/``, unpatched) with the testbench patch alone applied, in Verilator 5.046 and in the four-state simulator.
 ``make check-crossings-eco1 CROSSINGS_RTL=rtl`` repeats it: it builds the patched testbench with the checker bound to the crossings and runs ``core_reset_sweep``, ``status_reset``, ``core_reset`` and ``ring_reset``, all four of which fail.
 The testbench stops a run at its eighth miss, so each run below shows its first eight.
 The lines below come from the first form of the patch, which had the checks in the testbench itself; after the split into testbench and checker the same misses appear, with the port-level ones from the testbench and the rest from the checker.
@@ -56,6 +56,6 @@ The ``err_template`` miss is the 1.1 rule for the window after a core reset: the
 With the RTL patch applied
 --------------------------
 
-Every run of the bench list and both new runs pass in Verilator and in Poppy on ``rtl/`` with ``eco/rtl.patch`` applied, with and without the checker, ``make check-crossings-eco1`` passes, and the sign-off's bench group passes on the same copy (``runs/release-1.1-whole-run.rst``).
+Every run of the bench list and both new runs pass in Verilator and in the four-state simulator on ``rtl/`` with ``eco/rtl.patch`` applied, with and without the checker, ``make check-crossings-eco1`` passes, and the sign-off's bench group passes on the same copy (``runs/release-1.1-whole-run.rst``).
 The twelve runs of the sign-off's bench, built without the checker, pass on the released RTL too, so only the new runs with the checker show the fault.
 Across 186 core resets of the two new runs the slowest crossing took 30.4 ns from edge ``m + 3``, against the bound of 43 ns.

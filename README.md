@@ -46,7 +46,7 @@ Power, IR drop and every path through the SRAMs are estimates, because the faker
 
 ## Release 1.2
 
-Release 1.2 is a new layout of release 1.1's synthesized netlist, with the same function, outline, SRAM placement, pins, pin order, power grid and constraints, which recovers area and power from the hold repair and the clock tree:
+Release 1.2 (commit 2d36e97) is a new layout of release 1.1's synthesized netlist, with the same function, outline, SRAM placement, pins, pin order, power grid and constraints, which recovers area and power from the hold repair and the clock tree:
 
 - The flow variant `r12` (`flow/r12/`, `make r12`) places ECO 1's netlist with the frozen flow's settings and scan inputs open, and stitches the nine chains by clock tree leaf once the tree is built: each chain finishes one leaf before it moves on, so the chains cross between leaves 535 times instead of 5,950 and need 75 hold buffers instead of 3,019 ([runs/r12-1-stitch-by-leaf.rst](runs/r12-1-stitch-by-leaf.rst)).
 - The setup repair after the tree and at global route changes a few cells at a time, the tree is built from LVT buffers, hold repair may use the HB delay cells, and after the timing ECO a threshold recovery swaps 3,985 cells to a higher threshold where SS setup keeps 26 ps ([runs/r12-2-repair-and-power.rst](runs/r12-2-repair-and-power.rst), [runs/vt-1-leakage-recovery.rst](runs/vt-1-leakage-recovery.rst)).
