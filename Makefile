@@ -96,6 +96,7 @@ VIEWS_RESULTS = $(BUILD_DIR)/results/$(PLATFORM)/$(DESIGN_NAME)/$(VIEWS_VARIANT)
 VIEWS_SDC = $(SDC_FILE)
 VIEWS_MODE_SDC = constraints/lopperon_spu.sdc
 VIEWS_TESTBENCH = tb/lopperon_spu_tb.sv
+VIEWS_LIMITS = signoff/lopperon_spu.limits.toml
 VIEWS_THREADS = 4
 VIEW_MODES = func shift
 # The platform also holds a later SIMPLE RVT library at FF, so the libraries
@@ -119,7 +120,7 @@ views:
 	mkdir -p $(VIEWS_LOGS)
 	$(MAKE) --no-print-directory views-chains
 	python3 scripts/power_views.py --reports $(CHECK_DIR) --work $(CHECK_DIR)/power \
-		--testbench $(VIEWS_TESTBENCH) --limits signoff/lopperon_spu.limits.toml \
+		--testbench $(VIEWS_TESTBENCH) --limits $(VIEWS_LIMITS) \
 		--out $(VIEWS_DIR)/lopperon_spu_power.rpt
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=8_views_slow \
 		FLOW_VARIANT=$(VIEWS_VARIANT) FLOW_SDC_FILE=$(VIEWS_SDC) \
@@ -166,7 +167,7 @@ signoff-inputs: eco
 	python3 scripts/power_sources.py $(RESULTS_DIR)/6_final.def signoff/power_sources.toml
 
 clean:
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/results $(BUILD_DIR)/logs $(PROJECT_DIR)/build/eco1 $(PROJECT_DIR)/build/r12 \
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/results $(BUILD_DIR)/logs $(PROJECT_DIR)/build/eco1 $(PROJECT_DIR)/build/r12 $(PROJECT_DIR)/build/g1500 \
 		$(BUILD_DIR)/reports $(BUILD_DIR)/objects $(BUILD_DIR)/placed.png \
 		$(BUILD_DIR)/routed.png
 
@@ -211,6 +212,17 @@ ci: cases bench early floorplan-check layout-check bench-eco1 check-crossings-ec
 		CHECK_CHAINS=$(R12_RESULTS)/scan_chains.txt CHECK_DIR=$(R12_DIR)/checks
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(RESULTS_DIR)/6_final.odb
 	$(MAKE) --no-print-directory equiv-r12
+	$(MAKE) --no-print-directory ci-g1500
+
+# The 1,500 MHz grade in CI: synthesis and the flow through detailed routing,
+# the timing ECO and threshold recovery, judged as the frozen flow is, then
+# the early run on its placement, its floorplan check and its equivalence
+.PHONY: ci-g1500
+ci-g1500: g1500
+	$(SIGNOFF_G1500_RUN) --only placement,macros,grid,routing,slack --out build/signoff_layout_g1500
+	$(MAKE) --no-print-directory early-g1500
+	$(MAKE) --no-print-directory floorplan-check-g1500
+	$(MAKE) --no-print-directory equiv-g1500
 
 # Functional ECO 1 on the released layout
 include eco/eco1.mk
@@ -292,6 +304,7 @@ signoff:
 	$(MAKE) signoff-inputs
 	$(MAKE) eco1
 	$(MAKE) r12
+	$(MAKE) g1500
 	@status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -301,6 +314,10 @@ signoff:
 	$(MAKE) --no-print-directory checks-r12 || status=1; \
 	$(MAKE) --no-print-directory views-r12 || status=1; \
 	$(MAKE) --no-print-directory check-views-r12 || status=1; \
+	$(SIGNOFF_G1500_RUN) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks-g1500 || status=1; \
+	$(MAKE) --no-print-directory views-g1500 || status=1; \
+	$(MAKE) --no-print-directory check-views-g1500 || status=1; \
 	exit $$status
 
 # Own checks on the final layout
@@ -319,6 +336,7 @@ CHECK_STITCH_CHAINS ?=
 CHECK_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 CHECK_SRAM_MODEL = $(PROJECT_DIR)/tb/fakeram7_64x256.v
 CHECK_TESTBENCH ?= tb/lopperon_spu_tb.sv
+CHECK_PERIOD_PS ?= 741
 CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram7_64x256.lef
@@ -348,7 +366,7 @@ test-chain-order:
 		--models $(CHECK_MODELS) --sram-model $(CHECK_SRAM_MODEL) --work $(CHECK_DIR)/chain_order
 
 check-unknowns:
-	python3 scripts/check_unknowns.py --netlist $(CHECK_NETLIST) \
+	python3 scripts/check_unknowns.py --netlist $(CHECK_NETLIST) --period-ps $(CHECK_PERIOD_PS) \
 		--models $(CHECK_MODELS) --sram-model $(CHECK_SRAM_MODEL) --work $(CHECK_DIR)/unknowns
 
 check-slvt:
@@ -361,7 +379,7 @@ check-gating:
 check-power:
 	python3 scripts/check_power.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) \
 		--sdc $(CHECK_SDC) --spef $(CHECK_SPEF) --platform $(PLATFORM_DIR) \
-		--testbench $(CHECK_TESTBENCH) --sram-model $(CHECK_SRAM_MODEL) \
+		--testbench $(CHECK_TESTBENCH) --sram-model $(CHECK_SRAM_MODEL) --period-ps $(CHECK_PERIOD_PS) \
 		--work $(CHECK_DIR)/power --reports $(CHECK_DIR)
 
 check-clocks:
@@ -511,3 +529,63 @@ check-views-r12:
 equiv-r12: eco1-sources
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(R12_RESULTS)/6_final.odb \
 		VERILOG_FILES="$$(ls $(ECO1_SRC)/rtl/*.v | LC_ALL=C sort | tr '\n' ' ')" EQUIV_DIR=$(R12_DIR)/equiv
+
+# 1,500 MHz grade
+SIGNOFF_G1500_RUN = signoff run signoff/lopperon_spu_1500.toml
+G1500_VIEWS_DIR = $(PROJECT_DIR)/build/views_g1500
+G1500_CHECK_VARS = CHECK_DIR=$(G1500_DIR)/checks CHECK_NETLIST=$(G1500_RESULTS)/6_final.v \
+	CHECK_DEF=$(G1500_RESULTS)/6_final.def CHECK_SDC=$(G1500_RESULTS)/6_final.sdc \
+	CHECK_SPEF=$(G1500_RESULTS)/6_final.spef CHECK_CHAINS=$(G1500_VIEWS_DIR)/lopperon_spu_chains.txt \
+	CHECK_STITCH_CHAINS=$(G1500_RESULTS)/scan_chains.txt CHECK_PERIOD_PS=666 \
+	CHECK_TESTBENCH=$(ECO1_SRC)/tb/lopperon_spu_tb.sv REPORT_DIR=$(G1500_DIR)/reports
+G1500_VIEW_VARS = VIEWS_VARIANT=g1500 VIEWS_DIR=$(G1500_VIEWS_DIR) VIEWS_SDC=$(G1500_SRC)/lopperon_spu.sdc \
+	VIEWS_MODE_SDC='$(G1500_SDC_FILES)' VIEWS_LIMITS=signoff/lopperon_spu_1500.limits.toml \
+	VIEWS_TESTBENCH=$(ECO1_SRC)/tb/lopperon_spu_tb.sv CHECK_DIR=$(G1500_DIR)/checks
+
+.PHONY: layout-check-g1500 early-g1500 floorplan-check-g1500 checks-g1500 views-g1500 check-views-g1500 \
+	report-repair-g1500 equiv-g1500
+
+# Judge the grade's layout as layout-check-r12 does, against release 1.2's
+layout-check-g1500: g1500
+	$(SIGNOFF_G1500_RUN) --only placement,macros,grid,routing,slack,electrical,frozen --out build/signoff_layout_g1500
+
+# Constraints and taps on the placed grade, and its floorplan and scan
+# targets once the chains are stitched after the tree
+early-g1500: g1500-place
+	$(SIGNOFF_G1500_RUN) --early $(G1500_RESULTS)/3_place.odb.def --out build/signoff_early_g1500
+
+floorplan-check-g1500: g1500-cts
+	python3 scripts/check_floorplan.py $(G1500_RESULTS)/4_cts.odb.def --config flow/g1500/config.mk \
+		--synth-netlist $(G1500_NETLIST) --chains $(G1500_RESULTS)/scan_chains.txt
+
+checks-g1500:
+	$(MAKE) --no-print-directory views-chains $(G1500_VIEW_VARS)
+	$(MAKE) --no-print-directory checks $(G1500_CHECK_VARS)
+
+report-repair-g1500:
+	$(MAKE) --no-print-directory report-repair $(G1500_CHECK_VARS)
+
+views-g1500:
+	$(MAKE) --no-print-directory views $(G1500_VIEW_VARS)
+
+check-views-g1500:
+	$(MAKE) --no-print-directory check-views $(G1500_VIEW_VARS)
+
+# Equivalence of the grade's final database with ECO 1's RTL
+equiv-g1500: eco1-sources
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(G1500_RESULTS)/6_final.odb \
+		VERILOG_FILES="$$(ls $(ECO1_SRC)/rtl/*.v | LC_ALL=C sort | tr '\n' ' ')" EQUIV_DIR=$(G1500_DIR)/equiv
+
+# Worst slack of each west interface with the grade's budgets and with the
+# 1,350 MHz grade's, which a top that keeps its absolute arrivals gives. It
+# times the sign-off's SS parasitics of the grade.
+G1500_PORTS_SPEF ?= build/signoff/lopperon_spu_1500/parasitics/SS.spef
+report_ports = PORTS_LEFS='$(CHECK_LEFS)' PORTS_LIBS='$(CHECK_SLOW_LIBS)' PORTS_DEF=$(G1500_RESULTS)/6_final.def \
+	PORTS_SPEF=$(G1500_PORTS_SPEF) PORTS_SDC='constraints/func.sdc $(G1500_SDC_FILES)' PORTS_BUDGETS='$(1)' \
+	PORTS_REPORT=$(G1500_DIR)/reports/port_slack_$(2).rpt \
+	timeout 1800 openroad -threads 4 -exit -no_splash -no_init scripts/port_slack.tcl
+
+.PHONY: report-ports-g1500
+report-ports-g1500:
+	$(call report_ports,,1500)
+	$(call report_ports,window 300 template 370 descriptor 333 result 370,1350)

@@ -74,6 +74,10 @@ def read_config(path, settings=None):
             base = os.path.dirname(folder) if include.group(1) == "PROJECT_DIR" else folder
             read_config(os.path.join(base, include.group(2)), settings)
             continue
+        include = re.fullmatch(r"include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)", line)
+        if include:
+            read_config(os.path.normpath(os.path.join(folder, include.group(1))), settings)
+            continue
         match = re.fullmatch(r"(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(\?=|:=|\+=|=)\s*(.*)", line)
         if not match:
             raise CheckError(f"{path}:{number}: unparsed line '{line}'")

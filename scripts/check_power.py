@@ -166,6 +166,7 @@ def read_report(report):
 
 
 def main():
+    global PERIOD_PS
     parser = argparse.ArgumentParser(description="Standard-cell power of the testbench's idle, partial and workload runs.")
     parser.add_argument("--netlist", type=Path, required=True, help="Verilog netlist to simulate")
     parser.add_argument("--def", dest="layout", type=Path, required=True, help="DEF for the power analysis")
@@ -179,7 +180,9 @@ def main():
     parser.add_argument("--reports", type=Path, required=True)
     parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
     parser.add_argument("--reuse-reports", action="store_true", help="check the reports already written")
+    parser.add_argument("--period-ps", type=int, default=PERIOD_PS, help="core clock period of the runs")
     args = parser.parse_args()
+    PERIOD_PS = args.period_ps
     args.power_tcl = Path(__file__).resolve().parent / "power_report.tcl"
     args.work.mkdir(parents=True, exist_ok=True)
     args.reports.mkdir(parents=True, exist_ok=True)

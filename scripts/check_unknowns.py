@@ -76,12 +76,15 @@ def write_harness(path, netlist, outputs):
 
 
 def main():
+    global CORE_PERIOD_PS
     parser = argparse.ArgumentParser(description="Look for unknown control outputs after reset, from X.")
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--models", type=Path, required=True, help="folder of the kit's cell models")
     parser.add_argument("--sram-model", type=Path, required=True)
     parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--period-ps", type=int, default=CORE_PERIOD_PS, help="core clock period")
     args = parser.parse_args()
+    CORE_PERIOD_PS = args.period_ps
     args.work.mkdir(parents=True, exist_ok=True)
     start = time.monotonic()
 

@@ -12,16 +12,18 @@ from pathlib import Path
 # time inside the macro when the period shrinks.
 CLASSES = [
     ("res_ready to desc_ready cone", ["res_ready"], ["desc_ready$*", "reserved[[]*", "results_taken[[]*"]),
+    ("reset pin", ["core_rst_n"], ["*"]),
     ("window input", ["win_*"], ["*"]),
     ("template input", ["tpl_*"], ["*"]),
     ("descriptor input", ["desc_*"], ["*"]),
     ("result input", ["res_ready"], ["*"]),
-    ("ring, reset and scan input", ["ring_*", "core_rst_n", "ring_rst_n", "scan_*"], ["*"]),
+    ("ring and scan input", ["ring_*", "ring_rst_n", "scan_*"], ["*"]),
     ("window output", ["*"], ["win_ready"]),
     ("template output", ["*"], ["tpl_ready"]),
     ("descriptor output", ["*"], ["desc_ready"]),
     ("result output", ["*"], ["res_valid", "res_data*"]),
     ("other output", ["*"], ["ring_out", "scan_out*"]),
+    ("descriptor decode", ["desc_port_data*"], ["u_hypothesis.remaining*", "err_index*"]),
     ("scan input", ["*"], ["*/SI"]),
     ("SRAM read", ["*u_ram/*"], ["*"]),
     ("SRAM write", ["*"], ["*u_ram/*"]),
@@ -36,6 +38,13 @@ CLASSES = [
     ("ring", ["*"], ["u_ring.*"]),
     ("top control", ["*"], ["*"]),
 ]
+
+# Classes whose start is a port, and those whose end is one
+# Registers of the port interfaces carry the same prefixes, so a port is a
+# name without a pin, and a register's start or end always has one.
+PORT_STARTS = {"res_ready to desc_ready cone", "reset pin", "window input", "template input",
+               "descriptor input", "result input", "ring and scan input"}
+PORT_ENDS = {"window output", "template output", "descriptor output", "result output", "other output"}
 
 # Loss of time inside the macro at the shorter period, by class
 # Paths between registers lose the whole change of period. A port path loses
@@ -58,15 +67,21 @@ def loss_ps(name, period_change):
         return period_change - PORT_LOSS[first]
     if name == "res_ready to desc_ready cone":
         return period_change - PORT_LOSS["result"]
-    if name in ("ring, reset and scan input", "other output"):
+    if name == "reset pin":
+        # Bound of two periods, less the input delay of 40% of one
+        return 1.6 * period_change
+    if name in ("ring and scan input", "other output"):
         return 0
     return period_change
 
 
 def classify(start, end):
-    start_pin = start.split("/")[0] if "/" not in start else start
     for name, starts, ends in CLASSES:
-        if any(fnmatch.fnmatchcase(start_pin, pattern) or fnmatch.fnmatchcase(start, pattern) for pattern in starts) \
+        if name in PORT_STARTS and "/" in start:
+            continue
+        if name in PORT_ENDS and "/" in end:
+            continue
+        if any(fnmatch.fnmatchcase(start, pattern) for pattern in starts) \
                 and any(fnmatch.fnmatchcase(end, pattern) for pattern in ends):
             return name
     raise ValueError(f"no class for {start} -> {end}")

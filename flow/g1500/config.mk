@@ -13,3 +13,8 @@ export SDC_FILE = $(PROJECT_DIR)/build/g1500/src/lopperon_spu.sdc
 # Placement
 # The input port buffers are kept at their pins from global placement on.
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/g1500/port_buffers.tcl
+
+# Clock tree
+# The stitch by leaf is release 1.2's. The scan inputs then get port buffers
+# like the other inputs.
+export POST_CTS_TCL = $(DESIGN_DIR)/g1500/cts.tcl

@@ -66,6 +66,7 @@ g1500-place: $(G1500_RESULTS)/1_2_yosys.v $(G1500_RESULTS)/1_2_yosys.sdc
 
 g1500-cts: g1500-place
 	$(G1500_ORFS) cts
+	$(G1500_ORFS) 4_cts.odb.def
 	$(call g1500_report,4_cts)
 
 g1500-grt: g1500-cts
@@ -91,8 +92,10 @@ g1500-classes:
 		| tee $(G1500_REPORTS)/$(G1500_CLASS_STAGE)_classes.txt
 
 # Timing ECO on the routed layout, then threshold recovery on its result
-# The threshold is derived for this grade in its closure record.
-G1500_VT_SLACK_PS = 26.0
+# The threshold is the grade's worst setup at sign-off, 9.0 ps, plus the
+# layout tool's largest optimism against the sign-off on the grade's layout,
+# 10.04 ps, rounded up (1,500 MHz grade closure 1, Threshold).
+G1500_VT_SLACK_PS = 19.1
 .PHONY: g1500-eco
 g1500-eco: g1500-final
 	$(G1500_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
