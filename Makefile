@@ -556,7 +556,7 @@ early-g1500: g1500-place
 
 floorplan-check-g1500: g1500-cts
 	python3 scripts/check_floorplan.py $(G1500_RESULTS)/4_cts.odb.def --config flow/g1500/config.mk \
-		--synth-netlist $(G1500_NETLIST) --chains $(G1500_RESULTS)/scan_chains.txt
+		--synth-netlist $(G1500_START_NETLIST) --chains $(G1500_RESULTS)/scan_chains.txt
 
 checks-g1500:
 	$(MAKE) --no-print-directory views-chains $(G1500_VIEW_VARS)

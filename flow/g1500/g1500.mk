@@ -7,8 +7,11 @@ G1500_NETLIST = $(G1500_SYNTH)/$(DESIGN_NAME).v
 G1500_SDC_FILES = constraints/speed_1500.sdc constraints/lopperon_spu.sdc $(ECO1_SDC) constraints/budgets_1500.sdc
 G1500_RESULTS = $(BUILD_DIR)/results/$(PLATFORM)/$(DESIGN_NAME)/g1500
 G1500_LOGS = $(BUILD_DIR)/logs/$(PLATFORM)/$(DESIGN_NAME)/g1500
+# G1500_START_NETLIST=$(ECO1_NETLIST) lays out release 1.2's netlist instead,
+# as the grade's first closure attempt did.
+G1500_START_NETLIST ?= $(G1500_NETLIST)
 G1500_ORFS = $(ORFS) FLOW_VARIANT=g1500 DESIGN_CONFIG=$(PROJECT_DIR)/flow/g1500/config.mk \
-	SYNTH_NETLIST_FILES=$(G1500_NETLIST) CTS_ARGS='$(G1500_CTS_ARGS)' \
+	SYNTH_NETLIST_FILES=$(G1500_START_NETLIST) CTS_ARGS='$(G1500_CTS_ARGS)' \
 	-o $(G1500_RESULTS)/1_2_yosys.v -o $(G1500_RESULTS)/1_2_yosys.sdc
 g1500_report = $(G1500_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/stage_report.tcl \
 	RUN_LOG_NAME_STEM=$(1)_report REPORT_STAGE=$(1)
@@ -48,7 +51,7 @@ $(G1500_NETLIST): $(ECO1_SRC)/patched $(G1500_SRC)/lopperon_spu.sdc $(PROJECT_DI
 	$(SYNTHESIZE) 2>&1 | tee $(G1500_SYNTH)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
 # Layout stages
-$(G1500_RESULTS)/1_2_yosys.v: $(G1500_NETLIST)
+$(G1500_RESULTS)/1_2_yosys.v: $(G1500_START_NETLIST)
 	mkdir -p $(@D)
 	cp -p $< $@
 	rm -f $(G1500_RESULTS)/1_synth.odb
