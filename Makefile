@@ -427,9 +427,10 @@ report-tree:
 # gate whose test enable is held at 1 untimed, so the shift mode is read from
 # the sign-off's own reports.
 PATHS_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/lopperon_spu/parasitics
+PATHS_SDC_FILES ?= constraints/lopperon_spu.sdc
 report_paths = PATHS_CORNER=$(1) PATHS_MODE=func PATHS_CHECK=$(2) PATHS_LIBS='$(3)' \
 	PATHS_REPORT=$(REPORT_DIR)/paths_func_$(1)_$(2).rpt PATHS_LEFS='$(CHECK_LEFS)' PATHS_DEF=$(CHECK_DEF) \
-	PATHS_SPEF=$(PATHS_SPEF_DIR)/$(1).spef PATHS_SDC='constraints/func.sdc constraints/lopperon_spu.sdc' \
+	PATHS_SPEF=$(PATHS_SPEF_DIR)/$(1).spef PATHS_SDC='constraints/func.sdc $(PATHS_SDC_FILES)' \
 	timeout 1800 openroad -threads 4 -exit -no_splash -no_init scripts/path_report.tcl
 
 report-paths:
@@ -537,13 +538,13 @@ G1500_CHECK_VARS = CHECK_DIR=$(G1500_DIR)/checks CHECK_NETLIST=$(G1500_RESULTS)/
 	CHECK_DEF=$(G1500_RESULTS)/6_final.def CHECK_SDC=$(G1500_RESULTS)/6_final.sdc \
 	CHECK_SPEF=$(G1500_RESULTS)/6_final.spef CHECK_CHAINS=$(G1500_VIEWS_DIR)/lopperon_spu_chains.txt \
 	CHECK_STITCH_CHAINS=$(G1500_RESULTS)/scan_chains.txt CHECK_PERIOD_PS=666 \
-	CHECK_TESTBENCH=$(ECO1_SRC)/tb/lopperon_spu_tb.sv REPORT_DIR=$(G1500_DIR)/reports
+	CHECK_TESTBENCH=$(G1500_SRC)/tb/lopperon_spu_tb.sv REPORT_DIR=$(G1500_DIR)/reports
 G1500_VIEW_VARS = VIEWS_VARIANT=g1500 VIEWS_DIR=$(G1500_VIEWS_DIR) VIEWS_SDC=$(G1500_SRC)/lopperon_spu.sdc \
 	VIEWS_MODE_SDC='$(G1500_SDC_FILES)' VIEWS_LIMITS=signoff/lopperon_spu_1500.limits.toml \
-	VIEWS_TESTBENCH=$(ECO1_SRC)/tb/lopperon_spu_tb.sv CHECK_DIR=$(G1500_DIR)/checks
+	VIEWS_TESTBENCH=$(G1500_SRC)/tb/lopperon_spu_tb.sv CHECK_DIR=$(G1500_DIR)/checks
 
 .PHONY: layout-check-g1500 early-g1500 floorplan-check-g1500 checks-g1500 views-g1500 check-views-g1500 \
-	report-repair-g1500 equiv-g1500
+	report-repair-g1500 report-paths-g1500 report-paths-r12 equiv-g1500
 
 # Judge the grade's layout as layout-check-r12 does, against release 1.2's
 layout-check-g1500: g1500
@@ -564,6 +565,16 @@ checks-g1500:
 
 report-repair-g1500:
 	$(MAKE) --no-print-directory report-repair $(G1500_CHECK_VARS)
+
+# Worst paths by class on the sign-off's parasitics, with the threshold mix
+# of each, for the grade and for release 1.2
+report-paths-g1500:
+	$(MAKE) --no-print-directory report-paths $(G1500_CHECK_VARS) PATHS_SDC_FILES='$(G1500_SDC_FILES)' \
+		PATHS_SPEF_DIR=$(PROJECT_DIR)/build/signoff/lopperon_spu_1500/parasitics
+
+report-paths-r12:
+	$(MAKE) --no-print-directory report-paths $(R12_CHECK_VARS) PATHS_SDC_FILES='constraints/lopperon_spu.sdc eco/eco1.sdc' \
+		PATHS_SPEF_DIR=$(PROJECT_DIR)/build/signoff/lopperon_spu_r12/parasitics
 
 views-g1500:
 	$(MAKE) --no-print-directory views $(G1500_VIEW_VARS)

@@ -172,3 +172,101 @@ The review of release 1.1 found R1.1-a to R1.1-d. R1.1-b and R1.1-c concern the 
      - low
      - The back-pressure run takes a held result just after a ring edge at each phase of the status handshake and reads the status two ring edges later, where it must show the count from before the take. This catches the first. The other two cannot change any port: bit 63 of the descriptor register is read nowhere, and the ``ring_live`` mutant differs only for one ring cycle at the start of a ring reset, which the hold-off absorbs. Both stay listed as survivors.
      - run ``backpressure`` (status age), mutants 29 of 30 and 19 of 20
+
+1,500 MHz grade
+---------------
+
+The plan of the 1,500 MHz grade (specification, section Speed grades) was read against the requirements and release 1.2's sign-off before its flow was written, and found G1 to G5.
+A reviewer who had no part in the plan then had the requirements, that section, the grade's limits and constraints, the closure record of release 1.0 and the class table rebuilt from release 1.2's sign-off, and found G6 to G13 by working cases through them.
+The review of release 1.2 found R1.2-a to R1.2-c, which end the table.
+Runs named here are those of the grade's records (``runs/g1500-1-placement-trial.rst``, ``runs/g1500-2-closure.rst``) and of release 1.3's release run (``runs/release-1.3-whole-run.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Synthesis at 666 ps with release 1.2's 70 ps of setup margin gives 6,638 um2 of cells, a starting utilization of 64.5%, outside the floorplan's 62% within 2 points.
+     - high
+     - Synthesis builds against 10 ps of margin (6,405 um2, 63.9%), and layout makes up the scan flops' delay.
+     - ``make floorplan-check-g1500`` in CI, placement trial
+   * - G2
+     - The first class shortfalls came from release 1.0's records, not release 1.1's or 1.2's layout, and left out the ``res_ready`` to ``desc_ready`` cone, which ECO 1 made longer.
+     - medium
+     - The class table is rebuilt from release 1.2's sign-off SS setup table, with that cone as a class of its own (-16.6 ps at 666 ps).
+     - placement trial, class table
+   * - G3
+     - The route across the core does not shrink with the clock, so a top that keeps the 1,350 MHz grade's absolute arrivals leaves the template input about 45 ps short.
+     - medium
+     - The budgets stay the top's share of the period. The integration notes give each interface's slack at the 1,350 MHz grade's budgets (``make report-ports-g1500``).
+     - ``make report-ports-g1500`` on the release run's layout
+   * - G4
+     - The requirements share the IR limit between levels. The macro is the project's only level.
+     - low
+     - The 3% is the macro's own drop from the top's landing points, as for the 1,350 MHz grade. The integration notes give the grade's drop per rail at 2.23 mW per SRAM, so that the top can add its own.
+     - sign-off ir group
+   * - G5
+     - The goals were rounded against their own derivations.
+     - low
+     - Each goal is its release 1.2 figure scaled as derived and rounded up: power 61.7 mW, cell area 8,520 um2, 49,800 placed cells.
+     - sign-off goals group
+   * - G6
+     - The first class table filed registers named ``win_*`` and ``desc_*`` under the port classes and charged them the interface's loss instead of 75 ps. ``desc_port_data[117]`` to ``u_hypothesis.remaining[5]`` showed +0.5 ps at 666 ps where it is -32.5 ps, and 1,450 short ends where there are 1,457.
+     - medium
+     - A path is a port path only when its start or end is a port, with no pin. The descriptor's length decode in front of ``desc_ready`` is a class of its own.
+     - class table of the placement trial
+   * - G7
+     - The raw core reset was listed with no loss. Its bound is two periods and its input delay 40% of one, so it loses 120 ps (+679.5 to +559.5 ps).
+     - low
+     - A reset pin class with a loss of 1.6 periods' change.
+     - class table, sign-off slack group
+   * - G8
+     - The power check ran the testbench and cut its windows at 741 ps, so the grade's power reports would have been 10% low.
+     - medium
+     - ``scripts/check_power.py`` and ``scripts/check_unknowns.py`` take the period, and the grade's checks pass 666 ps.
+     - ``make checks-g1500`` (check-power at 666 ps)
+   * - G9
+     - No target built the grade's views or ran its own checks, and ``make signoff`` left the grade out.
+     - medium
+     - ``checks-g1500``, ``views-g1500``, ``check-views-g1500``, ``layout-check-g1500`` and the grade's sign-off run in ``make signoff``. CI runs the grade's flow.
+     - release 1.3's release run
+   * - G10
+     - The plan said that any stage in front of ``desc_ready`` costs a cycle of throughput. For the ``res_ready`` term of the reservation count it does not: taken from the registered count, a freed reservation shows one cycle later, and the worst-case interval stays 128 cycles.
+     - low
+     - The specification states the cost term by term. No RTL change was needed, because layout closed both cones.
+     - sign-off slack group (``desc_ready`` and ``reserved`` ends)
+   * - G11
+     - The 10% SRAM derate acts on the arcs only (``-cell_delay``), not on the 50 ps setup and hold checks of the SRAM inputs, so the integration notes overstated it.
+     - low
+     - The grade's constraints derate the SRAM checks by 10% as well. The integration notes say that the 1,350 MHz grade derates the arcs alone.
+     - sign-off slack group (SRAM write ends at SS and FF)
+   * - G12
+     - The grade's threshold for threshold recovery was release 1.1's 26 ps, whose optimism term was measured on another layout with other port delays.
+     - low
+     - The threshold is derived on the grade's layout: its worst sign-off setup plus the layout tool's largest optimism, end by end.
+     - closure record, section Threshold
+   * - G13
+     - The specification gave signals on M2 to M7 in one section and M1 to M7 in another.
+     - low
+     - M1 to M7 is the limit and M2 to M7 the flow's routing layers; the grade's section now refers to the routing layers.
+     - floorplan check (routing layers)
+   * - R1.2-a
+     - The simulator's name stood outside the tools folder in the design review, the verification plan and ECO 1's failing-cases record.
+     - low
+     - Those files say the four-state simulator.
+     - none needed
+   * - R1.2-b
+     - The README named the commits of releases 1.0 and 1.1 but not release 1.2's.
+     - low
+     - The Release 1.2 section names commit 2d36e97.
+     - none needed
+   * - R1.2-c
+     - On 351 inputs of release 1.2 the hold repair put an HB delay cell in place of the port buffer, so the pins' capacitance differs pin by pin.
+     - medium
+     - In the grade each input's port buffer is placed at its pin and set dont_touch with the net from the pin, so hold delay goes behind it. The scan inputs get port buffers after the stitch. Release 1.2 stays as released.
+     - ``scripts/port_buffers.py`` on the grade's netlist and SS view (integration notes)

@@ -204,7 +204,8 @@ SRAM power for IR analysis     2.0 mW each      2.23 mW each     full rate scale
 The top budgets each west interface as a share of the period, so the budgets scale with it.
 The uncertainty (22 ps setup, 10 ps hold) is jitter and skew margin, which does not scale with the period.
 The ring ports, the shift mode and ``ring_clk`` keep their 100 MHz timing.
-Everything else holds as for the 1,350 MHz grade: SS at 0.63 V and 100 C with 5% OCV, hold at SS and FF, SLVT at most 28% of cells, static IR drop at most 3% per rail, idle at most 15% and partial load at most 40% of full load at the grade's clock, at least 92% of flops behind clock gates, one worst-case block every 128 cycles, latency at most 148 cycles, the outline, signals on M1 to M7 and the ceiling of 80,000 synthesized cells.
+Everything else holds as for the 1,350 MHz grade: SS at 0.63 V and 100 C with 5% OCV, hold at SS and FF, SLVT at most 28% of cells, static IR drop at most 3% per rail, idle at most 15% and partial load at most 40% of full load at the grade's clock, at least 92% of flops behind clock gates, one worst-case block every 128 cycles, latency at most 148 cycles, the outline, the routing layers and the ceiling of 80,000 synthesized cells.
+The grade also derates the SRAMs' setup and hold checks by 10%, where the 1,350 MHz grade derates only their arcs.
 
 Inside the macro a path between registers loses the whole 75 ps.
 A port path loses the change of its interface's own time, which is the period's change less the budget's: 45 ps for the window write, 38 ps for the template, 42 ps for the descriptor and 38 ps for the result.
@@ -214,7 +215,9 @@ The integration notes give the grade's slack at those arrivals.
 The outline is fixed, and the starting utilization must stay at 62% within 2 points.
 The 1,350 MHz grade starts at 63.8%, so synthesis at the grade's period may add only about 1% of cell area.
 Synthesis therefore builds against 10 ps of setup margin in place of 70 ps, and layout recovers the rest of the period: threshold assignment first, since it keeps every cell's footprint, then sizing and buffering, and the placement of the lane spine.
-An RTL change is the last resort, because a stage added in front of ``desc_ready`` costs a cycle of throughput.
+An RTL change comes last.
+A stage added in front of ``desc_ready`` itself costs a cycle of throughput, because ``desc_ready`` rises in the second-to-last issue cycle so that blocks issue back to back.
+The ``res_ready`` term of its reservation count is an exception: taken from the registered count, it frees a reservation one cycle later, which costs nothing at one worst-case block every 128 cycles and only slows a stream of the smallest blocks.
 
 Known limitations
 -----------------

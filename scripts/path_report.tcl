@@ -69,7 +69,24 @@ puts $stream "Layout $::env(PATHS_DEF)"
 puts $stream "Parasitics $::env(PATHS_SPEF)"
 puts $stream "Constraints $::env(PATHS_SDC)"
 puts $stream ""
-puts $stream [format "%-18s %10s  %-60s %s" class slack_ps startpoint endpoint]
+puts $stream [format "%-18s %10s  %-9s %-60s %s" class slack_ps R/L/SL startpoint endpoint]
+
+# Count the cells of a path by threshold
+# Each cell counts once, at its output pin, and the start's flop with it.
+proc threshold_mix {path} {
+  set count [dict create R 0 L 0 SL 0]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[regexp {_75t_(R|L|SL)$} $master -> vt]} {
+      dict incr count $vt
+    }
+  }
+  return [join [dict values $count] /]
+}
 
 # Report each class
 foreach {class selection} $classes {
@@ -85,8 +102,9 @@ foreach {class selection} $classes {
   set slack [get_property $path slack]
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
-  puts $stream [format "%-18s %10.1f  %-60s %s" $class $slack $start $end]
-  puts [format "  %-18s %8.1f ps  %s -> %s" $class $slack $start $end]
+  set mix [threshold_mix $path]
+  puts $stream [format "%-18s %10.1f  %-9s %-60s %s" $class $slack $mix $start $end]
+  puts [format "  %-18s %8.1f ps  %s  %s -> %s" $class $slack $mix $start $end]
 }
 
 # Append the five worst paths in full

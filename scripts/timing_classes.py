@@ -134,14 +134,19 @@ def main():
             short[name] = short.get(name, 0) + 1
 
     # Print the table, worst first at the shorter period
-    print(f"{'class':30s} {'ends':>6s} {'slack ps':>9s} {'loss ps':>8s} {'after':>8s} {'short':>6s}  worst path")
-    rows = sorted(worst, key=lambda name: worst[name][0] - loss_ps(name, arguments.period_change))
+    # At the layout's own period the loss and the slack after it are left out.
+    change = arguments.period_change
+    if change:
+        print(f"{'class':30s} {'ends':>6s} {'slack ps':>9s} {'loss ps':>8s} {'after':>8s} {'short':>6s}  worst path")
+    else:
+        print(f"{'class':30s} {'ends':>6s} {'slack ps':>9s} {'short':>6s}  worst path")
+    rows = sorted(worst, key=lambda name: worst[name][0] - loss_ps(name, change))
     for name in rows:
         slack, start, end = worst[name]
-        loss = loss_ps(name, arguments.period_change)
-        print(f"{name:30s} {counts[name]:6d} {slack:9.1f} {loss:8.1f} {slack - loss:8.1f} {short.get(name, 0):6d}  "
-              f"{start} -> {end}")
-    print(f"classes: {sum(counts.values())} ends, {sum(short.values())} short after the change")
+        loss = loss_ps(name, change)
+        figures = f"{slack:9.1f} {loss:8.1f} {slack - loss:8.1f}" if change else f"{slack:9.1f}"
+        print(f"{name:30s} {counts[name]:6d} {figures} {short.get(name, 0):6d}  {start} -> {end}")
+    print(f"classes: {sum(counts.values())} ends, {sum(short.values())} short{' after the change' if change else ''}")
 
 
 if __name__ == "__main__":

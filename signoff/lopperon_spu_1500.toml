@@ -2,7 +2,7 @@
 # The outline, macros, pins and power grid are the frozen flow's, so the IR
 # feed points are too.
 include = ["signoff/lopperon_spu_1500.limits.toml", "signoff/power_sources.toml"]
-design = "design_1500.json"
+design = "g1500/design.json"
 
 [files]
 synth = "build/flow/synth/g1500/lopperon_spu.v"

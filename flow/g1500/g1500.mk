@@ -18,9 +18,19 @@ g1500_report = $(G1500_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/stage_report.tcl
 
 .PHONY: g1500-sources g1500-synth g1500-place g1500-cts g1500-grt g1500-route g1500-final
 
-# Constraints of the grade
-# The function is ECO 1's, so the RTL is read from ECO 1's patched copy.
-g1500-sources: $(G1500_SRC)/lopperon_spu.sdc
+# Constraints and testbench of the grade
+# The function is ECO 1's, so the RTL is read from ECO 1's patched copy. The
+# testbench is ECO 1's with the grade's patch, whose long core reset lasts
+# the same time at the grade's period.
+G1500_TB_PATCH = g1500/tb.patch
+g1500-sources: $(G1500_SRC)/lopperon_spu.sdc $(G1500_SRC)/patched
+
+$(G1500_SRC)/patched: $(ECO1_SRC)/patched $(G1500_TB_PATCH)
+	rm -rf $(G1500_SRC)/tb
+	mkdir -p $(G1500_SRC)
+	cp -r $(ECO1_SRC)/tb $(G1500_SRC)/tb
+	patch -p1 -d $(G1500_SRC) --no-backup-if-mismatch < $(G1500_TB_PATCH)
+	touch $@
 
 $(G1500_SRC)/lopperon_spu.sdc: $(G1500_SDC_FILES)
 	mkdir -p $(@D)
@@ -115,7 +125,7 @@ g1500-eco: g1500-final
 
 # The grade's layout, with the chains checked
 .PHONY: g1500 g1500-check-scan
-g1500: g1500-eco g1500-check-scan
+g1500: g1500-sources g1500-eco g1500-check-scan
 
 g1500-check-scan:
 	$(MAKE) --no-print-directory check-scan CHECK_DIR=$(G1500_DIR)/checks \

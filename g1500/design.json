@@ -40,7 +40,7 @@
   "bench": {
     "top": "lopperon_spu_tb",
     "files": [
-      "build/eco1/src/tb/lopperon_spu_tb.sv"
+      "build/g1500/src/tb/lopperon_spu_tb.sv"
     ],
     "inc": [],
     "data": [
