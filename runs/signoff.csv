@@ -14,6 +14,21 @@ lopperon_spu,setup_slack_ns,0.027631
 lopperon_spu,synth_cells,39331
 lopperon_spu,timed_endpoints,50178
 lopperon_spu,wire_length_um,388206
+lopperon_spu_1500,bench_block_interval_cycles,128
+lopperon_spu_1500,bench_latency_cycles,144
+lopperon_spu_1500,cell_area_um2,7758.11
+lopperon_spu_1500,core_area_um2,34618.8
+lopperon_spu_1500,die_area_um2,36279.7
+lopperon_spu_1500,excepted_endpoints,92
+lopperon_spu_1500,exceptions,19
+lopperon_spu_1500,hold_slack_ns,0.005305
+lopperon_spu_1500,max_delays_ns,31.998
+lopperon_spu_1500,period_ns,0.666
+lopperon_spu_1500,power_mw,58.7881
+lopperon_spu_1500,setup_slack_ns,0.010624
+lopperon_spu_1500,synth_cells,39554
+lopperon_spu_1500,timed_endpoints,50194
+lopperon_spu_1500,wire_length_um,392282
 lopperon_spu_eco1,bench_block_interval_cycles,128
 lopperon_spu_eco1,bench_latency_cycles,144
 lopperon_spu_eco1,cell_area_um2,8031.35
