@@ -105,10 +105,11 @@ g1500-classes:
 		| tee $(G1500_REPORTS)/$(G1500_CLASS_STAGE)_classes.txt
 
 # Timing ECO on the routed layout, then threshold recovery on its result
-# The threshold is the grade's worst setup at sign-off, 9.0 ps, plus the
+# The threshold is the grade's worst setup at sign-off, 10.6 ps, plus the
 # layout tool's largest optimism against the sign-off on the grade's layout,
-# 10.04 ps, rounded up (1,500 MHz grade closure 1, Threshold).
-G1500_VT_SLACK_PS = 19.1
+# 16.75 ps at the SRAMs' write data, rounded up (1,500 MHz grade closure,
+# Threshold).
+G1500_VT_SLACK_PS = 27.4
 .PHONY: g1500-eco
 g1500-eco: g1500-final
 	$(G1500_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
