@@ -544,7 +544,7 @@ G1500_VIEW_VARS = VIEWS_VARIANT=g1500 VIEWS_DIR=$(G1500_VIEWS_DIR) VIEWS_SDC=$(G
 	VIEWS_TESTBENCH=$(G1500_SRC)/tb/lopperon_spu_tb.sv CHECK_DIR=$(G1500_DIR)/checks
 
 .PHONY: layout-check-g1500 early-g1500 floorplan-check-g1500 checks-g1500 views-g1500 check-views-g1500 \
-	report-repair-g1500 report-paths-g1500 report-paths-r12 equiv-g1500
+	report-repair-g1500 report-tree-g1500 report-paths-g1500 report-paths-r12 equiv-g1500
 
 # Judge the grade's layout as layout-check-r12 does, against release 1.2's
 layout-check-g1500: g1500
@@ -565,6 +565,9 @@ checks-g1500:
 
 report-repair-g1500:
 	$(MAKE) --no-print-directory report-repair $(G1500_CHECK_VARS)
+
+report-tree-g1500:
+	$(MAKE) --no-print-directory report-tree $(G1500_CHECK_VARS)
 
 # Worst paths by class on the sign-off's parasitics, with the threshold mix
 # of each, for the grade and for release 1.2

@@ -201,6 +201,16 @@ A handshake across the clock domains may toggle on every update or only when the
 The testbench therefore counts both since the last ring reset and reaches the resets of each run at all four combinations of even and odd counts.
 Before each reset the configuration differs from its reset value, so that a missing forced transfer shows in the status.
 
+1,500 MHz grade
+---------------
+
+The grade runs ECO 1's bench at its own period: ``g1500/design.json`` gives ``core_clk`` 0.666 ns, and the sign-off passes it to every run as ``+period_ns``.
+The grade's patch ``g1500/tb.patch`` applies to a copy of ECO 1's patched bench in ``build/g1500/src`` and changes one thing.
+The long core reset of ``core_reset_sweep`` lasts 815 ns at any period, which is 1,100 cycles at 741 ps and 1,224 at 666 ps.
+With 1,100 cycles at 666 ps the reset ended 6.3 ns before the second status read that the case places inside it, so the run reported the miss "the long core reset ended before its status was read" (first whole sign-off run of the grade, ``runs/g1500-2-closure.rst``), although every value read was right.
+At 741 ps the patched bench runs exactly as ECO 1's.
+The grade's own checks run the final netlist at 666 ps (``make checks-g1500``).
+
 Ring controls after a ring reset
 --------------------------------
 
