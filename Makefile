@@ -120,7 +120,7 @@ views:
 	mkdir -p $(VIEWS_LOGS)
 	$(MAKE) --no-print-directory views-chains
 	python3 scripts/power_views.py --reports $(CHECK_DIR) --work $(CHECK_DIR)/power \
-		--testbench $(VIEWS_TESTBENCH) --limits $(VIEWS_LIMITS) \
+		--testbench $(VIEWS_TESTBENCH) --limits $(VIEWS_LIMITS) --period-ps $(CHECK_PERIOD_PS) \
 		--out $(VIEWS_DIR)/lopperon_spu_power.rpt
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=8_views_slow \
 		FLOW_VARIANT=$(VIEWS_VARIANT) FLOW_SDC_FILE=$(VIEWS_SDC) \
@@ -540,7 +540,7 @@ G1500_CHECK_VARS = CHECK_DIR=$(G1500_DIR)/checks CHECK_NETLIST=$(G1500_RESULTS)/
 	CHECK_STITCH_CHAINS=$(G1500_RESULTS)/scan_chains.txt CHECK_PERIOD_PS=666 \
 	CHECK_TESTBENCH=$(G1500_SRC)/tb/lopperon_spu_tb.sv REPORT_DIR=$(G1500_DIR)/reports
 G1500_VIEW_VARS = VIEWS_VARIANT=g1500 VIEWS_DIR=$(G1500_VIEWS_DIR) VIEWS_SDC=$(G1500_SRC)/lopperon_spu.sdc \
-	VIEWS_MODE_SDC='$(G1500_SDC_FILES)' VIEWS_LIMITS=signoff/lopperon_spu_1500.limits.toml \
+	VIEWS_MODE_SDC='$(G1500_SDC_FILES)' VIEWS_LIMITS=signoff/lopperon_spu_1500.limits.toml CHECK_PERIOD_PS=666 \
 	VIEWS_TESTBENCH=$(G1500_SRC)/tb/lopperon_spu_tb.sv CHECK_DIR=$(G1500_DIR)/checks
 
 .PHONY: layout-check-g1500 early-g1500 floorplan-check-g1500 checks-g1500 views-g1500 check-views-g1500 \

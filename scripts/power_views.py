@@ -84,7 +84,10 @@ def main():
     parser.add_argument("--limits", type=Path, required=True, help="the specification's limits, for the SRAM budget")
     parser.add_argument("--sram", default="fakeram7_64x256")
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--period-ps", type=int, default=check_power.PERIOD_PS,
+                        help="core clock period of the power check's runs")
     args = parser.parse_args()
+    check_power.PERIOD_PS = args.period_ps
 
     print(f"power views: reading {args.reports}/power_*.rpt", flush=True)
     try:
