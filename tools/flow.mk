@@ -48,6 +48,10 @@ export R12_CTS_ARGS = -max_skew 40 -max_slew 55 \
 # does, because insertion delay is derated on both sides of every path.
 export G1500_CTS_ARGS = $(CTS_ARGS)
 
+# The 1,500 MHz grade's views are written with laypnr's timer set to time
+# state-dependent arcs as the sign-off does (views_timer.tcl).
+export G1500_VIEWS_TIMER_TCL = $(PROJECT_DIR)/tools/views_timer.tcl
+
 # laypnr's hold repair also pads ends that already meet the margin, which in
 # an ECO on routed wires adds hundreds of cells for a handful of misses.
 export ECO_HOLD_ARGS = -hold_missed_only
