@@ -97,6 +97,7 @@ VIEWS_SDC = $(SDC_FILE)
 VIEWS_MODE_SDC = constraints/lopperon_spu.sdc
 VIEWS_TESTBENCH = tb/lopperon_spu_tb.sv
 VIEWS_LIMITS = signoff/lopperon_spu.limits.toml
+VIEWS_TIMER_TCL =
 VIEWS_THREADS = 4
 VIEW_MODES = func shift
 # The platform also holds a later SIMPLE RVT library at FF, so the libraries
@@ -123,10 +124,10 @@ views:
 		--testbench $(VIEWS_TESTBENCH) --limits $(VIEWS_LIMITS) --period-ps $(CHECK_PERIOD_PS) \
 		--out $(VIEWS_DIR)/lopperon_spu_power.rpt
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=8_views_slow \
-		FLOW_VARIANT=$(VIEWS_VARIANT) FLOW_SDC_FILE=$(VIEWS_SDC) \
+		FLOW_VARIANT=$(VIEWS_VARIANT) FLOW_SDC_FILE=$(VIEWS_SDC) VIEWS_TIMER_TCL=$(VIEWS_TIMER_TCL) \
 		VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) NUM_CORES=$(VIEWS_THREADS)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=8_views_fast \
-		FLOW_VARIANT=$(VIEWS_VARIANT) FLOW_SDC_FILE=$(VIEWS_SDC) \
+		FLOW_VARIANT=$(VIEWS_VARIANT) FLOW_SDC_FILE=$(VIEWS_SDC) VIEWS_TIMER_TCL=$(VIEWS_TIMER_TCL) \
 		VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) NUM_CORES=$(VIEWS_THREADS)
 	$(MAKE) --no-print-directory -j2 $(addprefix views-sdc-,$(VIEW_MODES))
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/lopperon_spu.gds
@@ -541,6 +542,7 @@ G1500_CHECK_VARS = CHECK_DIR=$(G1500_DIR)/checks CHECK_NETLIST=$(G1500_RESULTS)/
 	CHECK_TESTBENCH=$(G1500_SRC)/tb/lopperon_spu_tb.sv REPORT_DIR=$(G1500_DIR)/reports
 G1500_VIEW_VARS = VIEWS_VARIANT=g1500 VIEWS_DIR=$(G1500_VIEWS_DIR) VIEWS_SDC=$(G1500_SRC)/lopperon_spu.sdc \
 	VIEWS_MODE_SDC='$(G1500_SDC_FILES)' VIEWS_LIMITS=signoff/lopperon_spu_1500.limits.toml CHECK_PERIOD_PS=666 \
+	VIEWS_TIMER_TCL=$(G1500_VIEWS_TIMER_TCL) \
 	VIEWS_TESTBENCH=$(G1500_SRC)/tb/lopperon_spu_tb.sv CHECK_DIR=$(G1500_DIR)/checks
 
 .PHONY: layout-check-g1500 early-g1500 floorplan-check-g1500 checks-g1500 views-g1500 check-views-g1500 \

@@ -62,6 +62,77 @@ The sign-off's own power figure for the workload run is 52.77 mW at TT with the 
 The static drop from the same landing points is 1.73% on VDD (12.1 mV) and 1.68% on VSS (11.8 mV).
 On 351 inputs the hold repair put an HB delay cell in place of the port buffer, so those pins' capacitance in the timing views differs from release 1.1's; take it from the new views.
 
+1,500 MHz grade (release 1.3)
+-----------------------------
+
+The 1,500 MHz grade is a second speed grade of the same macro: ECO 1's function synthesized and laid out again with ``core_clk`` at 666 ps.
+Its ports, pins, pin order, outline, SRAM placement and supply straps are release 1.2's, so you can place either grade in the same slot with the same grid.
+``make views-g1500`` writes its views into ``build/views_g1500``, and every view differs from release 1.2's except the pin order file and the LEF's pins, which are the same shape for shape.
+The figures in this section come from release 1.3's release run (``runs/release-1.3-whole-run.rst``), ``make report-tree-g1500`` and ``make report-ports-g1500`` on its layout.
+
+What you change at the top for this grade:
+
+* Run ``core_clk`` at 666 ps. The ring and the scan shift keep their 100 MHz clocks.
+* Give the west interfaces the grade's budgets: window write 270 ps, template 333 ps, descriptor 300 ps and result 333 ps, each the 1,350 MHz grade's share of the period. The hand-off SDCs of the grade carry them.
+* Budget 2.23 mW for each SRAM in your IR and power analysis, the full rate at 1,501.5 MHz.
+* Balance the top's tree to the grade's insertion delay below.
+
+The route across the core does not shrink with the clock.
+If the top kept the 1,350 MHz grade's absolute arrivals (300, 370, 333 and 370 ps of the same clock edge), the grade's worst slack of each interface at SS would be:
+
+==========  ========================  ========================
+Interface   With the grade's budgets  With the 1,350 MHz grade's
+==========  ========================  ========================
+window      +63.9 ps in, +185.8 out   +33.9 ps in, +155.8 out
+template    +15.5 ps in, +150.4 out   -21.5 ps in, +113.4 out
+descriptor  +13.0 ps in, +151.4 out   -20.0 ps in, +118.4 out
+result      +10.6 ps in, +93.4 out    -26.4 ps in, +56.4 out
+==========  ========================  ========================
+
+So the template, descriptor and result inputs need the grade's budgets: their paths inside the macro take 21.5, 20.0 and 26.4 ps more than the 1,350 MHz grade's arrivals leave.
+The worst input paths end at ``tpl_slot[0]``, ``desc_ready`` and ``desc_ready`` (from ``res_ready`` through the reservation count).
+
+The grade's tree is built from SLVT buffers:
+
+========  ======  ==============================  ==============================  =======
+Clock     Corner  From an ideal edge at the pin   With the sign-off's driver      Skew
+                  min / mean / max                min / mean / max
+========  ======  ==============================  ==============================  =======
+core_clk  SS      215.6 / 236.9 / 251.0 ps        254.2 / 275.5 / 289.6 ps        35.5 ps
+core_clk  FF      134.9 / 145.5 / 158.5 ps        150.2 / 160.8 / 173.8 ps        23.6 ps
+ring_clk  SS      136.6 / 138.9 / 140.5 ps        160.0 / 162.3 / 163.9 ps        3.9 ps
+ring_clk  FF      85.4 / 87.0 / 89.6 ps           95.1 / 96.7 / 99.3 ps           4.2 ps
+========  ======  ==============================  ==============================  =======
+
+The SRAM clock pins see 265.3 to 278.4 ps at SS with the driver.
+
+The chains are stitched by leaf as in release 1.2, and their order is new:
+
+=======  =========  =================================  ==============================
+Chains   Clock      Length                             Inverts
+=======  =========  =================================  ==============================
+0 to 7   core_clk   1,441 for chains 1, 3 and 7,       chains 1, 3 and 7
+                    1,440 for the others
+8        ring_clk   51                                 yes
+=======  =========  =================================  ==============================
+
+Power at the three loads at 666 ps, from the grade's ``lopperon_spu_power.rpt``:
+
+============  ================  ================
+Load          Standard cells    SRAMs (estimate)
+============  ================  ================
+idle          0.789 mW (2.1%)   1.289 mW
+partial load  10.684 mW (28.1%) 3.200 mW
+full load     37.971 mW         8.987 mW
+============  ================  ================
+
+The sign-off's own power figure for the workload run is 58.79 mW at TT with the SRAMs' budget of 2.23 mW each included.
+The static drop from the same landing points, at that budget, is 2.10% on VDD (14.7 mV) and 1.82% on VSS (12.7 mV), the macro's own share of the 3% for each rail; add the top's grid drop to it.
+
+Each read input drives one port buffer alone, placed at its pin, so the pins' capacitance in the timing views is that of a buffer's input (``scripts/port_buffers.py``).
+The grade derates the SRAMs' setup and hold checks by 10% as well as their arcs; release 1.2's views derate only the arcs.
+The grade's timing views are written with the layout tool's timer set to time state-dependent arcs as the sign-off does, so that their input hold arcs agree with flat timing.
+
 Views
 -----
 

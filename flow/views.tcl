@@ -24,6 +24,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 read_spef $results/6_final.spef
 
+# Apply the timer settings that the variant asks for
+if {[info exists ::env(VIEWS_TIMER_TCL)] && $::env(VIEWS_TIMER_TCL) ne ""} {
+  source $::env(VIEWS_TIMER_TCL)
+}
+
 # Write the timing view of this corner
 write_timing_model -library_name lopperon_spu_$corner $views/lopperon_spu_$corner.lib
 
