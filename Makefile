@@ -584,8 +584,12 @@ report-paths-r12:
 views-g1500:
 	$(MAKE) --no-print-directory views $(G1500_VIEW_VARS)
 
+# The views check, then every read input's port buffer and the pins'
+# capacitance in the SS view
 check-views-g1500:
 	$(MAKE) --no-print-directory check-views $(G1500_VIEW_VARS)
+	python3 scripts/port_buffers.py --netlist $(G1500_RESULTS)/6_final.v --models $(CHECK_MODELS) \
+		--sram-model $(CHECK_SRAM_MODEL) --liberty $(G1500_VIEWS_DIR)/lopperon_spu_slow.lib --require
 
 # Equivalence of the grade's final database with ECO 1's RTL
 equiv-g1500: eco1-sources

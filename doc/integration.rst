@@ -129,7 +129,7 @@ full load     37.971 mW         8.987 mW
 The sign-off's own power figure for the workload run is 58.79 mW at TT with the SRAMs' budget of 2.23 mW each included.
 The static drop from the same landing points, at that budget, is 2.10% on VDD (14.7 mV) and 1.82% on VSS (12.7 mV), the macro's own share of the 3% for each rail; add the top's grid drop to it.
 
-Each read input drives one port buffer alone, placed at its pin, so the pins' capacitance in the timing views is that of a buffer's input (``scripts/port_buffers.py``).
+Each of the 455 read inputs drives one port buffer alone, placed at its pin, so the pins' capacitance in the SS view lies between 0.66 and 0.85 fF, against 0.58 to 20.8 fF in release 1.2's, where 95 inputs started at a port buffer (``scripts/port_buffers.py``, run by ``make check-views-g1500``).
 The grade derates the SRAMs' setup and hold checks by 10% as well as their arcs; release 1.2's views derate only the arcs.
 The grade's timing views are written with the layout tool's timer set to time state-dependent arcs as the sign-off does, so that their input hold arcs agree with flat timing.
 
