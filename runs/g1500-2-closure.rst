@@ -24,6 +24,7 @@ A        release 1.2's netlist laid out as attempt 2      +7.43       +10.0     
 5        threshold 27.4 ps                                +6.24       +10.6         +5.3         1,640     45,916  kept
 =======  ===============================================  ==========  ============  ===========  ========  ======  ===========
 
+Attempts 1, 2, A, 3, 4 and 5 are runs 16 to 21 in ``runs/index.rst``.
 Slack in ps. The stage WNS is the flow's own SS setup after the timing ECO and threshold recovery, and hold buffers and cells are the flow's final report (hold buffers by the prefix of the repair's cells; ``make report-repair-g1500`` counts them by class below).
 Attempt A ran on a copy of commit 638b850 with ``G1500_START_NETLIST`` set to ECO 1's netlist, to see how far layout alone would take release 1.2's netlist.
 It closed as well (+10.0 ps), so the grade's own synthesis at 666 ps is not what closes it; the grade keeps its own netlist because a grade is synthesized at its own period.

@@ -24,6 +24,12 @@ Run  Commit   Stage      WNS    TNS     Hold   Overflow  DRC  Area  Cells   Reco
 13   24c3ae3  R1.2       +16.4  0       +7.5   n/a       n/a  7850  45,817  r12-1-stitch-by-leaf
 14   c2c736b  R1.2       +12.9  0       +8.2   0         0    7740  45,254  r12-2-repair-and-power
 15   2d36e97  R1.2       +12.9  0       +8.2   0         0    7740  45,254  release-1.2-whole-run
+16   5a992ae  G1500      +9.0   0       +6.4   n/a       n/a  7727  45,258  g1500-2-closure
+17   e207313  G1500      +8.1   0       +7.8   0         0    7768  46,079  g1500-2-closure
+18   638b850  G1500      +10.0  0       +6.7   n/a       n/a  7774  46,002  g1500-2-closure
+19   4c5bdc9  G1500      -0.7   -0.7    +7.3   n/a       n/a  7765  46,051  g1500-2-closure
+20   4c5bdc9  G1500      +10.6  0       +5.3   n/a       n/a  7758  45,916  g1500-2-closure
+21   71aa284  G1500      +10.6  0       +5.3   0         0    7758  45,916  g1500-2-closure
 ===  =======  =========  =====  ======  =====  ========  ===  ====  ======  ========================
 
 The overflow of run 1 comes from a trial global route after placement; runs 2 and 3 were not routed.
@@ -35,3 +41,6 @@ Their ECO stage and its failing cases are in ``eco1-1-failing-cases`` and ``eco1
 Run 13 is release 1.2's first layout, with the chains stitched by leaf after the tree (the sign-off's slack group on it), run 14 the whole sign-off run of the layout that release 1.2 keeps, on the working build, and run 15 release 1.2's release run, with the figures of its configuration; releases 1.0 and 1.1 gave the figures of runs 9 and 12 in it.
 ``runs/signoff.csv``, which the sign-off's record check reads, holds the figures of run 15 for all three configurations.
 Leakage by threshold and cell class on release 1.1's layout, the setup threshold for swapping cells to a higher threshold, and a recovery run on a copy of that layout are in ``vt-1-leakage-recovery``.
+Runs 16 to 21 are the 1,500 MHz grade's closure attempts 1, 2, A, 3, 4 and 5 (``g1500-2-closure``), at 666 ps, on the working build; the class table and placement trial that came before them are in ``g1500-1-placement-trial``.
+Runs 17 and 21 are whole sign-off runs of the grade's configuration (run 17 failed the bench on one reset case and the record, run 21 gave SIGNOFF PASS and wrote the grade's rows of ``runs/signoff.csv``); the others are its slack and electrical groups, with area and cells from the flow's final report.
+Run 18 lays out release 1.2's netlist with the grade's flow, and run 19 ran on the working tree of its commit without the hop buffers.

@@ -1,34 +1,81 @@
 # Lopperon-SPU
 
-Lopperon-SPU is the motion-vector-difference sign predictor of each video decoder core, hardened as one ASAP7 macro (`lopperon_spu`) at 1.35 GHz.
+Lopperon-SPU is the motion-vector-difference sign predictor of each video decoder core, hardened as one ASAP7 macro (`lopperon_spu`) at 1.35 GHz, with a second speed grade at 1.5 GHz in the same outline and pins.
 For an inter block with up to four nonzero MVD components it scores all sign hypotheses, up to 16, by bilinear template matching over 16 interpolation lanes, sorts the costs and returns the signed MVDs that the coded index selects.
 It holds ten fakeram7_64x256 SRAMs: eight window banks and two template banks.
 
-![Layout of release 1.2](runs/layout.png)
+![Layout of the 1,500 MHz grade](runs/layout.png)
 
-The layout of release 1.2 from its release run (run 15 in [runs/index.rst](runs/index.rst)), drawn by `scripts/layout_picture.py` (`make layout-picture`) without routing: the ten SRAMs by name, the standard cells coloured by unit with the 16 lanes shaded along the spine, and the 667 interface pins on the west edge by interface.
+The layout of the 1,500 MHz grade from release 1.3's release run (run 22 in [runs/index.rst](runs/index.rst)), drawn by `scripts/layout_picture.py` (`make layout-picture`) without routing: the ten SRAMs by name, the standard cells coloured by unit with the 16 lanes shaded along the spine, and the 667 interface pins on the west edge by interface.
+The 1,350 MHz grade has the same floorplan; its lanes lie in order along the spine, and its west strip holds fewer port cells.
 
 ## Targets and results
 
-Measured on the layout of release 1.2 in its release run ([runs/release-1.2-whole-run.rst](runs/release-1.2-whole-run.rst)); the sign-off figures come from the whole sign-off run of its configuration, and the own checks and the views check from the same `make signoff`.
-Release 1.1's figures, where they differ, are in parentheses; they come from release 1.1 run 2 ([runs/release-1.1-whole-run.rst](runs/release-1.1-whole-run.rst)).
+Both grades are measured in release 1.3's release run ([runs/release-1.3-whole-run.rst](runs/release-1.3-whole-run.rst)), which rebuilt release 1.2 exactly: the sign-off figures come from the whole sign-off run of each configuration, and the own checks and the views check from the same `make signoff`.
+Where the 1,500 MHz grade's limit differs, it is given after the slash.
 
-| Target | Specification | Measured |
-|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 22 ps uncertainty | slack at least 0 | +12.9 ps (func; 1.1: +17.2 ps), +5.30 ns (shift; 1.1: +5.31 ns) |
-| hold at SS and FF, 10 ps uncertainty | slack at least 0 | +23.6 ps at SS (1.1: +17.7 ps), +8.2 ps at FF (1.1: +7.8 ps) |
-| port budgets, both modes | win 300, tpl 370, desc 333, res 370 ps, ring 4 ns | met (sign-off slack and sdc checks) |
-| throughput, worst-case blocks | one every 128 cycles | 128 cycles (testbench workload run) |
-| latency, descriptor to result | at most 148 cycles | 144 cycles (testbench workload run) |
-| static IR drop per rail, SRAMs at 2.0 mW | at most 3% | 1.73% (12.1 mV; 1.1: 1.77%), fed at the top's M8 landing points |
-| SLVT cells | at most 28% | 4.0% (1.1: 8.1%) |
-| idle standard-cell power | at most 15% of full load | 1.8% (0.60 of 33.2 mW; 1.1: 2.0%, 0.69 of 34.7 mW) |
-| partial load, one worst-case block in four slots | at most 40% of full load | 27.9% (9.3 of 33.2 mW; 1.1: 28.1%) |
-| flops behind clock gates | at least 92% | 98.8% (11,431 of 11,574) |
-| size | 40,000 synthesized cells planned (corrected from a first estimate of 85,000 placed cells), at most 80,000 | 39,288 synthesized, 45,254 placed (1.1: 48,499) |
-| utilization | 62% at the start of the floorplan | 63.8% at the start (release 1.0's floorplan check), 67.7% routed (1.1: 68.6%) |
-| pin order held | the four wide interfaces on the west edge in the neighbor's order, the rest on the south edge | held: the sign-off's frozen check holds ports, pins and pin order to release 1.1's layout, and the views check compares the LEF's pins with `floorplan/pin_order` pin by pin |
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS for all three configurations (release 1.0, 1.1 and 1.2); own checks 6 of 6 on each layout and the crossing checks 4 of 4; views of release 1.2 19 of 19 |
+| Target | Specification | 1,350 MHz grade (release 1.2) | 1,500 MHz grade (release 1.3) |
+|---|---|---|---|
+| core clock | 741 ps / 666 ps | 741 ps | 666 ps |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 22 ps uncertainty | slack at least 0 | +12.9 ps (func), +5.30 ns (shift) | +10.6 ps (func), +5.31 ns (shift) |
+| hold at SS and FF, 10 ps uncertainty | slack at least 0 | +23.6 ps at SS, +8.2 ps at FF | +24.4 ps at SS, +5.3 ps at FF |
+| port budgets, both modes | win 300 / 270, tpl 370 / 333, desc 333 / 300, res 370 / 333 ps, ring 4 ns | met (sign-off slack and sdc checks) | met (sign-off slack and sdc checks) |
+| throughput, worst-case blocks | one every 128 cycles | 128 cycles (testbench workload run) | 128 cycles (testbench workload run at 666 ps) |
+| latency, descriptor to result | at most 148 cycles | 144 cycles | 144 cycles |
+| static IR drop per rail, SRAMs at 2.0 / 2.23 mW | at most 3% | 1.73% (12.1 mV) | 2.10% (14.7 mV) |
+| SLVT cells | at most 28% | 4.0% | 9.7% |
+| idle standard-cell power | at most 15% of full load | 1.8% (0.60 of 33.2 mW) | 2.1% (0.79 of 38.0 mW) |
+| partial load, one worst-case block in four slots | at most 40% of full load | 27.9% (9.3 of 33.2 mW) | 28.1% (10.7 of 38.0 mW) |
+| flops behind clock gates | at least 92% | 98.8% (11,431 of 11,574) | 98.8% (11,431 of 11,574) |
+| size | 40,000 synthesized cells planned, at most 80,000 | 39,288 synthesized, 45,254 placed | 39,554 synthesized, 45,916 placed |
+| utilization | 62% at the start of the floorplan | 63.8% at the start, 67.7% routed | 63.9% at the start, 67.8% routed |
+| pin order held | the four wide interfaces on the west edge in the neighbor's order, the rest on the south edge | held: the frozen check against release 1.1's layout and the views check | held: the frozen check against release 1.2's layout and the views check |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS | SIGNOFF PASS |
+
+The 1,500 MHz grade's own goals, against release 1.2 (the first three are `[[goal]]` entries of `signoff/lopperon_spu_1500.toml`):
+
+| Figure | Release 1.2 | Goal | 1,500 MHz grade |
+|---|---|---|---|
+| power_mw (sign-off workload, SRAMs included) | 52.769 | at most 61.7 | 58.788 |
+| cell_area_um2 (placed) | 7,740.0 | at most 8,520 | 7,758.1 |
+| placed standard cells | 45,254 | at most 49,800 | 45,916 |
+| starting utilization (floorplan check) | 63.8% | 62% within 2 points | 63.9% |
+| hold buffers, all classes (`make report-repair-g1500`) | 2,236 | at most 2,400 | 1,650 |
+| SLVT cells (`make checks-g1500`) | 4.0% | at most 28% | 9.7% |
+
+Power, IR drop and every path through the SRAMs are estimates, because the fakeram7_64x256 views are typical only and carry no layout.
+
+## Release 1.3
+
+Release 1.3 adds the 1,500 MHz grade: ECO 1's RTL synthesized and laid out again with `core_clk` at 666 ps, in release 1.2's outline, SRAM placement, pins, pin order and grid, so that the top can place either grade in the same slot.
+The 1,350 MHz grade is release 1.2 and rebuilds unchanged.
+
+- The grade's limits are locked in `signoff/lopperon_spu_1500.limits.toml`: release 1.2's with the period at 666 ps, the four west budgets scaled with it (270, 333, 300 and 333 ps) and 2.23 mW for each SRAM in the IR analysis. The specification's section Speed grades derives them.
+- Its constraints are the common ones read after `constraints/speed_1500.sdc` (the period, and the SRAMs' setup and hold checks derated by 10%) and followed by `constraints/budgets_1500.sdc`. `g1500/design.json` runs the bench, the gate-level runs and the workload's power at 666 ps, and `g1500/tb.patch` holds one reset of ECO 1's bench for the same time at the shorter period.
+- The flow variant `g1500` (`flow/g1500/`, `make g1500`) synthesizes at the grade's period with 10 ps of setup margin, which keeps the starting utilization in its band, and then runs release 1.2's flow: placement, the tree, the stitch by leaf, repair, routing, the timing ECO and threshold recovery. It adds three steps: every input's port buffer stays first at its pin, each scan hop over 20 um gets a buffer beside its driver, and the threshold of the recovery is derived on the grade's layout (27.4 ps).
+- The closure started from release 1.2's sign-off split by path class, which was 62 ps short at 666 ps ([runs/g1500-1-placement-trial.rst](runs/g1500-1-placement-trial.rst)); five attempts followed, one of which failed by 0.7 ps ([runs/g1500-2-closure.rst](runs/g1500-2-closure.rst)). No class needed useful skew, a timing exception or an RTL change.
+- `signoff/lopperon_spu_1500.toml` signs the grade off with its limits, the goals above and a frozen check against release 1.2's final layout that holds ports, pins, pin order and outline. `make equiv-g1500` proves the grade's final database equal to ECO 1's RTL.
+- The hand-off views (`make views-g1500`, checked by `make check-views-g1500`) are the GDS, LEF, Liberty at SS and FF, netlist, SPEF, an SDC for each mode, the pin order, the chain order and the power at three loads at 666 ps. The integration notes' section on the grade says what the top changes: the clock, the port budgets, the SRAM power and IR feed, and the insertion delay. At the 1,350 MHz grade's absolute arrivals the template, descriptor and result inputs would be 21.5, 20.0 and 26.4 ps short, so the top needs the grade's budgets.
+- The design review's section on the grade lists the plan's five faults (G1 to G5), a reviewer's eight (G6 to G13) and the review of release 1.2 (R1.2-a to R1.2-c), each with its fix and the run that covers it.
+
+Open in release 1.3:
+
+- The grade runs ECO 1's RTL and bench, so the two mutants that no run can see at the ports survive in its configuration too (29 of 30, 19 of 20 in control logic), and a word that changes while the core loads it still needs the checker.
+- DRC coverage, as in release 1.0.
+- The views check of release 1.1's layout, as in release 1.2.
+- The layout tool's timer is optimistic against the sign-off by up to 16.75 ps at the SRAMs' write data on the grade's layout, which the threshold absorbs; the cause was not traced.
+
+CI runs, besides the steps of releases 1.0 to 1.2, the grade's synthesis and its flow through detailed routing, the timing ECO and threshold recovery, judged by the sign-off's placement, macros, grid, routing and slack groups as the frozen flow is, then the early run on its placement, its floorplan check and its equivalence with ECO 1's RTL; on a fresh clone it took CI_MINUTES minutes.
+
+## Release 1.2
+
+Release 1.2 (commit 2d36e97) is a new layout of release 1.1's synthesized netlist, with the same function, outline, SRAM placement, pins, pin order, power grid and constraints, which recovers area and power from the hold repair and the clock tree:
+
+- The flow variant `r12` (`flow/r12/`, `make r12`) places ECO 1's netlist with the frozen flow's settings and scan inputs open, and stitches the nine chains by clock tree leaf once the tree is built: each chain finishes one leaf before it moves on, so the chains cross between leaves 535 times instead of 5,950 and need 75 hold buffers instead of 3,019 ([runs/r12-1-stitch-by-leaf.rst](runs/r12-1-stitch-by-leaf.rst)).
+- The setup repair after the tree and at global route changes a few cells at a time, the tree is built from LVT buffers, hold repair may use the HB delay cells, and after the timing ECO a threshold recovery swaps 3,985 cells to a higher threshold where SS setup keeps 26 ps ([runs/r12-2-repair-and-power.rst](runs/r12-2-repair-and-power.rst), [runs/vt-1-leakage-recovery.rst](runs/vt-1-leakage-recovery.rst)).
+- `signoff/lopperon_spu_r12.toml` signs it off with the same limits, the power sources and crossings of ECO 1, the goals below, and a frozen check against release 1.1's final layout that holds ports, pins, pin order and outline. Placement and clock tree are new on purpose, and the logic check is left out because the chains' scan inputs are connected anew.
+- The chain order is a new hand-off view, `lopperon_spu_chains.txt`, traced from the final netlist by `scripts/chain_order.py`; the own scan check shifts through every chain in its order and holds it to the stitch's list. The integration notes' section Release 1.2 gives what changes for the chip.
+- ECO 1's bench now shows the fault that the ECO fixes at the ports: `core_reset_sweep` replaces `idle` in its twelve runs, and `make bench-eco1-on-release` fails on release 1.0's RTL with the test patch alone. A status age test kills the held-open status gate mutant.
 
 Release 1.2's own targets, against release 1.1:
 
@@ -41,18 +88,6 @@ Release 1.2's own targets, against release 1.1:
 | power_mw (sign-off workload, SRAMs included) | 53.935 | at most 53.4 | 52.769 |
 | standard-cell power at full load (`make check-power`) | 34.654 mW | at most 34.0 mW | 33.153 mW |
 | standard-cell power at idle | 0.693 mW | lower than 1.1's | 0.596 mW |
-
-Power, IR drop and every path through the SRAMs are estimates, because the fakeram7_64x256 views are typical only and carry no layout.
-
-## Release 1.2
-
-Release 1.2 (commit 2d36e97) is a new layout of release 1.1's synthesized netlist, with the same function, outline, SRAM placement, pins, pin order, power grid and constraints, which recovers area and power from the hold repair and the clock tree:
-
-- The flow variant `r12` (`flow/r12/`, `make r12`) places ECO 1's netlist with the frozen flow's settings and scan inputs open, and stitches the nine chains by clock tree leaf once the tree is built: each chain finishes one leaf before it moves on, so the chains cross between leaves 535 times instead of 5,950 and need 75 hold buffers instead of 3,019 ([runs/r12-1-stitch-by-leaf.rst](runs/r12-1-stitch-by-leaf.rst)).
-- The setup repair after the tree and at global route changes a few cells at a time, the tree is built from LVT buffers, hold repair may use the HB delay cells, and after the timing ECO a threshold recovery swaps 3,985 cells to a higher threshold where SS setup keeps 26 ps ([runs/r12-2-repair-and-power.rst](runs/r12-2-repair-and-power.rst), [runs/vt-1-leakage-recovery.rst](runs/vt-1-leakage-recovery.rst)).
-- `signoff/lopperon_spu_r12.toml` signs it off with the same limits, the power sources and crossings of ECO 1, the goals above, and a frozen check against release 1.1's final layout that holds ports, pins, pin order and outline. Placement and clock tree are new on purpose, and the logic check is left out because the chains' scan inputs are connected anew.
-- The chain order is a new hand-off view, `lopperon_spu_chains.txt`, traced from the final netlist by `scripts/chain_order.py`; the own scan check shifts through every chain in its order and holds it to the stitch's list. The integration notes' section Release 1.2 gives what changes for the chip.
-- ECO 1's bench now shows the fault that the ECO fixes at the ports: `core_reset_sweep` replaces `idle` in its twelve runs, and `make bench-eco1-on-release` fails on release 1.0's RTL with the test patch alone. A status age test kills the held-open status gate mutant.
 
 Release 1.2's worst setup at SS is 4.3 ps below release 1.1's (+12.9 against +17.2 ps), because the narrowed repairs no longer buy margin beyond their aim. The threshold recovery keeps every end that it touches at 26 ps in its own timer and does not move the worst end.
 
@@ -121,19 +156,22 @@ Synthesis, place and route, simulation and the equivalence check use the tools n
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: regenerates the test cases, runs the testbench with coverage and mutants under the sign-off command, the flow through detailed routing, the early sign-off run and the floorplan check on the placed design, the layout checks on the routed design, and the equivalence check; then, for ECO 1, the patched copy's testbench with coverage and mutants, the crossing checks, the ECO stage on the routed database and its layout and frozen checks; then release 1.2's flow, its layout and frozen checks and the chain trace's test |
+| `make ci` | the test command: regenerates the test cases, runs the testbench with coverage and mutants under the sign-off command, the flow through detailed routing, the early sign-off run and the floorplan check on the placed design, the layout checks on the routed design, and the equivalence check; then, for ECO 1, the patched copy's testbench with coverage and mutants, the crossing checks, the ECO stage on the routed database and its layout and frozen checks; then release 1.2's flow, its layout and frozen checks and the chain trace's test; then the 1,500 MHz grade's synthesis and flow, its layout checks, early run, floorplan check and equivalence |
 | `make place`, `make route`, `make final`, `make eco` | the flow up to that stage, in `build/flow` |
 | `make eco1` | functional ECO 1 on the release's final database: patched copies of the RTL and testbench, their synthesis, the changed cones copied into the layout, repair, routing and a new GDS, in the flow variant `eco1` |
 | `make checks-eco1`, `check-crossings-eco1`, `views-eco1`, `check-views-eco1` | the own checks, the ring crossing checks, and the hand-off views and their check, on ECO 1's layout |
 | `make bench-eco1-on-release` | ECO 1's bench on release 1.0's RTL with the test patch alone, which must fail |
 | `make r12` | release 1.2's layout of ECO 1's netlist in the flow variant `r12`: placement, the tree, the stitch by leaf, repair, routing, the timing ECO and the threshold recovery, and the chains' shift check |
 | `make checks-r12`, `views-r12`, `check-views-r12`, `layout-check-r12`, `report-repair-r12` | the own checks (the scan check in the order of the chain view), the hand-off views and their check, the layout and frozen checks, and repair by class, on release 1.2's layout |
+| `make g1500` | the 1,500 MHz grade in the flow variant `g1500`: synthesis at 666 ps, placement, the tree, the stitch by leaf, hop and port buffers, repair, routing, the timing ECO and the threshold recovery, and the chains' shift check |
+| `make checks-g1500`, `views-g1500`, `check-views-g1500`, `layout-check-g1500`, `equiv-g1500` | the own checks at 666 ps, the hand-off views and their check with the port buffers, the layout and frozen checks, and the equivalence with ECO 1's RTL, on the grade's layout |
+| `make g1500-classes`, `report-ports-g1500`, `report-paths-g1500`, `report-repair-g1500`, `report-tree-g1500` | setup slack by path class at a stage of the grade, the slack of each west interface at either grade's budgets, and the records of the grade's final layout |
 | `make test-chain-order` | bad copies of a final netlist that the chain trace must refuse |
 | `make report-leakage`, `layout-picture` | leakage and power by threshold and cell class; the small picture of a final layout |
 | `make views` | the hand-off views from the final layout: GDS, LEF, Liberty at SS and FF (each written in a session of its own), netlist, SPEF, an SDC for each mode, the pin order and the power report, in `build/views` |
 | `make check-views` | checks the views against the layout, the netlist, the pin order and flat timing |
 | `make checks` | the project's own checks on the final netlist: scan shift, unknown outputs after reset, SLVT share, clock gating share, power at idle, partial and full load, utilization, skew and insertion delay |
-| `make signoff` | rebuilds the macro from a clean checkout to GDS, through ECO 1 and release 1.2's layout, runs the whole sign-off and the own checks of all three configurations, and writes and checks the views of release 1.2; `make signoff SIGNOFF_FLAGS=--release` is the release run |
+| `make signoff` | rebuilds the macro from a clean checkout to GDS, through ECO 1, release 1.2's layout and the 1,500 MHz grade's, runs the whole sign-off and the own checks of all four configurations, and writes and checks the views of release 1.2 and of the grade; `make signoff SIGNOFF_FLAGS=--release` is the release run |
 | `make report-paths`, `report-repair`, `report-tree`, `report-scan-enable` | records of the final layout in `build/reports`: worst paths by class, repair cells by class and scan hops, the clock tree's levels and insertion, and `scan_en` against the clock |
 | `make drc-seeds`, `drc-windows`, `drc-undrawn` | further draws of the sign-off's drc group, the tally of the windows drawn, and the own check of the windows that no draw reached |
 
