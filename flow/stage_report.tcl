@@ -179,3 +179,20 @@ report_checks -path_delay min -corner slow -group_path_count 10 -endpoint_path_c
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $::env(REPORTS_DIR)/${stage}_limits.txt
 puts [read [open $summary_file]]
+
+# Write the setup slack of every end, as the sign-off's timing table does
+# REPORT_ENDS asks for it, in ns with the end and its start (make g1500-classes).
+if {[info exists ::env(REPORT_ENDS)] && $::env(REPORT_ENDS) ne ""} {
+  set ends_file $::env(REPORTS_DIR)/${stage}_ends.tsv
+  set stream [open $ends_file w]
+  set count 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e6] {
+    set slack [expr {[sta::time_sta_ui [$path_end slack]] / 1000.0}]
+    set end [string map {\\ {}} [get_full_name [get_property $path_end endpoint]]]
+    set start [string map {\\ {}} [get_full_name [get_property $path_end startpoint]]]
+    puts $stream [join [list slack max setup 0 [format %.6f $slack] $end $start] \t]
+    incr count
+  }
+  close $stream
+  puts "stage report: wrote $count ends to $ends_file"
+}

@@ -99,8 +99,7 @@ G1500_CLASS_STAGE ?= 3_place
 G1500_REPORTS = $(BUILD_DIR)/reports/$(PLATFORM)/$(DESIGN_NAME)/g1500
 .PHONY: g1500-classes
 g1500-classes:
-	$(G1500_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/class_ends.tcl \
-		RUN_LOG_NAME_STEM=$(G1500_CLASS_STAGE)_ends REPORT_STAGE=$(G1500_CLASS_STAGE)
+	$(call g1500_report,$(G1500_CLASS_STAGE)) REPORT_ENDS=1
 	python3 scripts/timing_classes.py $(G1500_REPORTS)/$(G1500_CLASS_STAGE)_ends.tsv --period-change 0 \
 		| tee $(G1500_REPORTS)/$(G1500_CLASS_STAGE)_classes.txt
 
