@@ -237,7 +237,7 @@ Target                                      Measured by
 ==========================================  ==========================================================
 setup at SS with 5% OCV, hold at SS and FF  sign-off timing with the specification's limits
 port budgets                                sign-off timing, at the mean clock arrival
-static IR drop at most 3% per rail          sign-off IR drop, each SRAM at 2.0 mW
+static IR drop at most 3% per rail          sign-off IR drop, each SRAM at 2.0 mW (2.23 mW in the 1,500 MHz grade)
 128 cycles for a worst-case block           testbench workload run, ``block_interval_cycles``
 latency at most 148 cycles                  testbench workload run, ``latency_cycles``
 SLVT at most 28% of cells                   own script on the final netlist
