@@ -85,7 +85,7 @@ The table is that of the layout that the grade keeps (run 21 in ``runs/index.rst
    classes: 25295 ends, 7 short
 
 At placement only seven ends are short.
-The ``set_r`` select of the window buffer fans out to all 16 lanes, and its tree of buffers is left to the layout by synthesis; the repair after the clock tree and at global route buffers it (+25.2 ps at global route).
+The worst path runs from the window buffer's ``set_r`` select, which feeds the lanes' operand registers, into lane 11; the repair at global route took it to +25.2 ps.
 An earlier synthesis of the same RTL, before the SRAM checks were derated, placed ``set_r`` at +44.4 ps and the cost tree at -38.0 ps, so the worst class at placement moves between draws of synthesis by tens of ps.
 
 After the tree and at global route
