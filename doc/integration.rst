@@ -118,13 +118,13 @@ Chains   Clock      Length                             Inverts
 
 Power at the three loads at 666 ps, from the grade's ``lopperon_spu_power.rpt``:
 
-============  ================  ================
-Load          Standard cells    SRAMs (estimate)
-============  ================  ================
-idle          0.789 mW (2.1%)   1.289 mW
-partial load  10.684 mW (28.1%) 3.200 mW
-full load     37.971 mW         8.987 mW
-============  ================  ================
+============  =================  ================
+Load          Standard cells     SRAMs (estimate)
+============  =================  ================
+idle          0.789 mW (2.1%)    1.289 mW
+partial load  10.684 mW (28.1%)  3.200 mW
+full load     37.971 mW          8.987 mW
+============  =================  ================
 
 The sign-off's own power figure for the workload run is 58.79 mW at TT with the SRAMs' budget of 2.23 mW each included.
 The static drop from the same landing points, at that budget, is 2.10% on VDD (14.7 mV) and 1.82% on VSS (12.7 mV), the macro's own share of the 3% for each rail; add the top's grid drop to it.

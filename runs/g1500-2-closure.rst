@@ -7,22 +7,66 @@ Each attempt is ``make g1500`` on the working build, from synthesis or from the 
 Attempts
 --------
 
-=======  ===============================================  ==========  ============  ===========  ========  ======  ===========
-Attempt  Change                                           Stage WNS   Sign-off      Sign-off     Hold      Cells   Result
-                                                                      setup SS      hold FF      buffers
-=======  ===============================================  ==========  ============  ===========  ========  ======  ===========
-1        grade's netlist (10 ps margin), release 1.2's    +5.90       +9.0          +6.4         1,373     45,258  passed, 25
-         flow, SLVT tree, port buffers moved to the                                                               inputs with
-         pins, threshold 26 ps                                                                                    a delay cell
-                                                                                                                  first
-2        port buffers and pin nets dont_touch, scan       +4.51       +8.05         +7.80        2,198     46,079  passed; the
-         inputs buffered, threshold 19.1 ps                                                                       bench missed
-A        release 1.2's netlist laid out as attempt 2      +7.43       +10.0         +6.7         2,424     46,002  passed
-3        SRAM checks derated by 10%, so synthesis ran     +0.05       -0.7          +7.3         1,915     46,051  failed
-         again
-4        149 scan hops over 20 um buffered                +6.24       +10.6         +5.3         1,640     45,916  passed
-5        threshold 27.4 ps                                +6.24       +10.6         +5.3         1,640     45,916  kept
-=======  ===============================================  ==========  ============  ===========  ========  ======  ===========
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 8 8 8 8 14
+
+   * - Attempt
+     - Change
+     - Stage WNS
+     - Sign-off setup SS
+     - Sign-off hold FF
+     - Hold buffers
+     - Cells
+     - Result
+   * - 1
+     - grade's netlist (10 ps margin), release 1.2's flow, SLVT tree, port buffers moved to the pins, threshold 26 ps
+     - +5.90
+     - +9.0
+     - +6.4
+     - 1,373
+     - 45,258
+     - passed; 25 inputs with a delay cell first
+   * - 2
+     - port buffers and pin nets dont_touch, scan inputs buffered, threshold 19.1 ps
+     - +4.51
+     - +8.05
+     - +7.80
+     - 2,198
+     - 46,079
+     - passed; the bench missed
+   * - A
+     - release 1.2's netlist laid out as attempt 2
+     - +7.43
+     - +10.0
+     - +6.7
+     - 2,424
+     - 46,002
+     - passed
+   * - 3
+     - SRAM checks derated by 10%, so synthesis ran again
+     - +0.05
+     - -0.7
+     - +7.3
+     - 1,915
+     - 46,051
+     - failed
+   * - 4
+     - 149 scan hops over 20 um buffered
+     - +6.24
+     - +10.6
+     - +5.3
+     - 1,640
+     - 45,916
+     - passed
+   * - 5
+     - threshold 27.4 ps
+     - +6.24
+     - +10.6
+     - +5.3
+     - 1,640
+     - 45,916
+     - kept
 
 Attempts 1, 2, A, 3, 4 and 5 are runs 16 to 21 in ``runs/index.rst``.
 Slack in ps. The stage WNS is the flow's own SS setup after the timing ECO and threshold recovery, and hold buffers and cells are the flow's final report (hold buffers by the prefix of the repair's cells; ``make report-repair-g1500`` counts them by class below).
@@ -92,7 +136,7 @@ Class                           Release 1.2   Grade   Worst path R/L/SL  Lever
 res_ready to desc_ready cone    -16.6         +10.6   n/a, 0/2/7         sizing and SLVT cells in the repairs
 lane filter                     -62.1         +11.1   0/12/5, 0/8/8      netlist at 666 ps, SLVT cells, sizing
 template input                  -17.6         +15.5   n/a                sizing behind the kept port buffer
-lane other                      -40.6         +19.5   n/a                buffering of the ``set_r`` fan-out
+lane other                      -40.6         +19.5   n/a                buffering and sizing at global route
 lane difference                 -44.9         +20.2   3/11/1, 2/11/4     netlist at 666 ps, SLVT cells
 cost tree                       -47.1         +21.2   1/11/1, 1/10/1     netlist at 666 ps, sizing, hop buffers
 sorter                          -44.5         +21.3   4/11/2, 0/12/4     netlist at 666 ps, LVT and SLVT cells
