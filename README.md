@@ -65,7 +65,7 @@ Open in release 1.3:
 - The views check of release 1.1's layout, as in release 1.2.
 - The layout tool's timer is optimistic against the sign-off by up to 16.75 ps at the SRAMs' write data on the grade's layout, which the threshold absorbs; the cause was not traced.
 
-CI runs, besides the steps of releases 1.0 to 1.2, the grade's synthesis and its flow through detailed routing, the timing ECO and threshold recovery, judged by the sign-off's placement, macros, grid, routing and slack groups as the frozen flow is, then the early run on its placement, its floorplan check and its equivalence with ECO 1's RTL; on a fresh clone it took CI_MINUTES minutes.
+CI runs, besides the steps of releases 1.0 to 1.2, the grade's synthesis and its flow through detailed routing, the timing ECO and threshold recovery, judged by the sign-off's placement, macros, grid, routing and slack groups as the frozen flow is, then the early run on its placement, its floorplan check and its equivalence with ECO 1's RTL; `make ci` passed on a fresh clone of commit a7913fb with an empty HOME in 23.6 minutes, against 18.5 for release 1.2's steps alone.
 
 ## Release 1.2
 
