@@ -149,6 +149,31 @@ The worst paths of the lanes and the sorter are one to four cells shorter than r
 The SLVT share of the final netlist is 9.7% by the flow's count, far under the limit of 28%, and the threshold recovery takes back part of what the repairs put in.
 No class needed useful skew, an exception or an RTL change.
 
+Thresholds by cell class
+------------------------
+
+``make report-leakage`` with the grade's final layout (TT, the timer's default activity), as counts of SLVT cells in each class:
+
+============  ======  =====  =====
+Class         Cells   SLVT   Share
+============  ======  =====  =====
+flops         11,574    385   3.3%
+clock tree     1,069    888  83.1%
+hold cells     1,650      0   0.0%
+buffers       12,100  1,622  13.4%
+logic         19,523  1,542   7.9%
+all           45,916  4,437   9.7%
+============  ======  =====  =====
+
+The clock tree is SLVT by choice (``G1500_CTS_ARGS``), and the rest comes from synthesis and the repairs; the share of all cells is well under the specification's 28%.
+SLVT cells leak 46.8 of the standard cells' 63.2 uW at TT.
+
+Equivalence
+-----------
+
+The sign-off's equiv group passed on run 21 (final layout against the grade's synthesized netlist).
+``make equiv-g1500`` proves the final database equal to ECO 1's RTL with the equivalence checker (EQUIVALENT, exit 0, in the local CI run of commit a7913fb), and the same job against release 1.0's RTL (``make equiv EQUIV_NETLIST=<grade>/6_final.odb``) ends NOT-EQUIVALENT (exit 1) at ``ring_out``, where ECO 1 changed the ring.
+
 Not done
 --------
 
