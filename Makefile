@@ -53,8 +53,8 @@ eco: final
 
 # Small picture of a final layout for the README: cells by unit, the macros
 # with their names and the pins, without routing
-LAYOUT_DEF ?= $(BUILD_DIR)/results/$(PLATFORM)/$(DESIGN_NAME)/r12/6_final.def
-LAYOUT_IMAGE ?= $(PROJECT_DIR)/build/layout_r12.png
+LAYOUT_DEF ?= $(BUILD_DIR)/results/$(PLATFORM)/$(DESIGN_NAME)/g1500/6_final.def
+LAYOUT_IMAGE ?= $(PROJECT_DIR)/build/layout_g1500.png
 .PHONY: layout-picture
 layout-picture:
 	timeout 300 $(PYTHON_EXE) scripts/layout_picture.py --def $(LAYOUT_DEF) --lefs $(CHECK_LEFS) \

@@ -30,6 +30,7 @@ Run  Commit   Stage      WNS    TNS     Hold   Overflow  DRC  Area  Cells   Reco
 19   4c5bdc9  G1500      -0.7   -0.7    +7.3   n/a       n/a  7765  46,051  g1500-2-closure
 20   4c5bdc9  G1500      +10.6  0       +5.3   n/a       n/a  7758  45,916  g1500-2-closure
 21   71aa284  G1500      +10.6  0       +5.3   0         0    7758  45,916  g1500-2-closure
+22   570cae3  G1500      +10.6  0       +5.3   0         0    7758  45,916  release-1.3-whole-run
 ===  =======  =========  =====  ======  =====  ========  ===  ====  ======  ========================
 
 The overflow of run 1 comes from a trial global route after placement; runs 2 and 3 were not routed.
@@ -39,8 +40,10 @@ The worst paths, repair by class and clock tree of the layout of run 9 are in ``
 Runs 11 and 12 are release 1.1's release runs 1 and 2 (``release-1.1-whole-run``), with the figures of ECO 1's configuration; release 1.0's configuration in the same runs gave the figures of run 9.
 Their ECO stage and its failing cases are in ``eco1-1-failing-cases`` and ``eco1-2-layout``.
 Run 13 is release 1.2's first layout, with the chains stitched by leaf after the tree (the sign-off's slack group on it), run 14 the whole sign-off run of the layout that release 1.2 keeps, on the working build, and run 15 release 1.2's release run, with the figures of its configuration; releases 1.0 and 1.1 gave the figures of runs 9 and 12 in it.
-``runs/signoff.csv``, which the sign-off's record check reads, holds the figures of run 15 for all three configurations.
+``runs/signoff.csv`` is the table that the sign-off's record check reads.
 Leakage by threshold and cell class on release 1.1's layout, the setup threshold for swapping cells to a higher threshold, and a recovery run on a copy of that layout are in ``vt-1-leakage-recovery``.
 Runs 16 to 21 are the 1,500 MHz grade's closure attempts 1, 2, A, 3, 4 and 5 (``g1500-2-closure``), at 666 ps, on the working build; the class table and placement trial that came before them are in ``g1500-1-placement-trial``.
 Runs 17 and 21 are whole sign-off runs of the grade's configuration (run 17 failed the bench on one reset case and the record, run 21 gave SIGNOFF PASS and wrote the grade's rows of ``runs/signoff.csv``); the others are its slack and electrical groups, with area and cells from the flow's final report.
 Run 18 lays out release 1.2's netlist with the grade's flow, and run 19 ran on the working tree of its commit without the hop buffers.
+Run 22 is release 1.3's release run, with the figures of the grade's configuration; releases 1.0, 1.1 and 1.2 gave the figures of runs 9, 12 and 15 in it, with the same layouts.
+``runs/signoff.csv`` holds run 15's figures for the three configurations of the 1,350 MHz grade and run 21's for the 1,500 MHz grade, which equal run 22's.
