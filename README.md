@@ -30,7 +30,7 @@ Where the 1,500 MHz grade's limit differs, it is given after the slash.
 | size | 40,000 synthesized cells planned, at most 80,000 | 39,288 synthesized, 45,254 placed | 39,554 synthesized, 45,916 placed |
 | utilization | 62% at the start of the floorplan | 63.8% at the start, 67.7% routed | 63.9% at the start, 67.8% routed |
 | pin order held | the four wide interfaces on the west edge in the neighbor's order, the rest on the south edge | held: the frozen check against release 1.1's layout and the views check | held: the frozen check against release 1.2's layout and the views check |
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS | SIGNOFF PASS |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS; own checks 6 of 6; views 19 of 19 | SIGNOFF PASS; own checks 6 of 6; views 19 of 19 |
 
 The 1,500 MHz grade's own goals, against release 1.2 (the first three are `[[goal]]` entries of `signoff/lopperon_spu_1500.toml`):
 
@@ -57,6 +57,9 @@ The 1,350 MHz grade is release 1.2 and rebuilds unchanged.
 - `signoff/lopperon_spu_1500.toml` signs the grade off with its limits, the goals above and a frozen check against release 1.2's final layout that holds ports, pins, pin order and outline. `make equiv-g1500` proves the grade's final database equal to ECO 1's RTL.
 - The hand-off views (`make views-g1500`, checked by `make check-views-g1500`) are the GDS, LEF, Liberty at SS and FF, netlist, SPEF, an SDC for each mode, the pin order, the chain order and the power at three loads at 666 ps. The integration notes' section on the grade says what the top changes: the clock, the port budgets, the SRAM power and IR feed, and the insertion delay. At the 1,350 MHz grade's absolute arrivals the template, descriptor and result inputs would be 21.5, 20.0 and 26.4 ps short, so the top needs the grade's budgets.
 - The design review's section on the grade lists the plan's five faults (G1 to G5), a reviewer's eight (G6 to G13) and the review of release 1.2 (R1.2-a to R1.2-c), each with its fix and the run that covers it.
+
+Release 1.3 is commit **570cae3**. Its release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone with an empty build folder and an empty HOME, gave **SIGNOFF PASS** for all four configurations (releases 1.0, 1.1 and 1.2 and the 1,500 MHz grade) in 66 minutes, with the own checks of each layout, the crossing checks and the views checks of release 1.2 and of the grade passed, and releases 1.0 to 1.2 rebuilt with their DEF and date-free GDS digests ([runs/release-1.3-whole-run.rst](runs/release-1.3-whole-run.rst)).
+The commits after it add the release's records and documents, and point `make layout-picture` at the grade's layout.
 
 Open in release 1.3:
 
