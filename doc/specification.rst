@@ -219,6 +219,75 @@ An RTL change comes last.
 A stage added in front of ``desc_ready`` itself costs a cycle of throughput, because ``desc_ready`` rises in the second-to-last issue cycle so that blocks issue back to back.
 The ``res_ready`` term of its reservation count is an exception: taken from the registered count, it frees a reservation one cycle later, which costs nothing at one worst-case block every 128 cycles and only slows a stream of the smallest blocks.
 
+Derivative at eight lanes
+-------------------------
+
+The derivative ``lopperon_spu_l8`` is a macro of its own for a decoder core that needs half the throughput at lower power.
+It has the function of ECO 1's RTL, the 1,350 MHz grade's clock, modes and port budgets, the same ports, protocol and west-edge pin order, and the same ten fakeram7_64x256 SRAMs with the same word formats, in an outline of its own.
+Its RTL is ECO 1's RTL with a patch that makes the window word and the lanes two sizes: a window word still holds 17 samples and a template beat 16, whatever ``LANES`` is, and ``LANES`` is 8.
+The patch names the top module ``lopperon_spu_l8`` and gives ``LANES`` the default 8, so that every view carries the derivative's cell name and can sit in one library with the 16-lane macro's views.
+With ``LANES`` set to 16 the patched RTL is equivalent to ECO 1's RTL, which the equivalence checker proves in CI, so the derivative is one RTL with a parameter and not a fork.
+
+=====================================  ===================  ===================  ===============================
+Figure                                 16 lanes             8 lanes              Derivation
+=====================================  ===================  ===================  ===============================
+segments of a block, ``S``             2 ceil(W/16) +       2 ceil(W/8) +        LANES samples a segment
+                                       2 ceil(H/16)         2 ceil(H/8)
+worst-case block (32x32, 16 hyp.)      one every 128 cyc.   one every 256 cyc.   2048/LANES
+latency, accept to result valid        at most 148 cycles   at most 276 cycles   2048/LANES + 20
+latency of a worst-case block          144 cycles           272 cycles           ``S x N + 16``
+planned size, synthesized cells        40,000               28,000               see Size below
+=====================================  ===================  ===================  ===============================
+
+Schedule
+~~~~~~~~
+
+A segment is ``LANES`` samples of one template line, so at eight lanes ``S = 2 ceil(W/8) + 2 ceil(H/8)``.
+Each window word still holds 17 samples of a line, so it serves two segments: samples 0 to 8 for the first and samples 8 to 16 for the second.
+The issue sequencer steps, for each template line, through the line's words (``line_half``) and within each word through its two halves (``sub``), and issues every hypothesis once for each segment, so a block takes ``S x N`` issue cycles as at 16 lanes.
+A segment beyond the block's width is not issued: a part of 8 samples has one segment a line, 16 samples two and 32 samples four, so an 8x8 block takes four segments, as at 16 lanes, and every issued segment fills all eight lanes.
+A 32x32 block with 16 hypotheses takes 16 x 16 = 256 issue cycles, and the block length needs nine bits.
+The template beat of a segment is the 16-lane segment count, which steps when ``sub`` wraps, so the template slot keeps its eight beats.
+
+Read stage
+~~~~~~~~~~
+
+The read stage holds the list-0 store and the template word across both segments of a word and slices the segment's half into the lanes:
+
+* List 0 is read at the first hypothesis that uses each list-0 word in the word's first segment and kept in the four-entry store, as at 16 lanes; the second segment reads no list-0 word and takes all of them from the store.
+* The template word is read at the first hypothesis of the word's first segment and kept in its read register for both segments.
+* List 1 is read again at each change of its mv index in every segment, as at 16 lanes, because its index runs through its values again in the second segment. Holding the list-1 word across both segments would give a bi-predicted block with four active components the wrong list-1 word for hypotheses 0 to 11 in the second segment, and a list-1 store would cost about 530 um2 (Lopperon-SPU design review, derivative at eight lanes, L3).
+* After the set select, the list-0 store and the line order, a half select picks samples ``8 sub`` to ``8 sub + 8`` of each of the four window words and samples ``8 sub`` to ``8 sub + 7`` of the template word for the lanes.
+
+Each window bank is then busy for at most four cycles of a segment's 16 (list 0 only in a word's first segment, list 1 once for each of its four indices), and the template bank for one, so writes keep their share of the banks.
+
+The SAD tree has eight inputs, and each hypothesis's cost accumulates over all segments of the block, both halves of a word included.
+Costs, sorter, selection, result queue, the reservation rules and the timing of ``desc_ready``, which rises in the second-to-last issue cycle, are unchanged.
+
+Latency
+~~~~~~~
+
+The pipeline keeps its stages, with the half select in R.
+A descriptor accepted in cycle ``a`` issues from ``a + 2``, its last issue is in ``a + 1 + S x N``, and its result is valid in ``a + 16 + S x N``.
+For a worst-case block that is 16 + 256 = 272 cycles, against the limit of 2048/8 + 20 = 276, and blocks issue back to back, one every 256 cycles.
+A stage added in R for the half select would cost one cycle of latency and none of throughput.
+
+Size
+~~~~
+
+At 16 lanes the frozen RTL synthesized to 39,331 cells, of which the lanes were 64 to 66%.
+Eight lanes halve that share, to about 12,800 cells, and the rest of the unit, about 13,800 cells, keeps its size but for a SAD tree of eight inputs.
+The half select adds about 440 two-input multiplexers (four window words of nine samples and a template word of eight, ten bits each).
+The plan is therefore 28,000 synthesized cells, and the ceiling twice that, 56,000.
+By cell area the same shares give about 4,400 um2 of standard cells against 6,402 um2 at 16 lanes.
+
+Outline
+~~~~~~~
+
+The outline keeps the 16-lane floorplan's structure and is sized as the 16-lane outline was: synthesized cells, taps and the ten SRAMs (15,561 um2) over the core at 62% starting utilization, a rectangle whose west edge is 1.5 times its north edge, snapped so that the macro rows land on the M4 pin tracks.
+With the planned 4,400 um2 of cells the core is about (4,400 + 130 + 15,561) / 0.62 = 32,400 um2, about 147 x 220 um.
+The outline is fixed from the trial synthesis's netlist at the derivative's RTL freeze.
+
 Known limitations
 -----------------
 
