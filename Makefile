@@ -233,6 +233,7 @@ include flow/r12/r12.mk
 
 # 1,500 MHz grade
 include flow/g1500/g1500.mk
+include flow/l8/l8.mk
 
 SIGNOFF_ECO1_RUN = signoff run signoff/lopperon_spu_eco1.toml
 ECO1_CHECK_VARS = CHECK_DIR=$(ECO1_DIR)/checks CHECK_NETLIST=$(ECO1_RESULTS)/6_final.v \

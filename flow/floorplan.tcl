@@ -1,4 +1,4 @@
-# Floorplan of lopperon_spu
+# Floorplan of lopperon_spu and its derivative
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -19,8 +19,13 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 # a margin of 2.16 um the die is exactly 1.5:1 when the core width is a
 # multiple of 4.32 um. The nearest such core is 151.2 um by 228.96 um (62.3%).
 # The frozen RTL's 6,402 um2 fill it to 63.8%, inside the plan's 2 points.
+# A derivative with an outline of its own gives its core width in
+# FLOORPLAN_CORE_WIDTH, a multiple of 4.32 um sized the same way.
 set margin 2.16
 set core_width 151.2
+if {[info exists ::env(FLOORPLAN_CORE_WIDTH)] && $::env(FLOORPLAN_CORE_WIDTH) ne ""} {
+  set core_width $::env(FLOORPLAN_CORE_WIDTH)
+}
 set core_height [expr {1.5 * $core_width + $margin}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -1,0 +1,88 @@
+# Derivative at eight lanes: lopperon_spu_l8
+
+L8_DESIGN = lopperon_spu_l8
+L8_DIR = $(PROJECT_DIR)/build/l8
+L8_SRC = $(L8_DIR)/src
+L8_RTL_PATCH = l8/rtl.patch
+L8_TB_PATCH = l8/tb.patch
+L8_SDC_FILES = constraints/lopperon_spu.sdc $(ECO1_SDC)
+
+.PHONY: l8-sources
+
+# Patched sources
+# The RTL and testbench are ECO 1's patched copies with the derivative's
+# patches on top.
+l8-sources: $(L8_SRC)/patched
+
+$(L8_SRC)/patched: $(ECO1_SRC)/patched $(L8_RTL_PATCH) $(L8_TB_PATCH) $(L8_SDC_FILES)
+	rm -rf $(L8_SRC)
+	mkdir -p $(L8_SRC)
+	cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(L8_SRC)
+	patch -p1 -d $(L8_SRC) --no-backup-if-mismatch < $(L8_RTL_PATCH)
+	patch -p1 -d $(L8_SRC) --no-backup-if-mismatch < $(L8_TB_PATCH)
+	cat $(L8_SDC_FILES) > $(L8_SRC)/$(L8_DESIGN).sdc
+	touch $@
+
+L8_SYNTH = $(BUILD_DIR)/synth/l8
+L8_NETLIST = $(L8_SYNTH)/$(L8_DESIGN).v
+L8_RESULTS = $(BUILD_DIR)/results/$(PLATFORM)/$(L8_DESIGN)/l8
+L8_LOGS = $(BUILD_DIR)/logs/$(PLATFORM)/$(L8_DESIGN)/l8
+L8_REPORTS = $(BUILD_DIR)/reports/$(PLATFORM)/$(L8_DESIGN)/l8
+L8_ORFS = $(ORFS) FLOW_VARIANT=l8 DESIGN_CONFIG=$(PROJECT_DIR)/flow/l8/config.mk \
+	SYNTH_NETLIST_FILES=$(L8_NETLIST) CTS_ARGS='$(R12_CTS_ARGS)' \
+	-o $(L8_RESULTS)/1_2_yosys.v -o $(L8_RESULTS)/1_2_yosys.sdc
+l8_report = $(L8_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/stage_report.tcl \
+	RUN_LOG_NAME_STEM=$(1)_report REPORT_STAGE=$(1)
+
+.PHONY: l8-synth l8-place l8-cts l8-grt l8-route l8-final
+
+# Synthesize the patched RTL
+l8-synth: $(L8_NETLIST)
+
+$(L8_NETLIST): $(L8_SRC)/patched $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/flow/config.mk
+	mkdir -p $(L8_SYNTH)
+	DESIGN_NAME=$(L8_DESIGN) SYNTH_DIR=$(L8_SYNTH) SDC_FILE=$(L8_SRC)/$(L8_DESIGN).sdc \
+	VERILOG_FILES="$$(ls $(L8_SRC)/rtl/*.v | LC_ALL=C sort | tr '\n' ' ')" \
+	$(SYNTHESIZE) 2>&1 | tee $(L8_SYNTH)/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# Layout stages
+$(L8_RESULTS)/1_2_yosys.v: $(L8_NETLIST)
+	mkdir -p $(@D)
+	cp -p $< $@
+	rm -f $(L8_RESULTS)/1_synth.odb
+
+$(L8_RESULTS)/1_2_yosys.sdc: $(L8_SRC)/patched
+	mkdir -p $(@D)
+	cp -p $(L8_SRC)/$(L8_DESIGN).sdc $@
+	rm -f $(L8_RESULTS)/1_synth.odb
+
+l8-place: $(L8_RESULTS)/1_2_yosys.v $(L8_RESULTS)/1_2_yosys.sdc
+	$(L8_ORFS) synth
+	$(L8_ORFS) place
+	$(L8_ORFS) 3_place.odb.def
+	$(call l8_report,3_place)
+
+l8-cts: l8-place
+	$(L8_ORFS) cts
+	$(L8_ORFS) 4_cts.odb.def
+	$(call l8_report,4_cts)
+
+l8-grt: l8-cts
+	$(L8_ORFS) grt
+	$(call l8_report,5_1_grt)
+
+l8-route: l8-grt
+	$(L8_ORFS) route
+	$(call l8_report,5_route)
+
+l8-final: l8-route
+	$(L8_ORFS) finish
+	$(call l8_report,6_final)
+
+# Setup slack by class at a saved stage
+L8_CLASS_STAGE ?= 3_place
+.PHONY: l8-classes
+l8-classes:
+	$(call l8_report,$(L8_CLASS_STAGE)) REPORT_ENDS=1
+	python3 scripts/timing_classes.py $(L8_REPORTS)/$(L8_CLASS_STAGE)_ends.tsv --period-change 0 \
+		| tee $(L8_REPORTS)/$(L8_CLASS_STAGE)_classes.txt
