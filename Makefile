@@ -88,8 +88,12 @@ vt-recover:
 # Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for
 # each mode, pin order and power
 # A functional ECO's views come from its own flow variant, with its constraints
-# and testbench (make views-eco1).
+# and testbench (make views-eco1). A design of another name gives that name in
+# VIEWS_DESIGN, which names every view and its file, and its flow settings in
+# VIEWS_CONFIG (make views-l8).
 VIEWS_DIR = $(PROJECT_DIR)/build/views
+VIEWS_DESIGN = lopperon_spu
+VIEWS_CONFIG = $(PROJECT_DIR)/flow/config.mk
 VIEWS_LOGS = $(VIEWS_DIR)/logs
 VIEWS_VARIANT = base
 VIEWS_RESULTS = $(BUILD_DIR)/results/$(PLATFORM)/$(DESIGN_NAME)/$(VIEWS_VARIANT)
@@ -99,6 +103,7 @@ VIEWS_TESTBENCH = tb/lopperon_spu_tb.sv
 VIEWS_LIMITS = signoff/lopperon_spu.limits.toml
 VIEWS_TIMER_TCL =
 VIEWS_THREADS = 4
+VIEWS_CHECK_FLAGS =
 VIEW_MODES = func shift
 # The platform also holds a later SIMPLE RVT library at FF, so the libraries
 # are picked by date to match those the flow reads.
@@ -107,7 +112,7 @@ view_libs = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7s
 view_sdc = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS='$(call view_libs,$(3))' \
 	VIEW_CONSTRAINTS='constraints/$(1).sdc $(VIEWS_MODE_SDC)' VIEW_LEFS='$(CHECK_LEFS)' \
 	VIEW_DEF=$(VIEWS_RESULTS)/6_final.def VIEW_SPEF=$(VIEWS_RESULTS)/6_final.spef \
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_LOGS) \
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_DESIGN=$(VIEWS_DESIGN) VIEWS_WORK=$(VIEWS_LOGS) \
 	timeout 1800 openroad -threads 2 -exit -no_splash -no_init flow/views_sdc.tcl 2>&1 \
 	| tee $(VIEWS_LOGS)/sdc_$(1)_$(2).log | grep --line-buffered -e '^views' -e 'rror'; \
 	test $${PIPESTATUS[0]} -eq 0
@@ -122,17 +127,19 @@ views:
 	$(MAKE) --no-print-directory views-chains
 	python3 scripts/power_views.py --reports $(CHECK_DIR) --work $(CHECK_DIR)/power \
 		--testbench $(VIEWS_TESTBENCH) --limits $(VIEWS_LIMITS) --period-ps $(CHECK_PERIOD_PS) \
-		--out $(VIEWS_DIR)/lopperon_spu_power.rpt
+		--lanes $(CHECK_LANES) --out $(VIEWS_DIR)/$(VIEWS_DESIGN)_power.rpt
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=8_views_slow \
-		FLOW_VARIANT=$(VIEWS_VARIANT) FLOW_SDC_FILE=$(VIEWS_SDC) VIEWS_TIMER_TCL=$(VIEWS_TIMER_TCL) \
-		VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) NUM_CORES=$(VIEWS_THREADS)
+		DESIGN_CONFIG=$(VIEWS_CONFIG) FLOW_VARIANT=$(VIEWS_VARIANT) FLOW_SDC_FILE=$(VIEWS_SDC) \
+		VIEWS_TIMER_TCL=$(VIEWS_TIMER_TCL) VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) \
+		VIEWS_DESIGN=$(VIEWS_DESIGN) NUM_CORES=$(VIEWS_THREADS)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=8_views_fast \
-		FLOW_VARIANT=$(VIEWS_VARIANT) FLOW_SDC_FILE=$(VIEWS_SDC) VIEWS_TIMER_TCL=$(VIEWS_TIMER_TCL) \
-		VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) NUM_CORES=$(VIEWS_THREADS)
+		DESIGN_CONFIG=$(VIEWS_CONFIG) FLOW_VARIANT=$(VIEWS_VARIANT) FLOW_SDC_FILE=$(VIEWS_SDC) \
+		VIEWS_TIMER_TCL=$(VIEWS_TIMER_TCL) VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) \
+		VIEWS_DESIGN=$(VIEWS_DESIGN) NUM_CORES=$(VIEWS_THREADS)
 	$(MAKE) --no-print-directory -j2 $(addprefix views-sdc-,$(VIEW_MODES))
-	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/lopperon_spu.gds
-	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/lopperon_spu.v
-	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/lopperon_spu.spef
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/$(VIEWS_DESIGN).gds
+	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/$(VIEWS_DESIGN).v
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/$(VIEWS_DESIGN).spef
 	cp floorplan/pin_order $(VIEWS_DIR)/pin_order
 
 # Chain order view
@@ -141,13 +148,13 @@ views:
 views-chains:
 	mkdir -p $(VIEWS_DIR)
 	python3 scripts/chain_order.py --netlist $(VIEWS_RESULTS)/6_final.v \
-		--models $(CHECK_MODELS) --sram-model $(CHECK_SRAM_MODEL) --out $(VIEWS_DIR)/lopperon_spu_chains.txt
+		--models $(CHECK_MODELS) --sram-model $(CHECK_SRAM_MODEL) --out $(VIEWS_DIR)/$(VIEWS_DESIGN)_chains.txt
 
 # Shift through the chains as the view lists them, and hold the view to the
 # stitch's list
 check-scan-view:
 	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(VIEWS_RESULTS)/6_final.v \
-		CHECK_CHAINS=$(VIEWS_DIR)/lopperon_spu_chains.txt CHECK_STITCH_CHAINS=$(VIEWS_RESULTS)/scan_chains.txt \
+		CHECK_CHAINS=$(VIEWS_DIR)/$(VIEWS_DESIGN)_chains.txt CHECK_STITCH_CHAINS=$(VIEWS_RESULTS)/scan_chains.txt \
 		CHECK_DIR=$(VIEWS_LOGS)
 
 # The FF session measures the mean clock arrivals, and the SS session then
@@ -158,10 +165,10 @@ $(addprefix views-sdc-,$(VIEW_MODES)): views-sdc-%:
 
 # Check the views against the layout, the netlist and flat timing
 check-views:
-	python3 scripts/check_views.py $(VIEWS_DIR) --def $(VIEWS_RESULTS)/6_final.def \
+	python3 scripts/check_views.py $(VIEWS_DIR) --design $(VIEWS_DESIGN) --def $(VIEWS_RESULTS)/6_final.def \
 		--pin-order floorplan/pin_order --constraints $(VIEWS_SDC) \
 		--lefs '$(CHECK_LEFS)' --slow-libs '$(call view_libs,SS)' --fast-libs '$(call view_libs,FF)' \
-		--jobs $(VIEWS_THREADS)
+		--jobs $(VIEWS_THREADS) $(VIEWS_CHECK_FLAGS)
 
 # Sign-off inputs
 signoff-inputs: eco
@@ -339,6 +346,8 @@ CHECK_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 CHECK_SRAM_MODEL = $(PROJECT_DIR)/tb/fakeram7_64x256.v
 CHECK_TESTBENCH ?= tb/lopperon_spu_tb.sv
 CHECK_PERIOD_PS ?= 741
+CHECK_LANES ?= 16
+CHECK_BENCH_TOP ?= lopperon_spu_tb
 CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram7_64x256.lef
@@ -381,8 +390,8 @@ check-gating:
 check-power:
 	python3 scripts/check_power.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) \
 		--sdc $(CHECK_SDC) --spef $(CHECK_SPEF) --platform $(PLATFORM_DIR) \
-		--testbench $(CHECK_TESTBENCH) --sram-model $(CHECK_SRAM_MODEL) --period-ps $(CHECK_PERIOD_PS) \
-		--work $(CHECK_DIR)/power --reports $(CHECK_DIR)
+		--testbench $(CHECK_TESTBENCH) --bench-top $(CHECK_BENCH_TOP) --sram-model $(CHECK_SRAM_MODEL) \
+		--period-ps $(CHECK_PERIOD_PS) --lanes $(CHECK_LANES) --work $(CHECK_DIR)/power --reports $(CHECK_DIR)
 
 check-clocks:
 	CLOCKS_WORK=$(CHECK_DIR)/clocks CLOCKS_PLANNED_UTILIZATION=62 \

@@ -3,6 +3,7 @@
 set corner $::env(VIEW_CORNER)
 set results $::env(RESULTS_DIR)
 set views $::env(VIEWS_DIR)
+set design $::env(VIEWS_DESIGN)
 file mkdir $views
 
 # Read the routed design
@@ -30,9 +31,9 @@ if {[info exists ::env(VIEWS_TIMER_TCL)] && $::env(VIEWS_TIMER_TCL) ne ""} {
 }
 
 # Write the timing view of this corner
-write_timing_model -library_name lopperon_spu_$corner $views/lopperon_spu_$corner.lib
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
 # Write the abstract once
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/lopperon_spu.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

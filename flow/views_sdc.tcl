@@ -3,6 +3,7 @@
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
+set design $::env(VIEWS_DESIGN)
 set work $::env(VIEWS_WORK)
 set sources $::env(VIEW_CONSTRAINTS)
 file mkdir $views $work
@@ -342,7 +343,7 @@ if {$corner eq "slow"} {
   }
 
   # Write the file
-  set sdc [file join $views lopperon_spu_$mode.sdc]
+  set sdc [file join $views ${design}_$mode.sdc]
   set stream [open $sdc w]
   set clock_names [dict keys $arrivals]
   puts $stream "# Lopperon-SPU $mode mode, port delays counted from the clock edge at the macro's [join $clock_names { and }] pins"

@@ -21,6 +21,7 @@ def main():
     parser.add_argument("--models", type=Path, required=True, help="folder of the kit's cell models")
     parser.add_argument("--sram-model", type=Path, required=True)
     parser.add_argument("--tests", nargs="+", required=True)
+    parser.add_argument("--bench-top", default="lopperon_spu_tb", help="the testbench's top module")
     parser.add_argument("--work", type=Path, required=True)
     args = parser.parse_args()
     args.work.mkdir(parents=True, exist_ok=True)
@@ -47,7 +48,7 @@ def main():
     for test in args.tests:
         name = test.replace("=", "_").replace(" ", "_")
         try:
-            lines, seconds = gate_sim.run(args.work, listing, "lopperon_spu_tb", [f"+test={test}"],
+            lines, seconds = gate_sim.run(args.work, listing, args.bench_top, [f"+test={test}"],
                                           f"{name}.log", cwd=Path.cwd())
             passed = gate_sim.bench_passed(lines)
         except NetlistError as error:

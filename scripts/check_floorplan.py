@@ -520,6 +520,42 @@ def check_chains(design, macros, path):
            f"{len(left_out)} left out {left_out[:3]}", not twice and not left_out)
 
 
+# Lanes
+
+def check_lane_order(design, macros, judge, expected):
+    """Mean height of each interpolation lane's cells, north to south along the spine"""
+    heights = {}
+    for name, component in design["components"].items():
+        match = re.match(r"gen_lane\[(\d+)\]\.u_lane\.", name)
+        if match and component["placed"]:
+            centre = component["y"] + macros[component["master"]]["height"] / 2
+            heights.setdefault(int(match.group(1)), []).append(centre)
+    if not heights:
+        raise CheckError("no placed cell under gen_lane[i].u_lane")
+    lanes = sorted(heights)
+    means = {lane: sum(values) / len(values) for lane, values in heights.items()}
+    order = sorted(lanes, key=lambda lane: -means[lane])
+    print(f"info lane order: {len(lanes)} lanes north to south {' '.join(str(lane) for lane in order)}")
+    for lane in order:
+        print(f"     lane {lane:2} {len(heights[lane]):6} cells, mean y {means[lane]:8.3f} um")
+    if not judge:
+        return
+
+    # Hold the lanes to sample order, either way along the spine
+    pairs = list(zip(lanes, lanes[1:]))
+    direction = means[lanes[-1]] - means[lanes[0]]
+    against = [f"{first} and {second}" for first, second in pairs
+               if (means[second] - means[first]) * direction <= 0]
+    if against or direction == 0:
+        text = f"out of sample order (lanes {', '.join(against[:4])})"
+    else:
+        text = f"in sample order {'north to south' if direction < 0 else 'south to north'}"
+    whole = lanes == list(range(len(lanes))) and (expected is None or len(lanes) == expected)
+    plan = f", plan {expected}" if expected is not None else ""
+    report("lane order", f"lanes {lanes[0]} to {lanes[-1]} ({len(lanes)}{plan}) {text}",
+           whole and not against and direction != 0)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed design (DEF)")
@@ -529,6 +565,9 @@ def main():
     parser.add_argument("--synth-netlist",
                         help="synthesized netlist (default: 1_2_yosys.v beside the DEF)")
     parser.add_argument("--platform-dir", help="kit platform folder (default: $FLOW_HOME/platforms/PLATFORM)")
+    parser.add_argument("--lane-order", choices=("report", "check"),
+                        help="report the lanes' order along the spine, or also fail unless it is the sample order")
+    parser.add_argument("--lanes", type=int, help="number of lanes that the lane order check expects")
     arguments = parser.parse_args()
 
     try:
@@ -579,6 +618,8 @@ def main():
         chains = arguments.chains or os.path.join(os.path.dirname(os.path.abspath(arguments.def_file)),
                                                   "scan_chains.txt")
         check_chains(design, macros, chains)
+        if arguments.lane_order:
+            check_lane_order(design, macros, arguments.lane_order == "check", arguments.lanes)
     except CheckError as error:
         print(f"FLOORPLAN CHECK FAIL: {error}")
         return 2

@@ -15,8 +15,9 @@ import gate_sim  # noqa: E402
 from netlist import Netlist, NetlistError, fail  # noqa: E402
 
 PERIOD_PS = 741
-SLOT_CYCLES = 128
-SCOPE = "lopperon_spu_tb/dut"
+# A block slot is the worst-case block's 2,048 samples over the lanes.
+SAMPLES_PER_SLOT = 2048
+SLOT_CYCLES = SAMPLES_PER_SLOT // 16
 # Each window is a whole number of block slots in steady operation. The
 # testbench prints the results of blocks 0 to 3, every eighth block and the
 # last, so the windows start and end at such results.
@@ -108,7 +109,7 @@ def cut_vcd(source, target, start, end):
 
 def simulate(run, args, listing, repository):
     dump = args.work / f"{run}.vcd"
-    lines, seconds = gate_sim.run(args.work, listing, "lopperon_spu_tb", [f"+test={run}", f"+period_ns={PERIOD_PS / 1000}"],
+    lines, seconds = gate_sim.run(args.work, listing, args.bench_top, [f"+test={run}", f"+period_ns={PERIOD_PS / 1000}"],
                                   f"{run}.log", dump=dump, cwd=repository)
     if not gate_sim.bench_passed(lines):
         raise NetlistError(f"the {run} run did not end with BENCH PASS, log {args.work / (run + '.log')}")
@@ -166,7 +167,7 @@ def read_report(report):
 
 
 def main():
-    global PERIOD_PS
+    global PERIOD_PS, SLOT_CYCLES
     parser = argparse.ArgumentParser(description="Standard-cell power of the testbench's idle, partial and workload runs.")
     parser.add_argument("--netlist", type=Path, required=True, help="Verilog netlist to simulate")
     parser.add_argument("--def", dest="layout", type=Path, required=True, help="DEF for the power analysis")
@@ -175,6 +176,9 @@ def main():
     parser.add_argument("--platform", type=Path, required=True, help="ASAP7 platform folder of the flow")
     parser.add_argument("--sram", default="fakeram7_64x256")
     parser.add_argument("--testbench", type=Path, required=True)
+    parser.add_argument("--bench-top", default="lopperon_spu_tb", help="the testbench's top module")
+    parser.add_argument("--scope", help="the macro's instance in the dumps (default: BENCH_TOP/dut)")
+    parser.add_argument("--lanes", type=int, default=16, help="interpolation lanes, which set the block slot")
     parser.add_argument("--sram-model", type=Path, required=True)
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--reports", type=Path, required=True)
@@ -183,6 +187,8 @@ def main():
     parser.add_argument("--period-ps", type=int, default=PERIOD_PS, help="core clock period of the runs")
     args = parser.parse_args()
     PERIOD_PS = args.period_ps
+    SLOT_CYCLES = SAMPLES_PER_SLOT // args.lanes
+    scope = args.scope or f"{args.bench_top}/dut"
     args.power_tcl = Path(__file__).resolve().parent / "power_report.tcl"
     args.work.mkdir(parents=True, exist_ok=True)
     args.reports.mkdir(parents=True, exist_ok=True)
@@ -217,7 +223,7 @@ def main():
             spef = args.spef if args.spef and args.spef.is_file() else None
             environment = dict(os.environ, POWER_LEFS=" ".join(map(str, lefs)),
                                POWER_LIBS=" ".join(map(str, libraries)), POWER_DEF=str(args.layout),
-                               POWER_SDC=str(sdc), POWER_SPEF=str(spef or ""), POWER_SCOPE=SCOPE,
+                               POWER_SDC=str(sdc), POWER_SPEF=str(spef or ""), POWER_SCOPE=scope,
                                POWER_RC=str(args.platform / "setRC.tcl"))
 
             # Simulate the three runs

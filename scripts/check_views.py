@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import struct
 import subprocess
 import sys
 import time
@@ -212,6 +213,31 @@ def read_def(path):
     if die is None or units is None or not in_special:
         raise ViewError(f"{path} has no DIEAREA, units or special nets")
     return [value / units for value in die], straps
+
+
+def gds_top_cells(path):
+    """Structures of a GDS file that no other structure references."""
+    data = need(path).read_bytes()
+    defined = []
+    referenced = set()
+    position = 0
+    while position + 4 <= len(data):
+        length, kind = struct.unpack(">HH", data[position:position + 4])
+        if length < 4:
+            break
+        # STRNAME names a structure, SNAME the one an SREF or AREF places
+        if kind in (0x0606, 0x1206):
+            name = data[position + 4:position + length].rstrip(b"\0").decode("ascii", "replace")
+            if kind == 0x0606:
+                defined.append(name)
+            else:
+                referenced.add(name)
+        elif kind == 0x0400:
+            break
+        position += length
+    if not defined:
+        raise ViewError(f"{path} holds no structure")
+    return [name for name in defined if name not in referenced]
 
 
 def read_pin_order(path):
@@ -509,6 +535,13 @@ def check_lef_supply(lef, straps):
     return problems, f"{' and '.join(counts)} shapes, exactly the DEF's M7 straps"
 
 
+def check_gds_top(path):
+    tops = gds_top_cells(path)
+    if tops != [DESIGN]:
+        return [f"the top cells of {path.name} are {', '.join(tops)}, not {DESIGN} alone"], ""
+    return [], f"{DESIGN} alone"
+
+
 def check_pin_order(views, source):
     if need(views / "pin_order").read_bytes() != need(source).read_bytes():
         return [f"{views / 'pin_order'} differs from {source}"], ""
@@ -680,8 +713,11 @@ def check_sdc_session(log, result, status, corner):
 
 
 def main():
+    global DESIGN
     parser = argparse.ArgumentParser(description="Check the hand-off views of the macro.")
     parser.add_argument("views", type=Path, help="views folder")
+    parser.add_argument("--design", default=DESIGN, help="cell name of the macro in every view")
+    parser.add_argument("--gds-top", action="store_true", help="also check the GDS's top cell")
     parser.add_argument("--def", dest="layout", type=Path, required=True, help="final DEF")
     parser.add_argument("--pin-order", type=Path, required=True)
     parser.add_argument("--constraints", type=Path, required=True, help="the project's SDC, as the views were timed")
@@ -693,6 +729,7 @@ def main():
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--jobs", type=int, default=4, help="sessions at a time, one thread each")
     args = parser.parse_args()
+    DESIGN = args.design
     views = args.views
     work = args.work or views / "check"
     work.mkdir(parents=True, exist_ok=True)
@@ -706,6 +743,8 @@ def main():
     names += [f"{DESIGN}_{corner}.lib" for corner in CORNERS.values()]
     names += [f"{DESIGN}_{mode}.sdc" for mode in MODES] + ["pin_order", f"{DESIGN}_power.rpt"]
     checks.run("files", check_files, views, names)
+    if args.gds_top:
+        checks.run("GDS top cell", check_gds_top, views / f"{DESIGN}.gds")
 
     # Read the views
     def attempt(label, function, *arguments):
@@ -756,7 +795,8 @@ def main():
             sessions[(mode, corner)] = (
                 [args.sta, "-threads", "1", "-exit", "-no_splash", "-no_init", str(tcl)],
                 {"VIEWS_CHECK_KIND": "sdc", "VIEWS_CHECK_RESULT": str(result), "VIEWS_CHECK_LIBS": libraries[corner],
-                 "VIEWS_CHECK_NETLIST": str(views / f"{DESIGN}.v"), "VIEWS_CHECK_SPEF": str(views / f"{DESIGN}.spef"),
+                 "VIEWS_CHECK_NETLIST": str(views / f"{DESIGN}.v"), "VIEWS_CHECK_DESIGN": DESIGN,
+                 "VIEWS_CHECK_SPEF": str(views / f"{DESIGN}.spef"),
                  "VIEWS_CHECK_SDC": str(views / f"{DESIGN}_{mode}.sdc")},
                 work / f"sdc_{mode}_{corner}.log", result)
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:

@@ -98,7 +98,7 @@ if {$kind eq "flat"} {
   # Read the hand-off netlist and SDC as a user of the views does
   set netlist [need_file [need VIEWS_CHECK_NETLIST]]
   read_verilog $netlist
-  link_design lopperon_spu
+  link_design [need VIEWS_CHECK_DESIGN]
   read_spef [need_file [need VIEWS_CHECK_SPEF]]
   set sdc [need_file [need VIEWS_CHECK_SDC]]
   puts "views: begin reading $sdc"

@@ -86,8 +86,10 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--period-ps", type=int, default=check_power.PERIOD_PS,
                         help="core clock period of the power check's runs")
+    parser.add_argument("--lanes", type=int, default=16, help="interpolation lanes, which set the block slot")
     args = parser.parse_args()
     check_power.PERIOD_PS = args.period_ps
+    check_power.SLOT_CYCLES = check_power.SAMPLES_PER_SLOT // args.lanes
 
     print(f"power views: reading {args.reports}/power_*.rpt", flush=True)
     try:

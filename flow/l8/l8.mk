@@ -86,3 +86,28 @@ l8-classes:
 	$(call l8_report,$(L8_CLASS_STAGE)) REPORT_ENDS=1
 	python3 scripts/timing_classes.py $(L8_REPORTS)/$(L8_CLASS_STAGE)_ends.tsv --period-change 0 \
 		| tee $(L8_REPORTS)/$(L8_CLASS_STAGE)_classes.txt
+
+include $(PROJECT_DIR)/flow/l8/checks.mk
+
+# Trace the layout tool's optimism at the SRAM write data
+# One path of the 1,500 MHz grade's layout, timed by the layout tool and by
+# OpenROAD's timer, each with the flow's parasitics and with the sign-off's
+# SS parasitics, and all with the flow's constraints, which are in ps (the
+# sign-off's effective SDC is in ns). Run the grade's sign-off slack group
+# into TRACE_SIGNOFF first.
+TRACE_SIGNOFF ?= build/signoff_slack_g1500
+TRACE_PIN ?= u_window_buffer.u_win_bank_3.u_ram/wd_in[92]
+TRACE_DIR = $(G1500_DIR)/trace
+trace_path = TRACE_LABEL='$(1)' TRACE_CORNER=SS TRACE_PIN='$(TRACE_PIN)' TRACE_LEFS='$(CHECK_LEFS)' \
+	TRACE_LIBS='$(CHECK_SLOW_LIBS)' TRACE_DEF=$(G1500_RESULTS)/6_final.def TRACE_SDC=$(3) TRACE_SPEF=$(4) \
+	TRACE_REPORT=$(TRACE_DIR)/$(1).rpt timeout 600 $(2) -exit -no_splash -no_init scripts/trace_path.tcl
+
+.PHONY: trace-g1500
+trace-g1500:
+	test -f $(TRACE_SIGNOFF)/parasitics/SS.spef
+	mkdir -p $(TRACE_DIR)
+	$(call trace_path,layout_flow,$(OPENROAD_EXE),$(G1500_RESULTS)/6_final.sdc,$(G1500_RESULTS)/6_final.spef)
+	$(call trace_path,layout_signoff,$(OPENROAD_EXE),$(G1500_RESULTS)/6_final.sdc,$(TRACE_SIGNOFF)/parasitics/SS.spef)
+	$(call trace_path,openroad_flow,openroad,$(G1500_RESULTS)/6_final.sdc,$(G1500_RESULTS)/6_final.spef)
+	$(call trace_path,openroad_signoff,openroad,$(G1500_RESULTS)/6_final.sdc,$(TRACE_SIGNOFF)/parasitics/SS.spef)
+	grep -H -m2 'slack' $(TRACE_DIR)/*.rpt
