@@ -59,7 +59,7 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=collide",
-      "+test=sequence"
+      "+test=sequence +then=lanes"
     ],
     "timescale": "1ns/1ps"
   },

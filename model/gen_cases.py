@@ -268,7 +268,8 @@ def make_block(rng, slot, group=0, width_code=None, height_code=None, mask=None,
     result, flags, count, chosen, costs = m.run_block(desc, windows, template, len(beats))
     return dict(desc=desc, result=result, flags=flags, count=count, beats_needed=m.beat_count(d),
                 words=window_words(rng, d, windows, slot, duplicates, strays),
-                beats=beats, group=group, chosen=chosen, costs=costs)
+                beats=beats, group=group, chosen=chosen, costs=costs,
+                windows=windows, template=template)
 
 
 def worst(rng, slot, group=0, **options):
@@ -309,6 +310,57 @@ def small_block(rng, slot, group=0, hypotheses=None):
     return make_block(rng, slot, group, width_code=rng.below(2), height_code=0,
                       mask=rng.between(1, 3), active=active,
                       template_mode=rng.pick(("near", "tight", "exact")))
+
+
+def held_list1_costs(d, windows, template, lanes):
+    """Costs with the list-1 word held from a word's first segment through its second.
+
+    The second segment of each window word then sees the mv index of the
+    hypothesis issued last, so every hypothesis with another list-1 index
+    gets the wrong list-1 samples there.
+    """
+    count = m.hypothesis_count(d)
+    held = m.mv_index(m.hypothesis_signs(d, count - 1), 1)
+    costs = []
+    for h in range(count):
+        signs = m.hypothesis_signs(d, h)
+        total = 0
+        for part in (0, 1):
+            length = m.part_length(d, part)
+            for t in (0, 1):
+                per_list = []
+                for lst in m.lists_in_mask(d):
+                    f, g = m.list_phases(d, signs, lst, part)
+                    line = []
+                    for i in range(length):
+                        index = m.mv_index(signs, lst)
+                        if lst == 1 and i % 16 >= lanes:
+                            index = held
+                        near = windows[(lst, index, part, t)]
+                        far = windows[(lst, index, part, t + 1)]
+                        line.append(m.filter_sample(near[i], near[i + 1], far[i], far[i + 1], f, g))
+                    per_list.append(line)
+                if len(per_list) == 2:
+                    merged = [(p0 + p1 + 1) >> 1 for p0, p1 in zip(*per_list)]
+                else:
+                    merged = per_list[0]
+                prediction = [(q + 8) >> 4 for q in merged]
+                total += sum(abs(p - s) for p, s in zip(prediction, template[(part, t)]))
+        costs.append(total)
+    return costs
+
+
+def held_list1_block(rng, slot, group, width_code, height_code, index, lanes=8):
+    """A bi-predicted block of four components whose result a held list-1 word would change."""
+    for _ in range(100):
+        block = make_block(rng, slot, group, width_code=width_code, height_code=height_code,
+                           mask=3, active=[1, 1, 1, 1], index=index,
+                           template_mode=rng.pick(("near", "tight", "exact")))
+        d = m.decode(block["desc"])
+        costs = held_list1_costs(d, block["windows"], block["template"], lanes)
+        if m.sort_hypotheses(costs)[index] != block["chosen"]:
+            return block
+    raise RuntimeError("no block for index %d shows a held list-1 word" % index)
 
 
 # Files
@@ -499,6 +551,30 @@ def case_sequence():
     write_cases("sequence", blocks, "back-to-back blocks of differing fields")
 
 
+def case_lanes():
+    rng = Rng(110)
+    blocks = []
+
+    # Alternating worst-case and 8x8 blocks of eight hypotheses, 288 issue cycles a pair at 8 lanes
+    for n in range(16):
+        if n % 2 == 0:
+            blocks.append(worst(rng, len(blocks) % 4, 1))
+        else:
+            blocks.append(make_block(rng, len(blocks) % 4, 1, width_code=0, height_code=0,
+                                     mask=3, active=[1, 1, 1, 0], template_mode="tight"))
+
+    # Bi-predicted blocks of four components, 16 and 32 wide, each with its own coded index
+    indices = list(range(16))
+    rng.shuffle(indices)
+    shapes = [(w, h) for w in (1, 2) for h in (0, 1, 2)] * 2
+    for (width_code, height_code), index in zip(shapes, indices):
+        blocks.append(held_list1_block(rng, len(blocks) % 4, 2, width_code, height_code, index))
+
+    # One block for core resets as its last cost is accumulated, in slot 0 after each reset
+    blocks.append(worst(rng, 0, 3))
+    write_cases("lanes", blocks, "alternating pairs, held list-1 words and resets at the last cost")
+
+
 def main():
     global OUT_DIR
     # Take another output folder from the command line, for comparing runs
@@ -517,6 +593,7 @@ def main():
     case_ring()
     case_collide()
     case_sequence()
+    case_lanes()
 
 
 if __name__ == "__main__":

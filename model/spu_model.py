@@ -2,7 +2,7 @@
 
 from collections import namedtuple
 
-LANES = 16
+BEAT_SAMPLES = 16
 PART_LENGTHS = (8, 16, 32, 32)
 MAX_BEATS = 8
 
@@ -106,8 +106,13 @@ def part_length(d, part):
 
 
 def beat_count(d):
-    """Template beats S of a block: one per 16-sample line segment."""
-    return 2 * ((d.width + 15) // 16) + 2 * ((d.height + 15) // 16)
+    """Template beats of a block: one per 16-sample line segment, whatever the lanes."""
+    return segment_count(d, BEAT_SAMPLES)
+
+
+def segment_count(d, lanes):
+    """Line segments S of a block at the given lanes, issued N times each."""
+    return 2 * ((d.width + lanes - 1) // lanes) + 2 * ((d.height + lanes - 1) // lanes)
 
 
 # Filter
@@ -248,6 +253,6 @@ def template_segments(d, template):
     for part in (0, 1):
         for t in (0, 1):
             line = template[(part, t)]
-            for start in range(0, len(line), 16):
-                beats.append(line[start:start + 16])
+            for start in range(0, len(line), BEAT_SAMPLES):
+                beats.append(line[start:start + BEAT_SAMPLES])
     return beats
