@@ -88,6 +88,7 @@ l8-classes:
 		| tee $(L8_REPORTS)/$(L8_CLASS_STAGE)_classes.txt
 
 include $(PROJECT_DIR)/flow/l8/checks.mk
+include $(PROJECT_DIR)/tools/equiv_lanes.mk
 
 # Trace the layout tool's optimism at the SRAM write data
 # One path of the 1,500 MHz grade's layout, timed by the layout tool and by
