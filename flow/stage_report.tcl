@@ -185,14 +185,14 @@ puts [read [open $summary_file]]
 if {[info exists ::env(REPORT_ENDS)] && $::env(REPORT_ENDS) ne ""} {
   set ends_file $::env(REPORTS_DIR)/${stage}_ends.tsv
   set stream [open $ends_file w]
-  set count 0
+  set end_count 0
   foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e6] {
     set slack [expr {[sta::time_sta_ui [$path_end slack]] / 1000.0}]
     set end [string map {\\ {}} [get_full_name [get_property $path_end endpoint]]]
     set start [string map {\\ {}} [get_full_name [get_property $path_end startpoint]]]
     puts $stream [join [list slack max setup 0 [format %.6f $slack] $end $start] \t]
-    incr count
+    incr end_count
   }
   close $stream
-  puts "stage report: wrote $count ends to $ends_file"
+  puts "stage report: wrote $end_count ends to $ends_file"
 }
