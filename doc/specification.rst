@@ -286,14 +286,18 @@ Outline
 
 The outline keeps the 16-lane floorplan's structure and is sized as the 16-lane outline was: synthesized cells, taps and the ten SRAMs (15,561 um2) over the core at 62% starting utilization, a rectangle whose west edge is 1.5 times its north edge, snapped so that the macro rows land on the M4 pin tracks.
 With the planned 4,400 um2 of cells the core is about (4,400 + 130 + 15,561) / 0.62 = 32,400 um2, about 147 x 220 um.
-The outline is fixed from the trial synthesis's netlist at the derivative's RTL freeze.
+
+The trial synthesis of the patched RTL gave 27,308 cells, of which the lanes are 14,474 (53%), and 4,526 um2 of standard cells, so the core needs (4,526 + 129 + 15,561) / 0.62 = 32,606 um2, or 146.6 x 221.9 um at 1.5:1.
+Snapped as the 16-lane outline was, to a core width that is a multiple of 4.32 um with a margin of 2.16 um, the core is 146.88 x 222.48 um (32,678 um2) and the die 151.2 x 226.8 um (34,292 um2), which the trial netlist fills to 61.9% at the start.
+The next width down, 142.56 um, would start at 65.7%, outside the band.
+The outline is fixed with the derivative's RTL, and the floorplan script takes the core width as its only figure.
+The columns keep their 187.2 um and the template banks their places at the north end, so the spine between the columns is 64.2 um wide and the eight lanes stand in it from 34.6 to 129.6 um, in sample order from the south, with the SAD tree, costs and sorter south of them.
 
 Known limitations
 -----------------
 
 These follow from the design as built and are not covered by a target:
 
-* Only 16 lanes are built and verified, so the parameter ``LANES`` has no tested value of 8.
 * A block of four issue cycles (8x8, one hypothesis) takes 20 cycles from acceptance to result, and at most two descriptors wait for their result, so a stream of such blocks gets one result about every ten cycles rather than every four.
 * In release 1.0 (commit bf19e68) only: after a core reset shorter than three ring cycles, a configuration transfer that the ring starts just before the reset ends can be captured in the core while its word is still changing. The transfer's own toggle captures the word again within two core cycles, so the core holds a wrong configuration for at most those cycles. Release 1.1 removes this by functional ECO 1, which gives the core reset the restart rule of the interface document's section Resets.
 * The SRAMs have a typical timing view and no layout, so their timing, power and IR drop are estimates, and DRC and LVS see them as their LEF pins only.

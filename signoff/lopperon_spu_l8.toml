@@ -28,11 +28,18 @@ max = 42.2
 figure = "cell_area_um2"
 max = 5805
 
+# Outline fixed at the derivative's RTL freeze: die 151.2 x 226.8 um
+[[goal]]
+figure = "die_area_um2"
+min = 34292
+max = 34293
+
 # Mutants
-# The derivative's patch changes the hypothesis generator, the window buffer,
-# the cost unit and the top. The other modules are ECO 1's, whose
-# configurations draw their mutants in them, so here the draw falls in the
-# changed modules.
+# The derivative's patch changes the hypothesis generator, the window buffer
+# and the top, and the cost unit builds an adder tree of eight inputs from
+# LANES. The other modules are ECO 1's as they elaborate there, and ECO 1's
+# configurations draw their mutants in them, so here the draw falls in those
+# four.
 [[mutants.keep]]
 module = "spu_lane"
 reason = "unchanged from ECO 1, whose configurations draw mutants in it"
