@@ -175,7 +175,7 @@ signoff-inputs: eco
 	python3 scripts/power_sources.py $(RESULTS_DIR)/6_final.def signoff/power_sources.toml
 
 clean:
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/results $(BUILD_DIR)/logs $(PROJECT_DIR)/build/eco1 $(PROJECT_DIR)/build/r12 $(PROJECT_DIR)/build/g1500 \
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/results $(BUILD_DIR)/logs $(PROJECT_DIR)/build/eco1 $(PROJECT_DIR)/build/r12 $(PROJECT_DIR)/build/g1500 $(PROJECT_DIR)/build/l8 \
 		$(BUILD_DIR)/reports $(BUILD_DIR)/objects $(BUILD_DIR)/placed.png \
 		$(BUILD_DIR)/routed.png
 
@@ -221,6 +221,7 @@ ci: cases bench early floorplan-check layout-check bench-eco1 check-crossings-ec
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(RESULTS_DIR)/6_final.odb
 	$(MAKE) --no-print-directory equiv-r12
 	$(MAKE) --no-print-directory ci-g1500
+	$(MAKE) --no-print-directory ci-l8
 
 # The 1,500 MHz grade in CI: synthesis and the flow through detailed routing,
 # the timing ECO and threshold recovery, judged as the frozen flow is, then
@@ -314,6 +315,7 @@ signoff:
 	$(MAKE) eco1
 	$(MAKE) r12
 	$(MAKE) g1500
+	$(MAKE) l8
 	@status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -327,6 +329,10 @@ signoff:
 	$(MAKE) --no-print-directory checks-g1500 || status=1; \
 	$(MAKE) --no-print-directory views-g1500 || status=1; \
 	$(MAKE) --no-print-directory check-views-g1500 || status=1; \
+	$(SIGNOFF_L8_RUN) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks-l8 || status=1; \
+	$(MAKE) --no-print-directory views-l8 || status=1; \
+	$(MAKE) --no-print-directory check-views-l8 || status=1; \
 	exit $$status
 
 # Own checks on the final layout

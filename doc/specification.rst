@@ -298,6 +298,7 @@ Known limitations
 
 These follow from the design as built and are not covered by a target:
 
+* Only 16 lanes are built and verified, so the parameter ``LANES`` has no tested value of 8.
 * A block of four issue cycles (8x8, one hypothesis) takes 20 cycles from acceptance to result, and at most two descriptors wait for their result, so a stream of such blocks gets one result about every ten cycles rather than every four.
 * In release 1.0 (commit bf19e68) only: after a core reset shorter than three ring cycles, a configuration transfer that the ring starts just before the reset ends can be captured in the core while its word is still changing. The transfer's own toggle captures the word again within two core cycles, so the core holds a wrong configuration for at most those cycles. Release 1.1 removes this by functional ECO 1, which gives the core reset the restart rule of the interface document's section Resets.
 * The SRAMs have a typical timing view and no layout, so their timing, power and IR drop are estimates, and DRC and LVS see them as their LEF pins only.

@@ -79,6 +79,32 @@ l8-final: l8-route
 	$(L8_ORFS) finish
 	$(call l8_report,6_final)
 
+# Timing ECO on the routed layout, then threshold recovery on its result
+# The threshold is derived on the derivative's own layout (derivative
+# closure, Threshold).
+L8_VT_SLACK_PS = 27.4
+.PHONY: l8-eco
+l8-eco: l8-final
+	$(L8_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+		ECO_SPEF_DIR= ECO_SPEF_FILES='slow SS.spef fast FF.spef'
+	cp $(L8_RESULTS)/6_1_fill.odb $(L8_RESULTS)/6_vt_start.odb
+	cp $(L8_RESULTS)/6_1_fill.sdc $(L8_RESULTS)/6_vt_start.sdc
+	rm -f $(L8_RESULTS)/6_1_fill.odb
+	$(L8_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/vt_recover.tcl RUN_LOG_NAME_STEM=7_vt \
+		VT_SLACK_PS=$(L8_VT_SLACK_PS) VT_HOLD_PS=
+	test -f $(L8_RESULTS)/6_1_fill.odb
+	$(L8_ORFS) do-6_report do-gds
+	cp $(L8_RESULTS)/6_1_fill.sdc $(L8_RESULTS)/6_final.sdc
+	$(call l8_report,6_final)
+
+# The derivative's layout, with the chains checked
+.PHONY: l8 l8-check-scan
+l8: l8-sources l8-eco l8-check-scan
+
+l8-check-scan:
+	$(MAKE) --no-print-directory check-scan CHECK_DIR=$(L8_DIR)/checks \
+		CHECK_NETLIST=$(L8_RESULTS)/6_final.v CHECK_CHAINS=$(L8_RESULTS)/scan_chains.txt
+
 # Setup slack by class at a saved stage
 L8_CLASS_STAGE ?= 3_place
 .PHONY: l8-classes
