@@ -270,3 +270,91 @@ Runs named here are those of the grade's records (``runs/g1500-1-placement-trial
      - medium
      - In the grade each input's port buffer is placed at its pin and set dont_touch with the net from the pin, so hold delay goes behind it. The scan inputs get port buffers after the stitch. Release 1.2 stays as released.
      - ``scripts/port_buffers.py`` on the grade's netlist and SS view (integration notes)
+
+Derivative at eight lanes
+-------------------------
+
+The plan of the derivative (specification, section Derivative at eight lanes) was read against the limits and release 1.2's bench before its RTL, and found L1 to L3.
+A reviewer who had no part in the plan, the RTL or the testbench then read that section, the interface document, both patches, the model and generator changes and the derivative's configuration before the flow, ran directed mutants and a synthesis with path reports, and found L4 to L12.
+The review of release 1.3 found R1.3-a and R1.3-b, which end the table.
+Runs named here are those of the derivative's records (``runs/l8-1-trial-and-outline.rst``, ``runs/l8-2-closure.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The partial-load run starts a worst-case block every 512 cycles, four slots at 16 lanes. At eight lanes that keeps the unit busy half the time (``block 1: latency 272, 512 cycles after the previous result``), and partial load would come to about 54% of full load against 40%. With the period at 1,024 alone the run times out: ``partial: 5 of 6 results after 5072 cycles``.
+     - high
+     - The block period is 4 x 2048/LANES cycles, and the time-out follows it.
+     - the derivative's partial-load run and power check (``make checks-l8``)
+   * - L2
+     - The bench took ``S`` from its case files as the 16-sample beat count. A stream that alternates a 32x32 block of 16 hypotheses with an 8x8 block of 8 takes 288 cycles a pair at eight lanes against the bench's bound of 160 (``block 4 came 288 cycles after block 2, the work allows 160``), so a correct design failed, in the collide run too.
+     - medium
+     - Every lane-dependent figure of the bench comes from ``LANES``, and ``S`` from the descriptor.
+     - the ``lanes`` run's alternating pairs, the collide run
+   * - L3
+     - Holding the list-1 word across both segments of a word gives a bi-predicted block with four active components the wrong costs for hypotheses 0 to 11 in the second segment. A list-1 store would cost about 530 um2 and break the area goal.
+     - medium
+     - List 1 is read again at each change of its index in every segment. The RTL with the list-1 read held in the second segment fails all twelve cases of the ``lanes`` run (``block 16 result: expected 0006bffddffa23ffe2, seen 000680023005e3ffe2``) and 12 of the other 13 runs.
+     - the ``lanes`` run's twelve bi-predicted cases against the model
+   * - L4
+     - The specification said that the RTL is built and verified at 16 lanes only, and its targets table gave only the 16-lane figures.
+     - medium
+     - The Units section names both built values, and the targets table points to the derivative's figures. The known limitation on eight lanes goes once the derivative signs off.
+     - none needed
+   * - L5
+     - The interface document used one ``S`` for the template beats and the issue segments, so a user of the derivative would expect 144 cycles of latency for a worst-case block, which takes 272.
+     - medium
+     - The interface document gives the derivative's segments, throughput and latency, with the beats unchanged.
+     - none needed
+   * - L6
+     - The verification document did not describe the ``lanes`` run, the ``+then`` continuation, the case file or the lane figures.
+     - medium
+     - Its section on the derivative does.
+     - none needed
+   * - L7
+     - The read stage lost about 69 ps in synthesis (108 against 177 ps of slack at 16 lanes): ``set_r`` drives 95 loads and ``sub_r`` about 440 selects ahead of the lanes' input registers, through set select, store select, line order and half select.
+     - low
+     - Tracked at the trial placement, where that class kept 94.5 ps, and on the routed layout; replicating the selects or a stage in R stays in reserve.
+     - class table of the placement trial, closure record
+   * - L8
+     - The window buffer's comment justified the pending list-0 store write by every segment reading each list-0 vector, which no longer holds for a word's second segment.
+     - low
+     - The comment names the first segment of every word; the behaviour was already safe, since a block's first segment always has ``sub`` 0.
+     - none needed
+   * - L9
+     - A value of ``LANES`` other than 8 or 16 elaborates silently down the 16-lane branches with mismatched widths.
+     - low
+     - Not fixed: the two macros are built at 8 and 16 only, and the equivalence checks and benches run those two values. The specification names them as the only built values.
+     - open
+   * - L10
+     - The specification cited a design review entry for the list-1 rule that did not exist yet.
+     - low
+     - This section.
+     - none needed
+   * - L11
+     - The derivative's configuration said that the patch changes the cost unit, whose file is unchanged.
+     - low
+     - The comment says that the cost unit builds an adder tree of eight inputs from ``LANES``, which is why mutants are drawn in it.
+     - none needed
+   * - L12
+     - The bench no longer compares the case records' beat count with its own segment count.
+     - low
+     - Not fixed: the bench computes both counts from the descriptor, and the generator's beat count is checked by the template runs that send those beats.
+     - open
+   * - R1.3-a
+     - The plan stacks the lanes in sample order along the spine. In the grade's layout lanes 8 to 15 lie as 15, 14, 8, 13, 9, 12, 10, 11, and in the derivative's first placement the lanes lay as 5, 4, 6, 7, 0, 3, 1, 2 from the north, in the pairs of the SAD tree.
+     - low
+     - Before global placement each lane's filter and difference registers from L2 on are held in a row at the centre of the lane's band, lane 0 at the south end, and freed after it. The grade stays as released.
+     - ``make floorplan-check-l8`` (lane order, in CI)
+   * - R1.3-b
+     - The layout tool was up to 16.75 ps optimistic against the sign-off at the SRAMs' write data on the grade's layout, and the cause was not traced.
+     - low
+     - Traced on one path (``wd_in[92]`` of window bank 3): the two timers agree within 0.7 ps on the same parasitics, and the difference is the layout tool's own extraction, which gives the path's two nets 15% and 5% less capacitance than the sign-off's extraction with the same rules. The derivative's threshold is derived on its own layout as before.
+     - ``make trace-g1500``, closure record, section Threshold

@@ -164,6 +164,19 @@ Descriptors
 The block is then processed in ``S x N`` issue cycles.
 A worst-case block (32x32, 16 hypotheses) takes 128 issue cycles, and a steady stream of them gives one result every 128 cycles.
 The latency from the cycle of the descriptor transfer to the first cycle of ``res_valid`` is ``S x N + 16`` cycles when the block's windows and template are resident, 144 cycles for a worst-case block.
+
+The derivative at eight lanes, ``lopperon_spu_l8``, has the same ports, formats and rules, and only its segments are shorter.
+It processes a block in ``S x N`` issue cycles with ``S = 2 ceil(W/8) + 2 ceil(H/8)``, so a worst-case block takes 256 issue cycles, a steady stream of them gives one result every 256 cycles, and the latency is again ``S x N + 16`` cycles, 272 for a worst-case block.
+Blocks of 8x8 take the same four segments as on the 16-lane macro, so a stream of the smallest blocks is as fast on both.
+A template beat still holds 16 samples and a window word 17, so the window writer and the template source are unchanged.
+
+============================  ====================  ====================
+Block                         16 lanes              8 lanes
+============================  ====================  ====================
+8x8, 1 hypothesis             4 cycles, 20 latency  4 cycles, 20 latency
+16x16, 4 hypotheses           16 cycles             32 cycles
+32x32, 16 hypotheses          128 cycles, 144       256 cycles, 272
+============================  ====================  ====================
 A block's slots are released after its last issue cycle, and writes for the block four later can then fill them.
 
 Where requests meet

@@ -42,7 +42,7 @@ wrappers               ``spu_sram_64x256``,    fakeram7_64x256 with its own cloc
 =====================  ======================  ==================================================================
 
 The number of lanes is the parameter ``LANES``, 16 at plan.
-The RTL is built and verified at 16 lanes only.
+The RTL is built and verified at 16 lanes, and at 8 lanes as the derivative ``lopperon_spu_l8`` (section Derivative at eight lanes); no other value is built.
 
 Schedule
 --------
@@ -320,3 +320,5 @@ at least 92% of flops behind a clock gate   own script on the final netlist
 utilization, pin order and sides, macros,   own floorplan check in CI
 chains, routing layers
 ==========================================  ==========================================================
+
+The derivative's targets are the same but for 256 cycles for a worst-case block, a latency of at most 276 cycles, the ceiling of 56,000 synthesized cells and its own outline (section Derivative at eight lanes).

@@ -211,6 +211,39 @@ With 1,100 cycles at 666 ps the reset ended 6.3 ns before the second status read
 At 741 ps the patched bench runs exactly as ECO 1's.
 The grade's own checks run the final netlist at 666 ps (``make checks-g1500``).
 
+Derivative at eight lanes
+-------------------------
+
+The derivative runs ECO 1's bench with the patch ``l8/tb.patch``, applied to a copy of ECO 1's patched bench in ``build/l8/src`` after the RTL patch.
+The bench is ``lopperon_spu_tb`` with the parameter ``LANES`` (8), and it instantiates ``lopperon_spu_l8``.
+Every figure that follows from the lanes comes from ``LANES``:
+
+========================================  ======================  =========================
+Figure                                    16 lanes                8 lanes
+========================================  ======================  =========================
+segments ``S`` of a block                 2 ceil(W/16) +          2 ceil(W/8) +
+                                          2 ceil(H/16)            2 ceil(H/8)
+worst-case interval limit (2048/LANES)    128 cycles              256 cycles
+latency limit (2048/LANES + 20)           148 cycles              276 cycles
+latency bound of each block               ``S x N + 16``          ``S x N + 16``
+partial-load block period                 512 cycles              1,024 cycles
+partial-load time-out                     blocks x 512 + 2,000    blocks x 1,024 + 2,000
+pair bounds of mixed streams              issue cycles of a pair  issue cycles of a pair
+========================================  ======================  =========================
+
+The bench computes ``S`` from the descriptor's size codes, a code of 3 counting as 32, and no longer takes it from the case records, whose field [239:232] stays the count of 16-sample template beats.
+The model's results do not depend on the lanes, and ``model/spu_model.py`` counts segments of any length with ``segment_count``.
+
+One run is added, ``lanes``, on the generated case file ``tests/cases/lanes.hex`` (``model/gen_cases.py``, seed 110, 29 blocks):
+
+* alternating pairs of a 32x32 block with 16 hypotheses and an 8x8 block with 8, each pair bounded by its issue cycles (288 at eight lanes, where the 16-lane figure allowed 160)
+* twelve bi-predicted blocks with four active components, two each of 16x8, 16x16, 16x32, 32x8, 32x16 and 32x32, with twelve different coded indices, each chosen because holding the list-1 word across both segments of a window word changes its result
+* nine one-cycle core resets around the edge at which a block's last cost reaches the accumulator, after which no result may come out, then a block that completes
+
+The sign-off allows twelve runs, so ``+then=lanes`` lets the ``sequence`` run go on into the lane cases without a reset once its own blocks are back; the lane cases must then start in slot 0, which the bench checks.
+The reset cases were added after the first mutant run at eight lanes left one survivor, the reset value of bit 7 of the cost unit's valid pipe inverted; the run now fails on it with ``res_valid`` after the reset and no descriptor outstanding.
+The other time-outs and the pacing of the two reset runs (150 and 260 cycles) keep their 16-lane values; they pass at eight lanes, but in ``core_reset`` the engine, not the bench, now paces worst-case blocks.
+
 Ring controls after a ring reset
 --------------------------------
 

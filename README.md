@@ -152,9 +152,9 @@ The RTL is frozen at commit 48d5ce0, the last change to `rtl/`, because the whol
 The outline is fixed with it: the die is 155.52 x 233.28 um (36,280 um2) and the core 151.2 x 228.96 um (34,619 um2), with the west edge 1.5 times the north edge.
 A later RTL change needs a reason from a report, a review or a failing test.
 
-The derivative at eight lanes, `lopperon_spu_l8`, freezes its RTL at commit 7649236, the last change to `l8/rtl.patch`, after its trial synthesis and placement, whose worst class at placement was the lane filter, met with 28.7 ps to spare (the half select in front of the lanes kept 94.5 ps).
+The derivative at eight lanes, `lopperon_spu_l8`, freezes its RTL at commit 7649236, after its trial synthesis and placement, whose worst class at placement was the lane filter, met with 28.7 ps to spare (the half select in front of the lanes kept 94.5 ps).
 Its outline is fixed with it: the die is 151.2 x 226.8 um (34,292 um2) and the core 146.88 x 222.48 um (32,678 um2), with the west edge 1.5 times the north edge (specification, Derivative at eight lanes, Outline).
-A later change to the patch needs a reason from a report, a review or a failing test.
+A later change to the patch needs a reason from a report, a review or a failing test; the only one so far, commit f918d0c, rewords a comment after the design review (L8) and leaves the netlist unchanged.
 
 ## Using the repository
 
