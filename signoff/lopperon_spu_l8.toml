@@ -1,18 +1,25 @@
 # Lopperon-SPU derivative at eight lanes: lopperon_spu_l8 in an outline of its own
 # ECO 1's function with LANES = 8, at the 1,350 MHz grade's clock, modes and
 # port budgets, with release 1.2's ports and west pin order.
-include = ["signoff/lopperon_spu_l8.limits.toml"]
+# The IR feed points are those of its own outline, from its routed DEF.
+include = ["signoff/lopperon_spu_l8.limits.toml", "signoff/power_sources_l8.toml"]
 design = "l8/design.json"
+
+# A trial layout of another flow variant is judged with -D variant=NAME.
+[vars]
+variant = "l8"
 
 [files]
 synth = "build/flow/synth/l8/lopperon_spu_l8.v"
-def = "build/flow/results/asap7/lopperon_spu_l8/l8/6_final.def"
-gds = "build/flow/results/asap7/lopperon_spu_l8/l8/6_final.gds"
+def = "build/flow/results/asap7/lopperon_spu_l8/$variant/6_final.def"
+gds = "build/flow/results/asap7/lopperon_spu_l8/$variant/6_final.gds"
 
 # Start of the layout
-# Release 1.2's final layout, whose ports and west pin order the derivative keeps.
+# Release 1.2's final layout, whose ports and west pin order the derivative
+# keeps, with its design line naming the derivative's cell (make l8), because
+# the sign-off reads the start under the design's own name.
 [frozen]
-start = "build/flow/results/asap7/lopperon_spu/r12/6_final.def"
+start = "build/l8/frozen_start.def"
 keep = ["ports", "pin_order"]
 reason = "the derivative has an outline of its own, sized from its eight-lane netlist, so the die, the pin positions and the macro places move with it; its netlist, placement, clock tree and scan stitch are new, and the function is held by the equivalence checks against the patched RTL and, at sixteen lanes, against ECO 1's RTL"
 

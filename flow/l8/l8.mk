@@ -25,11 +25,13 @@ $(L8_SRC)/patched: $(ECO1_SRC)/patched $(L8_RTL_PATCH) $(L8_TB_PATCH) $(L8_SDC_F
 
 L8_SYNTH = $(BUILD_DIR)/synth/l8
 L8_NETLIST = $(L8_SYNTH)/$(L8_DESIGN).v
-L8_RESULTS = $(BUILD_DIR)/results/$(PLATFORM)/$(L8_DESIGN)/l8
-L8_LOGS = $(BUILD_DIR)/logs/$(PLATFORM)/$(L8_DESIGN)/l8
-L8_REPORTS = $(BUILD_DIR)/reports/$(PLATFORM)/$(L8_DESIGN)/l8
-L8_ORFS = $(ORFS) FLOW_VARIANT=l8 DESIGN_CONFIG=$(PROJECT_DIR)/flow/l8/config.mk \
-	SYNTH_NETLIST_FILES=$(L8_NETLIST) CTS_ARGS='$(R12_CTS_ARGS)' \
+# L8_VARIANT names a trial layout apart from the derivative's own.
+L8_VARIANT ?= l8
+L8_RESULTS = $(BUILD_DIR)/results/$(PLATFORM)/$(L8_DESIGN)/$(L8_VARIANT)
+L8_LOGS = $(BUILD_DIR)/logs/$(PLATFORM)/$(L8_DESIGN)/$(L8_VARIANT)
+L8_REPORTS = $(BUILD_DIR)/reports/$(PLATFORM)/$(L8_DESIGN)/$(L8_VARIANT)
+L8_ORFS = $(ORFS) FLOW_VARIANT=$(L8_VARIANT) DESIGN_CONFIG=$(PROJECT_DIR)/flow/l8/config.mk \
+	SYNTH_NETLIST_FILES=$(L8_NETLIST) CTS_ARGS='$(L8_CTS_ARGS)' \
 	-o $(L8_RESULTS)/1_2_yosys.v -o $(L8_RESULTS)/1_2_yosys.sdc
 l8_report = $(L8_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/stage_report.tcl \
 	RUN_LOG_NAME_STEM=$(1)_report REPORT_STAGE=$(1)
@@ -82,7 +84,7 @@ l8-final: l8-route
 # Timing ECO on the routed layout, then threshold recovery on its result
 # The threshold is derived on the derivative's own layout (derivative
 # closure, Threshold).
-L8_VT_SLACK_PS = 27.4
+L8_VT_SLACK_PS ?= 27.4
 .PHONY: l8-eco
 l8-eco: l8-final
 	$(L8_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
@@ -97,9 +99,19 @@ l8-eco: l8-final
 	cp $(L8_RESULTS)/6_1_fill.sdc $(L8_RESULTS)/6_final.sdc
 	$(call l8_report,6_final)
 
+# Start of the frozen check
+# The sign-off reads the start under the design's own name, so the frozen
+# check gets release 1.2's final DEF with its design line naming the
+# derivative's cell; nothing else in it changes.
+L8_FROZEN_START = $(L8_DIR)/frozen_start.def
+$(L8_FROZEN_START): $(R12_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	sed '0,/^DESIGN lopperon_spu ;$$/s//DESIGN $(L8_DESIGN) ;/' $< > $@
+	grep -q '^DESIGN $(L8_DESIGN) ;$$' $@
+
 # The derivative's layout, with the chains checked
 .PHONY: l8 l8-check-scan
-l8: l8-sources l8-eco l8-check-scan
+l8: l8-sources l8-eco l8-check-scan $(L8_FROZEN_START)
 
 l8-check-scan:
 	$(MAKE) --no-print-directory check-scan CHECK_DIR=$(L8_DIR)/checks \
