@@ -44,6 +44,10 @@ export GRT_REPAIR_ARGS = -few_cells
 export R12_CTS_ARGS = -max_skew 40 -max_slew 55 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
+# The derivative builds release 1.2's LVT tree. L8_CTS_ARGS may be set
+# on the command line for a trial.
+L8_CTS_ARGS ?= $(R12_CTS_ARGS)
+
 # The 1,500 MHz grade builds its tree from SLVT buffers, as the frozen flow
 # does, because insertion delay is derated on both sides of every path.
 export G1500_CTS_ARGS = $(CTS_ARGS)
