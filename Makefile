@@ -316,6 +316,7 @@ signoff:
 	$(MAKE) r12
 	$(MAKE) g1500
 	$(MAKE) l8
+	$(MAKE) l8-power-sources
 	@status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
