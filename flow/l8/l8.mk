@@ -82,9 +82,10 @@ l8-final: l8-route
 	$(call l8_report,6_final)
 
 # Timing ECO on the routed layout, then threshold recovery on its result
-# The threshold is derived on the derivative's own layout (derivative
-# closure, Threshold).
-L8_VT_SLACK_PS ?= 27.4
+# The threshold is the derivative's worst setup at sign-off, 34.18 ps, plus
+# the layout tool's largest optimism against the sign-off on its layout,
+# 10.58 ps, rounded up (derivative closure, Threshold).
+L8_VT_SLACK_PS ?= 44.8
 .PHONY: l8-eco
 l8-eco: l8-final
 	$(L8_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
