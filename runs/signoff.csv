@@ -44,6 +44,21 @@ lopperon_spu_eco1,setup_slack_ns,0.017206
 lopperon_spu_eco1,synth_cells,39288
 lopperon_spu_eco1,timed_endpoints,50194
 lopperon_spu_eco1,wire_length_um,389063
+lopperon_spu_l8,bench_block_interval_cycles,256
+lopperon_spu_l8,bench_latency_cycles,272
+lopperon_spu_l8,cell_area_um2,5601.17
+lopperon_spu_l8,core_area_um2,32677.9
+lopperon_spu_l8,die_area_um2,34292.2
+lopperon_spu_l8,excepted_endpoints,92
+lopperon_spu_l8,exceptions,19
+lopperon_spu_l8,hold_slack_ns,0.008257
+lopperon_spu_l8,max_delays_ns,32.223
+lopperon_spu_l8,period_ns,0.741
+lopperon_spu_l8,power_mw,42.0888
+lopperon_spu_l8,setup_slack_ns,0.034182
+lopperon_spu_l8,synth_cells,27298
+lopperon_spu_l8,timed_endpoints,38908
+lopperon_spu_l8,wire_length_um,365620
 lopperon_spu_r12,bench_block_interval_cycles,128
 lopperon_spu_r12,bench_latency_cycles,144
 lopperon_spu_r12,cell_area_um2,7739.97

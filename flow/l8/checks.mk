@@ -85,7 +85,8 @@ equiv-l8: l8-sources
 # IR feed points of the derivative's own outline
 # The top's M8 straps keep their pitch and offsets from the block's origin,
 # so the points follow from the routed DEF as release 1.0's do.
-l8-power-sources: l8-final
+l8-power-sources:
+	test -f $(L8_RESULTS)/6_final.def
 	python3 scripts/power_sources.py $(L8_RESULTS)/6_final.def signoff/power_sources_l8.toml
 
 # The derivative in CI: its bench and mutants, synthesis and the flow to the

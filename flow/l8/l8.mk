@@ -53,9 +53,11 @@ $(L8_RESULTS)/1_2_yosys.v: $(L8_NETLIST)
 	cp -p $< $@
 	rm -f $(L8_RESULTS)/1_synth.odb
 
+# The copy takes the time of the copy, since the sources' stamp is newer
+# than the constraints that it stands for.
 $(L8_RESULTS)/1_2_yosys.sdc: $(L8_SRC)/patched
 	mkdir -p $(@D)
-	cp -p $(L8_SRC)/$(L8_DESIGN).sdc $@
+	cp $(L8_SRC)/$(L8_DESIGN).sdc $@
 	rm -f $(L8_RESULTS)/1_synth.odb
 
 l8-place: $(L8_RESULTS)/1_2_yosys.v $(L8_RESULTS)/1_2_yosys.sdc
