@@ -133,6 +133,64 @@ Each of the 455 read inputs drives one port buffer alone, placed at its pin, so 
 The grade derates the SRAMs' setup and hold checks by 10% as well as their arcs; release 1.2's views derate only the arcs.
 The grade's timing views are written with the layout tool's timer set to time state-dependent arcs as the sign-off does, so that their input hold arcs agree with flat timing.
 
+Derivative at eight lanes (release 1.4)
+---------------------------------------
+
+The derivative ``lopperon_spu_l8`` is a macro of its own with the function, ports, protocol, budgets and west pin order of the 1,350 MHz grade, eight interpolation lanes and a smaller outline.
+You can use it where a decoder core needs one worst-case block every 256 cycles instead of 128.
+``make views-l8`` writes its views into ``build/views_l8``, each named ``lopperon_spu_l8`` inside and in its file name (``lopperon_spu_l8.gds``, ``lopperon_spu_l8.lef``, ``lopperon_spu_l8_slow.lib`` and so on), so that they can sit in one library with the 16-lane macro's.
+The figures in this section come from the derivative's whole sign-off run (run 25, ``runs/l8-2-closure.rst``), ``make checks-l8``, ``make views-l8`` and ``make report-tree-l8`` on its layout.
+
+What you change at the top for the derivative:
+
+* Instantiate the cell ``lopperon_spu_l8``. Its 695 ports have the names, directions and widths of ``lopperon_spu``.
+* Give it its own slot: the die is 151.2 x 226.8 um (34,292 um2) against 155.52 x 233.28 um, with the west edge again 1.5 times the north edge. The 667 west pins keep their order from north to south and alternate between M4 and M6 as before, at a pitch of 0.331 um over the shorter edge, 1 um inside the core's north and south edges, so each pin moves; the 28 south pins keep their order and their places relative to the core's eighths. Take the positions from the derivative's LEF.
+* Expect a worst-case block (32x32, 16 hypotheses) every 256 cycles and its result 272 cycles after the descriptor, ``S x N + 16`` with ``S = 2 ceil(W/8) + 2 ceil(H/8)`` (interface document). Blocks of 8x8 take as long as on the 16-lane macro. The window writer, template source, entropy decoder and result consumer need no change.
+* Land the top's M8 straps on the derivative's 14 M7 straps of each rail, which keep the 10.8 um pitch and the offsets from the block's origin; its IR analysis takes 154 VDD and 140 VSS feed points (``signoff/power_sources_l8.toml``) and 2.0 mW for each SRAM.
+* Balance the top's tree to the derivative's insertion delay below, which is longer than release 1.2's.
+
+Power at the three loads at 741 ps, from ``lopperon_spu_l8_power.rpt``:
+
+============  =================  ================
+Load          Standard cells     SRAMs (estimate)
+============  =================  ================
+idle          0.578 mW (3.0%)    1.289 mW
+partial load  5.602 mW (29.0%)   2.377 mW
+full load     19.314 mW          5.603 mW
+============  =================  ================
+
+The partial load is one worst-case block in four block slots of 256 cycles.
+The sign-off's own power figure for the workload run is 42.09 mW at TT with the SRAMs' budget of 2.0 mW each included, against 52.77 mW for release 1.2.
+The static drop from the feed points is 1.10% on VDD (7.7 mV) and 1.06% on VSS (7.4 mV); add the top's grid drop to it.
+
+The derivative's tree is built from LVT buffers with a slew aim of 70 ps at SS (43.7 ps at TT):
+
+========  ======  ==============================  ==============================  =======
+Clock     Corner  From an ideal edge at the pin   With the sign-off's driver      Skew
+                  min / mean / max                min / mean / max
+========  ======  ==============================  ==============================  =======
+core_clk  SS      233.5 / 263.6 / 276.9 ps        278.7 / 308.7 / 321.9 ps        43.3 ps
+core_clk  FF      140.3 / 153.4 / 160.1 ps        157.2 / 170.2 / 177.0 ps        19.8 ps
+ring_clk  SS      103.2 / 106.6 / 107.9 ps        146.7 / 150.2 / 151.4 ps        4.7 ps
+ring_clk  FF      61.9 / 64.4 / 65.4 ps           78.8 / 81.3 / 82.2 ps           3.4 ps
+========  ======  ==============================  ==============================  =======
+
+The SRAM clock pins see 305.9 to 316.7 ps at SS with the driver.
+The port registers lie within 26.4 ps of their mean arrival at SS (the sign-off's port skew, against its bound of 37.05 ps, 5% of the period).
+The release 1.2 tree's slew aim of 55 ps gave 7.8 ps there (run 23), so a top that needs tighter port timing can build the derivative with that aim at the cost of 0.3 mW and about 500 hold buffers.
+
+The chains are stitched by leaf as in release 1.2:
+
+=======  =========  =================================  ==============================
+Chains   Clock      Length                             Inverts
+=======  =========  =================================  ==============================
+0 to 7   core_clk   1,088 for chains 0 and 1,          chains 2 to 7
+                    1,089 for the others
+8        ring_clk   51                                 yes
+=======  =========  =================================  ==============================
+
+Each of the 455 read inputs drives one port buffer alone, placed at its pin (``make check-views-l8``), and the views are written with the layout tool's timer set as for the grade.
+
 Views
 -----
 

@@ -42,7 +42,7 @@ wrappers               ``spu_sram_64x256``,    fakeram7_64x256 with its own cloc
 =====================  ======================  ==================================================================
 
 The number of lanes is the parameter ``LANES``, 16 at plan.
-The RTL is built and verified at 16 lanes, and at 8 lanes as the derivative ``lopperon_spu_l8`` (section Derivative at eight lanes); no other value is built.
+The RTL is built and verified at 16 lanes, and at 8 lanes as the derivative ``lopperon_spu_l8`` (section Derivative at eight lanes); no other value is built, and another value elaborates without an error.
 
 Schedule
 --------
@@ -298,7 +298,6 @@ Known limitations
 
 These follow from the design as built and are not covered by a target:
 
-* Only 16 lanes are built and verified, so the parameter ``LANES`` has no tested value of 8.
 * A block of four issue cycles (8x8, one hypothesis) takes 20 cycles from acceptance to result, and at most two descriptors wait for their result, so a stream of such blocks gets one result about every ten cycles rather than every four.
 * In release 1.0 (commit bf19e68) only: after a core reset shorter than three ring cycles, a configuration transfer that the ring starts just before the reset ends can be captured in the core while its word is still changing. The transfer's own toggle captures the word again within two core cycles, so the core holds a wrong configuration for at most those cycles. Release 1.1 removes this by functional ECO 1, which gives the core reset the restart rule of the interface document's section Resets.
 * The SRAMs have a typical timing view and no layout, so their timing, power and IR drop are estimates, and DRC and LVS see them as their LEF pins only.

@@ -31,6 +31,9 @@ Run  Commit   Stage      WNS    TNS     Hold   Overflow  DRC  Area  Cells   Reco
 20   4c5bdc9  G1500      +10.6  0       +5.3   n/a       n/a  7758  45,916  g1500-2-closure
 21   71aa284  G1500      +10.6  0       +5.3   0         0    7758  45,916  g1500-2-closure
 22   570cae3  G1500      +10.6  0       +5.3   0         0    7758  45,916  release-1.3-whole-run
+23   330a58c  L8         +21.5  0       +7.9   0         0    5654  33,408  l8-2-closure
+24   b8f11a4  L8         +34.2  0       +8.3   n/a       n/a  5601  32,737  l8-2-closure
+25   80c2c86  L8         +34.2  0       +8.3   0         0    5601  32,737  l8-2-closure
 ===  =======  =========  =====  ======  =====  ========  ===  ====  ======  ========================
 
 The overflow of run 1 comes from a trial global route after placement; runs 2 and 3 were not routed.
@@ -47,3 +50,4 @@ Runs 17 and 21 are whole sign-off runs of the grade's configuration (run 17 fail
 Run 18 lays out release 1.2's netlist with the grade's flow, and run 19 ran on the working tree of its commit without the hop buffers.
 Run 22 is release 1.3's release run, with the figures of the grade's configuration; releases 1.0, 1.1 and 1.2 gave the figures of runs 9, 12 and 15 in it, with the same layouts.
 ``runs/signoff.csv`` holds run 15's figures for the three configurations of the 1,350 MHz grade and run 21's for the 1,500 MHz grade, which equal run 22's.
+Runs 23 to 25 are the derivative at eight lanes, at 741 ps: run 23 its first whole sign-off run (failed on the frozen check's start, the power goal and the record), run 24 the sign-off's power, clocks, slack and electrical groups on the trial variant ``l8b`` with the tree's slew aim and threshold given on the command line, and run 25 the whole sign-off run that passed and wrote the derivative's rows of ``runs/signoff.csv``; the trial synthesis, outline and placement trials before them are in ``l8-1-trial-and-outline``, and the trace of the layout tool's optimism on the grade's layout in ``l8-2-closure``.

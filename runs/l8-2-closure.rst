@@ -40,6 +40,7 @@ The clock tree was the share with room: the sign-off judges clock slew at TT aga
 With an aim of 70 ps at SS (attempt 2) the leaves take larger clusters: 501 clock buffers in place of 600 and 43.7 ps of slew at TT, and setup came out 12.7 ps better.
 The hold buffers fell from 1,795 to 1,291 with it: the chains stayed about as many (1,070 and 1,028, 438 and 437 of them after an input port's buffer), but the chains of three buffers fell from 244 to 33, and those ending at a flop's D held 833 buffers in place of 1,483.
 Why the hold chains shortened with the tree was not traced further.
+The port registers' spread about their mean arrival at SS, which the sign-off holds to 37.05 ps, rose from 7.8 to 26.4 ps with the larger clusters.
 Attempt 3 only applies the threshold derived on attempt 2, which costs 0.11 mW against attempt 2's 33.2 ps and stays under the goal by 0.11 mW.
 
 Threshold

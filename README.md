@@ -1,6 +1,6 @@
 # Lopperon-SPU
 
-Lopperon-SPU is the motion-vector-difference sign predictor of each video decoder core, hardened as one ASAP7 macro (`lopperon_spu`) at 1.35 GHz, with a second speed grade at 1.5 GHz in the same outline and pins.
+Lopperon-SPU is the motion-vector-difference sign predictor of each video decoder core, hardened as one ASAP7 macro (`lopperon_spu`) at 1.35 GHz, with a second speed grade at 1.5 GHz in the same outline and pins, and a derivative at eight lanes (`lopperon_spu_l8`) in an outline of its own.
 For an inter block with up to four nonzero MVD components it scores all sign hypotheses, up to 16, by bilinear template matching over 16 interpolation lanes, sorts the costs and returns the signed MVDs that the coded index selects.
 It holds ten fakeram7_64x256 SRAMs: eight window banks and two template banks.
 
@@ -12,38 +12,72 @@ The 1,350 MHz grade has the same floorplan; its lanes lie in order along the spi
 ## Targets and results
 
 Both grades are measured in release 1.3's release run ([runs/release-1.3-whole-run.rst](runs/release-1.3-whole-run.rst)), which rebuilt release 1.2 exactly: the sign-off figures come from the whole sign-off run of each configuration, and the own checks and the views check from the same `make signoff`.
-Where the 1,500 MHz grade's limit differs, it is given after the slash.
+The derivative at eight lanes, `lopperon_spu_l8`, is measured in its whole sign-off run 25 ([runs/l8-2-closure.rst](runs/l8-2-closure.rst)), with its own checks and views check on the same layout.
+Where the 1,500 MHz grade's limit differs, it is given after the slash, and where the derivative's differs, in brackets.
 
-| Target | Specification | 1,350 MHz grade (release 1.2) | 1,500 MHz grade (release 1.3) |
-|---|---|---|---|
-| core clock | 741 ps / 666 ps | 741 ps | 666 ps |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 22 ps uncertainty | slack at least 0 | +12.9 ps (func), +5.30 ns (shift) | +10.6 ps (func), +5.31 ns (shift) |
-| hold at SS and FF, 10 ps uncertainty | slack at least 0 | +23.6 ps at SS, +8.2 ps at FF | +24.4 ps at SS, +5.3 ps at FF |
-| port budgets, both modes | win 300 / 270, tpl 370 / 333, desc 333 / 300, res 370 / 333 ps, ring 4 ns | met (sign-off slack and sdc checks) | met (sign-off slack and sdc checks) |
-| throughput, worst-case blocks | one every 128 cycles | 128 cycles (testbench workload run) | 128 cycles (testbench workload run at 666 ps) |
-| latency, descriptor to result | at most 148 cycles | 144 cycles | 144 cycles |
-| static IR drop per rail, SRAMs at 2.0 / 2.23 mW | at most 3% | 1.73% (12.1 mV) | 2.10% (14.7 mV) |
-| SLVT cells | at most 28% | 4.0% | 9.7% |
-| idle standard-cell power | at most 15% of full load | 1.8% (0.60 of 33.2 mW) | 2.1% (0.79 of 38.0 mW) |
-| partial load, one worst-case block in four slots | at most 40% of full load | 27.9% (9.3 of 33.2 mW) | 28.1% (10.7 of 38.0 mW) |
-| flops behind clock gates | at least 92% | 98.8% (11,431 of 11,574) | 98.8% (11,431 of 11,574) |
-| size | 40,000 synthesized cells planned, at most 80,000 | 39,288 synthesized, 45,254 placed | 39,554 synthesized, 45,916 placed |
-| utilization | 62% at the start of the floorplan | 63.8% at the start, 67.7% routed | 63.9% at the start, 67.8% routed |
-| pin order held | the four wide interfaces on the west edge in the neighbor's order, the rest on the south edge | held: the frozen check against release 1.1's layout and the views check | held: the frozen check against release 1.2's layout and the views check |
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS; own checks 6 of 6; views 19 of 19 | SIGNOFF PASS; own checks 6 of 6; views 19 of 19 |
+| Target | Specification | 1,350 MHz grade (release 1.2) | 1,500 MHz grade (release 1.3) | Derivative, 8 lanes (release 1.4, run 25) |
+|---|---|---|---|---|
+| core clock | 741 ps / 666 ps | 741 ps | 666 ps | 741 ps |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 22 ps uncertainty | slack at least 0 | +12.9 ps (func), +5.30 ns (shift) | +10.6 ps (func), +5.31 ns (shift) | +34.2 ps (func), +5.30 ns (shift) |
+| hold at SS and FF, 10 ps uncertainty | slack at least 0 | +23.6 ps at SS, +8.2 ps at FF | +24.4 ps at SS, +5.3 ps at FF | +24.9 ps at SS, +8.3 ps at FF |
+| port budgets, both modes | win 300 / 270, tpl 370 / 333, desc 333 / 300, res 370 / 333 ps, ring 4 ns | met (sign-off slack and sdc checks) | met (sign-off slack and sdc checks) | met (sign-off slack and sdc checks) |
+| throughput, worst-case blocks | one every 128 cycles [256] | 128 cycles (testbench workload run) | 128 cycles (testbench workload run at 666 ps) | 256 cycles (testbench workload run) |
+| latency, descriptor to result | at most 148 cycles [276] | 144 cycles | 144 cycles | 272 cycles |
+| static IR drop per rail, SRAMs at 2.0 / 2.23 mW | at most 3% | 1.73% (12.1 mV) | 2.10% (14.7 mV) | 1.10% (7.7 mV) |
+| SLVT cells | at most 28% | 4.0% | 9.7% | 2.0% |
+| idle standard-cell power | at most 15% of full load | 1.8% (0.60 of 33.2 mW) | 2.1% (0.79 of 38.0 mW) | 3.0% (0.58 of 19.3 mW) |
+| partial load, one worst-case block in four slots | at most 40% of full load | 27.9% (9.3 of 33.2 mW) | 28.1% (10.7 of 38.0 mW) | 29.0% (5.6 of 19.3 mW) |
+| flops behind clock gates | at least 92% | 98.8% (11,431 of 11,574) | 98.8% (11,431 of 11,574) | 98.4% (8,618 of 8,761) |
+| size | 40,000 synthesized cells planned, at most 80,000 [28,000, at most 56,000] | 39,288 synthesized, 45,254 placed | 39,554 synthesized, 45,916 placed | 27,298 synthesized, 32,737 placed |
+| utilization | 62% at the start of the floorplan | 63.8% at the start, 67.7% routed | 63.9% at the start, 67.8% routed | 61.9% at the start, 65.2% routed |
+| pin order held | the four wide interfaces on the west edge in the neighbor's order, the rest on the south edge [the same, on its own outline] | held: the frozen check against release 1.1's layout and the views check | held: the frozen check against release 1.2's layout and the views check | held: the frozen check against release 1.2's layout and the views check |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS; own checks 6 of 6; views 19 of 19 | SIGNOFF PASS; own checks 6 of 6; views 19 of 19 | SIGNOFF PASS; own checks 6 of 6; views 20 of 20 |
 
 The 1,500 MHz grade's own goals, against release 1.2 (the first three are `[[goal]]` entries of `signoff/lopperon_spu_1500.toml`):
 
 | Figure | Release 1.2 | Goal | 1,500 MHz grade |
-|---|---|---|---|
+|---|---|---|---|---|
 | power_mw (sign-off workload, SRAMs included) | 52.769 | at most 61.7 | 58.788 |
 | cell_area_um2 (placed) | 7,740.0 | at most 8,520 | 7,758.1 |
 | placed standard cells | 45,254 | at most 49,800 | 45,916 |
 | starting utilization (floorplan check) | 63.8% | 62% within 2 points | 63.9% |
 | hold buffers, all classes (`make report-repair-g1500`) | 2,236 | at most 2,400 | 1,650 |
-| SLVT cells (`make checks-g1500`) | 4.0% | at most 28% | 9.7% |
+| SLVT cells (`make checks-g1500`) | 4.0% | at most 28% | 9.7% | 2.0% |
+
+The derivative's own goals, against release 1.2 (the first three are `[[goal]]` entries of `signoff/lopperon_spu_l8.toml`, from run 25):
+
+| Figure | Release 1.2 | Goal | Derivative |
+|---|---|---|---|
+| power_mw (sign-off workload, SRAMs included) | 52.769 | at most 42.2 (80%) | 42.089 |
+| cell_area_um2 (placed) | 7,740.0 | at most 5,805 (75%) | 5,601.2 |
+| die area | 36,279.7 um2 | the frozen outline, 34,292 um2 | 34,292.2 um2 |
+| hold buffers, all classes (`make report-repair-l8`) | 2,236 | at most 1,700 | 1,291 |
+| SLVT cells (`make checks-l8`) | 4.0% | at most 28% | 2.0% |
 
 Power, IR drop and every path through the SRAMs are estimates, because the fakeram7_64x256 views are typical only and carry no layout.
+
+## Release 1.4
+
+Release 1.4 adds the derivative at eight lanes, `lopperon_spu_l8`, a macro of its own for a decoder core that needs half the throughput at lower power: ECO 1's function with `LANES` = 8, the 1,350 MHz grade's clock, modes and port budgets, release 1.2's ports, protocol, west pin order and SRAMs, and an outline of its own.
+Releases 1.0 to 1.3 are unchanged and rebuild with their digests.
+
+![Layout of the derivative at eight lanes](runs/layout_l8.png)
+
+The derivative's layout from run 25, drawn by `scripts/layout_picture.py`: the lanes lie in sample order from the south end of the spine, with the SAD tree, costs and sorter south of them by the result pins.
+
+- The limits are locked in `signoff/lopperon_spu_l8.limits.toml`: the 1,350 MHz grade's with one worst-case block every 256 cycles, a latency of at most 276 cycles, 56,000 synthesized cells at most and a die under the 16-lane die. The specification's section Derivative at eight lanes gives the schedule, the read stage, the latency count, the size and the outline, and the interface document the throughput and latency.
+- The RTL is ECO 1's with `l8/rtl.patch`: the top is `lopperon_spu_l8` with `LANES` at 8, each window word serves two segments through a half select in the read stage, list 0 and the template are kept across both halves and list 1 is read again in every segment. With `LANES` at 16 it is proved equal to ECO 1's RTL (`make equiv-l8-16`). The bench is ECO 1's with `l8/tb.patch`, which takes every lane-dependent figure from `LANES` and adds the `lanes` run on `tests/cases/lanes.hex`.
+- The flow variant `l8` (`flow/l8/`, `make l8`) synthesizes the patched RTL and runs release 1.2's and the grade's steps in a core of 146.88 x 222.48 um: the lanes anchored in sample order through global placement, the port buffers kept first at their pins, the LVT tree with a slew aim of 70 ps, the stitch by leaf with hop buffers, hold repair with the HB cells, the timing ECO and threshold recovery at 44.8 ps, derived on its own layout ([runs/l8-1-trial-and-outline.rst](runs/l8-1-trial-and-outline.rst), [runs/l8-2-closure.rst](runs/l8-2-closure.rst)).
+- `signoff/lopperon_spu_l8.toml` signs it off with its limits, its goals and a frozen check of ports and pin order against release 1.2's final DEF, which the sign-off reads under the derivative's name (a copy whose design line alone differs, made by `make l8`). `make equiv-l8` proves the final database equal to the patched RTL.
+- The hand-off views (`make views-l8`, checked by `make check-views-l8`, 20 of 20 with the GDS's top cell, and every input's port buffer) carry the cell name `lopperon_spu_l8` in every view and file: GDS, LEF, Liberty at SS and FF, netlist, SPEF, an SDC for each mode, the pin order, the chain order and the power at three loads. The integration notes' section on the derivative says what the top changes.
+- The design review's section on the derivative lists the plan's three faults (L1 to L3), a reviewer's nine (L4 to L12) and the review of release 1.3 (R1.3-a, the lanes' order, and R1.3-b, the layout tool's optimism, traced to its own extraction).
+
+Open in release 1.4:
+
+- DRC coverage, as in release 1.0: the sign-off's drc group draws a fifth of the derivative's windows too, and the own check of undrawn windows (`make drc-undrawn`) was not run on the derivative's layout.
+- A value of `LANES` other than 8 or 16 elaborates without an error (design review, L9), and the bench does not compare the case records' beat count with its own segment count (L12).
+- The layout tool's extraction differs from the sign-off's net by net, both ways, so each layout's threshold is derived end by end; only one path of the grade was traced.
+- Release 1.2's flow copies its constraints with their own time, which is older than the stamp of ECO 1's sources that it depends on, so a later make that reaches one of its stages runs that flow again from its netlist; the release run calls it once. The derivative's copy takes the time of the copy.
 
 ## Release 1.3
 
@@ -83,7 +117,7 @@ Release 1.2 (commit 2d36e97) is a new layout of release 1.1's synthesized netlis
 Release 1.2's own targets, against release 1.1:
 
 | Figure | Release 1.1 | Target | Release 1.2 |
-|---|---|---|---|
+|---|---|---|---|---|
 | hold buffers, all classes (`make report-repair`) | 4,794 | at most 2,400 | 2,236 |
 | hold buffers on scan inputs | 3,019 | at most 700 | 75 |
 | placed standard cells (sign-off) | 48,499 | at most 46,300 | 45,254 |
@@ -163,7 +197,7 @@ Synthesis, place and route, simulation and the equivalence check use the tools n
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: regenerates the test cases, runs the testbench with coverage and mutants under the sign-off command, the flow through detailed routing, the early sign-off run and the floorplan check on the placed design, the layout checks on the routed design, and the equivalence check; then, for ECO 1, the patched copy's testbench with coverage and mutants, the crossing checks, the ECO stage on the routed database and its layout and frozen checks; then release 1.2's flow, its layout and frozen checks and the chain trace's test; then the 1,500 MHz grade's synthesis and flow, its layout checks, early run, floorplan check and equivalence |
+| `make ci` | the test command: regenerates the test cases, runs the testbench with coverage and mutants under the sign-off command, the flow through detailed routing, the early sign-off run and the floorplan check on the placed design, the layout checks on the routed design, and the equivalence check; then, for ECO 1, the patched copy's testbench with coverage and mutants, the crossing checks, the ECO stage on the routed database and its layout and frozen checks; then release 1.2's flow, its layout and frozen checks and the chain trace's test; then the 1,500 MHz grade's synthesis and flow, its layout checks, early run, floorplan check and equivalence; then the derivative's bench and mutants, synthesis and flow through detailed routing, layout checks, early run, floorplan check and both equivalence checks |
 | `make place`, `make route`, `make final`, `make eco` | the flow up to that stage, in `build/flow` |
 | `make eco1` | functional ECO 1 on the release's final database: patched copies of the RTL and testbench, their synthesis, the changed cones copied into the layout, repair, routing and a new GDS, in the flow variant `eco1` |
 | `make checks-eco1`, `check-crossings-eco1`, `views-eco1`, `check-views-eco1` | the own checks, the ring crossing checks, and the hand-off views and their check, on ECO 1's layout |
@@ -173,12 +207,15 @@ Synthesis, place and route, simulation and the equivalence check use the tools n
 | `make g1500` | the 1,500 MHz grade in the flow variant `g1500`: synthesis at 666 ps, placement, the tree, the stitch by leaf, hop and port buffers, repair, routing, the timing ECO and the threshold recovery, and the chains' shift check |
 | `make checks-g1500`, `views-g1500`, `check-views-g1500`, `layout-check-g1500`, `equiv-g1500` | the own checks at 666 ps, the hand-off views and their check with the port buffers, the layout and frozen checks, and the equivalence with ECO 1's RTL, on the grade's layout |
 | `make g1500-classes`, `report-ports-g1500`, `report-paths-g1500`, `report-repair-g1500`, `report-tree-g1500` | setup slack by path class at a stage of the grade, the slack of each west interface at either grade's budgets, and the records of the grade's final layout |
+| `make l8` | the derivative at eight lanes in the flow variant `l8`: patched sources, synthesis, placement with the lanes anchored in order, the tree, the stitch by leaf, hop and port buffers, repair, routing, the timing ECO and the threshold recovery, and the chains' shift check |
+| `make bench-l8`, `checks-l8`, `views-l8`, `check-views-l8`, `layout-check-l8`, `early-l8`, `floorplan-check-l8`, `equiv-l8`, `equiv-l8-16` | the derivative's bench with mutants, own checks, hand-off views and their check, layout and frozen checks, early run, floorplan check with the lanes' order, and the equivalence of its layout with the patched RTL and of the patched RTL at sixteen lanes with ECO 1's |
+| `make l8-classes`, `report-repair-l8`, `report-tree-l8`, `report-paths-l8`, `trace-g1500` | setup slack by class at a stage of the derivative, its records, and the trace of one SRAM write path of the grade in both timers |
 | `make test-chain-order` | bad copies of a final netlist that the chain trace must refuse |
 | `make report-leakage`, `layout-picture` | leakage and power by threshold and cell class; the small picture of a final layout |
 | `make views` | the hand-off views from the final layout: GDS, LEF, Liberty at SS and FF (each written in a session of its own), netlist, SPEF, an SDC for each mode, the pin order and the power report, in `build/views` |
 | `make check-views` | checks the views against the layout, the netlist, the pin order and flat timing |
 | `make checks` | the project's own checks on the final netlist: scan shift, unknown outputs after reset, SLVT share, clock gating share, power at idle, partial and full load, utilization, skew and insertion delay |
-| `make signoff` | rebuilds the macro from a clean checkout to GDS, through ECO 1, release 1.2's layout and the 1,500 MHz grade's, runs the whole sign-off and the own checks of all four configurations, and writes and checks the views of release 1.2 and of the grade; `make signoff SIGNOFF_FLAGS=--release` is the release run |
+| `make signoff` | rebuilds the macro from a clean checkout to GDS, through ECO 1, release 1.2's layout, the 1,500 MHz grade's and the derivative's, runs the whole sign-off and the own checks of all five configurations, and writes and checks the views of release 1.2, the grade and the derivative; `make signoff SIGNOFF_FLAGS=--release` is the release run |
 | `make report-paths`, `report-repair`, `report-tree`, `report-scan-enable` | records of the final layout in `build/reports`: worst paths by class, repair cells by class and scan hops, the clock tree's levels and insertion, and `scan_en` against the clock |
 | `make drc-seeds`, `drc-windows`, `drc-undrawn` | further draws of the sign-off's drc group, the tally of the windows drawn, and the own check of the windows that no draw reached |
 
