@@ -220,8 +220,13 @@ ci: cases bench early floorplan-check layout-check bench-eco1 check-crossings-ec
 		CHECK_CHAINS=$(R12_RESULTS)/scan_chains.txt CHECK_DIR=$(R12_DIR)/checks
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(RESULTS_DIR)/6_final.odb
 	$(MAKE) --no-print-directory equiv-r12
-	$(MAKE) --no-print-directory ci-g1500
-	$(MAKE) --no-print-directory ci-l8
+	@echo "ci: the 1,500 MHz grade and the derivative side by side, the grade's log in build/ci-g1500.log"
+	@$(MAKE) --no-print-directory ci-g1500 > build/ci-g1500.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory ci-l8; derivative=$$?; \
+	wait $$grade; status=$$?; \
+	cat build/ci-g1500.log; \
+	echo "ci: grade exit $$status, derivative exit $$derivative"; \
+	test $$status -eq 0 -a $$derivative -eq 0
 
 # The 1,500 MHz grade in CI: synthesis and the flow through detailed routing,
 # the timing ECO and threshold recovery, judged as the frozen flow is, then
