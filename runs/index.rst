@@ -34,6 +34,7 @@ Run  Commit   Stage      WNS    TNS     Hold   Overflow  DRC  Area  Cells   Reco
 23   330a58c  L8         +21.5  0       +7.9   0         0    5654  33,408  l8-2-closure
 24   b8f11a4  L8         +34.2  0       +8.3   n/a       n/a  5601  32,737  l8-2-closure
 25   80c2c86  L8         +34.2  0       +8.3   0         0    5601  32,737  l8-2-closure
+26   d45de80  L8         +34.2  0       +8.3   0         0    5601  32,737  release-1.4-whole-run
 ===  =======  =========  =====  ======  =====  ========  ===  ====  ======  ========================
 
 The overflow of run 1 comes from a trial global route after placement; runs 2 and 3 were not routed.
@@ -51,3 +52,4 @@ Run 18 lays out release 1.2's netlist with the grade's flow, and run 19 ran on t
 Run 22 is release 1.3's release run, with the figures of the grade's configuration; releases 1.0, 1.1 and 1.2 gave the figures of runs 9, 12 and 15 in it, with the same layouts.
 ``runs/signoff.csv`` holds run 15's figures for the three configurations of the 1,350 MHz grade and run 21's for the 1,500 MHz grade, which equal run 22's.
 Runs 23 to 25 are the derivative at eight lanes, at 741 ps: run 23 its first whole sign-off run (failed on the frozen check's start, the power goal and the record), run 24 the sign-off's power, clocks, slack and electrical groups on the trial variant ``l8b`` with the tree's slew aim and threshold given on the command line, and run 25 the whole sign-off run that passed and wrote the derivative's rows of ``runs/signoff.csv``; the trial synthesis, outline and placement trials before them are in ``l8-1-trial-and-outline``, and the trace of the layout tool's optimism on the grade's layout in ``l8-2-closure``.
+Run 26 is release 1.4's release run, with the figures of the derivative's configuration; releases 1.0 to 1.3 gave the figures of runs 9, 12, 15 and 22 in it, with the same layouts, and the derivative's equal run 25's.

@@ -72,6 +72,9 @@ The derivative's layout from run 25, drawn by `scripts/layout_picture.py`: the l
 - The hand-off views (`make views-l8`, checked by `make check-views-l8`, 20 of 20 with the GDS's top cell, and every input's port buffer) carry the cell name `lopperon_spu_l8` in every view and file: GDS, LEF, Liberty at SS and FF, netlist, SPEF, an SDC for each mode, the pin order, the chain order and the power at three loads. The integration notes' section on the derivative says what the top changes.
 - The design review's section on the derivative lists the plan's three faults (L1 to L3), a reviewer's nine (L4 to L12) and the review of release 1.3 (R1.3-a, the lanes' order, and R1.3-b, the layout tool's optimism, traced to its own extraction).
 
+Release 1.4 is commit **d45de80**. Its release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone with an empty build folder and an empty HOME, gave **SIGNOFF PASS** for all five configurations (releases 1.0, 1.1 and 1.2, the 1,500 MHz grade and the derivative) in 86 minutes, with the own checks of each layout, the crossing checks and the views checks of release 1.2, the grade and the derivative passed, releases 1.0 to 1.3 rebuilt with their DEF and date-free GDS digests, and the derivative's layout equal to that of run 25 ([runs/release-1.4-whole-run.rst](runs/release-1.4-whole-run.rst), run 26).
+The commits after it add the release's records and documents, and run the grade's and the derivative's CI steps side by side.
+
 Open in release 1.4:
 
 - DRC coverage, as in release 1.0: the sign-off's drc group draws a fifth of the derivative's windows too, and the own check of undrawn windows (`make drc-undrawn`) was not run on the derivative's layout.
