@@ -75,6 +75,8 @@ The derivative's layout from run 25, drawn by `scripts/layout_picture.py`: the l
 Release 1.4 is commit **d45de80**. Its release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone with an empty build folder and an empty HOME, gave **SIGNOFF PASS** for all five configurations (releases 1.0, 1.1 and 1.2, the 1,500 MHz grade and the derivative) in 86 minutes, with the own checks of each layout, the crossing checks and the views checks of release 1.2, the grade and the derivative passed, releases 1.0 to 1.3 rebuilt with their DEF and date-free GDS digests, and the derivative's layout equal to that of run 25 ([runs/release-1.4-whole-run.rst](runs/release-1.4-whole-run.rst), run 26).
 The commits after it add the release's records and documents, and run the grade's and the derivative's CI steps side by side.
 
+CI runs, besides the steps of releases 1.0 to 1.3, the derivative's lock, design, bench and mutants, its synthesis and its flow through detailed routing, judged by the sign-off's placement, macros, grid, routing and slack groups as the frozen flow is, then the early run on its placement, its floorplan check with the lanes' order, and both equivalence checks (its routed layout against the patched RTL, and the patched RTL at sixteen lanes against ECO 1's); the grade's steps and the derivative's run side by side. `make ci` passed on a fresh clone of commit 3c84f4f with an empty HOME in 28.3 minutes.
+
 Open in release 1.4:
 
 - DRC coverage, as in release 1.0: the sign-off's drc group draws a fifth of the derivative's windows too, and the own check of undrawn windows (`make drc-undrawn`) was not run on the derivative's layout.
