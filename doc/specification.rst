@@ -293,6 +293,139 @@ The next width down, 142.56 um, would start at 65.7%, outside the band.
 The outline is fixed with the derivative's RTL, and the floorplan script takes the core width as its only figure.
 The columns keep their 187.2 um and the template banks their places at the north end, so the spine between the columns is 64.2 um wide and the eight lanes stand in it from 34.6 to 129.6 um, in sample order from the south, with the SAD tree, costs and sorter south of them.
 
+Spare cells
+-----------
+
+Release 1.5 is release 1.2's routed layout of the 1,350 MHz grade with groups of spare cells added to its rows, so that a later functional fix can be made in the metal layers alone while the wafers wait before metal.
+No cell of release 1.2 moves.
+Filler and decap cells are removed where a spare goes, and the rows are filled again.
+
+Mix
+~~~
+
+A functional fix is expected in the control logic, so the mix follows it.
+The control logic is every instance under ``u_hypothesis``, ``u_sorter`` (sorter and selector), ``u_cost`` and ``u_ring``, and the top level's control registers ``core_reset_q``, ``desc_load``, ``desc_ready``, ``err_*``, ``tpl_port_valid``, ``tpl_read_ptr``, ``tpl_ready``, ``tpl_write_ptr``, ``win_port_valid``, ``win_read_ptr``, ``win_ready`` and ``win_write_ptr``.
+The staging registers of the data buses are not control logic.
+The table gives the counts of ``scripts/spare_mix.py`` on ECO 1's synthesized netlist, 4,565 control cells in all.
+
+==========  =============  ===============  ==============================================================
+Kind        Control cells  Spare            Reason
+==========  =============  ===============  ==============================================================
+inverter    990 (21.7%)    INVx1            the commonest combinational kind; a fix that needs two takes
+                                            the second from the next group
+buffer      0              BUFx2            none before layout, but a fix that moves loads or reaches a
+                                            far pin needs one, and BUFx2 is the smallest that is not xp
+NAND2       86 (1.9%)      NAND2x1          few, but any missing term can be built from it
+NOR2        75 (1.6%)      NOR2x1           as NAND2, and it gives the ``b & !s`` half of a multiplexer
+AND-OR      816 (17.9%)    AO21x1           adds a term to a condition, and stands in for AND2 (B low)
+                                            or OR2 (A1 and A2 on one net)
+OR-AND      528 (11.6%)    OA21x2           the dual of AO21, with no OA21 at x1 apart from xp cells
+XOR         69 (1.5%)      XOR2x1           few, but a wrong polarity or compare is a likely fix
+tie         none           TIELOx1          holds the group's inputs low and gives a fix a constant 0
+flop        1,412 (30.9%)  SDFHx1           a third of the control cells, for a fix that adds state,
+                                            and the design's scan flop
+clock gate  48 (1.1%)      ICGx1            for a new register or a changed enable of a gated group
+other       541 (11.9%)    none             full adders, AND2, OR2 and wider gates, which AO21 or two
+                                            spares stand in for
+==========  =============  ===============  ==============================================================
+
+Every group holds the combinational spares and the tie cell, and about every other group, a sequential group, also holds the flop and the clock gate.
+The library has no two-input multiplexer, so a fix builds ``a s + b !s`` from a group's AO21x1, with its B input on a NOR2x1 of ``!b`` and ``s``.
+The spares are x1, or x2 where the library has no x1 cell that is not xp, because x1 is the control logic's drive in ECO 1's synthesized netlist and the distance bound below is set for it.
+
+Names and connections
+~~~~~~~~~~~~~~~~~~~~~
+
+Groups are numbered from 01, and group ``NN`` holds ``spare_gNN_inv``, ``spare_gNN_buf``, ``spare_gNN_nand2``, ``spare_gNN_nor2``, ``spare_gNN_ao21``, ``spare_gNN_oa21``, ``spare_gNN_xor2`` and ``spare_gNN_tielo``, and in a sequential group also ``spare_gNN_flop`` and ``spare_gNN_icg``.
+Every script finds the spares by the pattern ``spare_*``.
+
+Every input pin of a group, the flop's CLK, D, SE and SI and the clock gate's CLK, ENA and SE included, is on the group's net ``spare_gNN_low``, which its TIELOx1 drives, and every output is open.
+Every spare is FIXED.
+The combinational spares and the tie cell are also dont_touch, so that repair neither removes nor resizes them.
+The flops and clock gates are not, because the clock tree builder stops on a dont_touch flop.
+No spare is in a scan chain, so the nine chains and their order are release 1.2's.
+
+Distance bound
+~~~~~~~~~~~~~~
+
+The bound is set by what an x1 spare adds to a path when it drives wire at SS.
+The drive resistance of a cell is the slope of its SS RVT delay table against load, from 2.88 to 11.52 fF at a 20 ps input transition, on its slower edge, which is the rising output for every cell below.
+The platform's signal wire has 32.3 ohm and 0.173 fF per um.
+The wire's own delay, ``r L (c L / 2 + C_in)``, adds 0.05 ps per um at 12 um into one x1 input of 0.6 fF.
+
+=========  ================  ====================
+Cell       Drive resistance  Delay per um of wire
+=========  ================  ====================
+INVx1      6.39 kohm         1.16 ps
+NAND2x1    6.43 kohm         1.17 ps
+NOR2x1     6.36 kohm         1.16 ps
+AO21x1     6.42 kohm         1.17 ps
+XOR2x1     6.39 kohm         1.16 ps
+BUFx2      3.28 kohm         0.62 ps
+OA21x2     3.37 kohm         0.64 ps
+INVxp33    19.11 kohm        3.37 ps
+=========  ================  ====================
+
+A fix that swaps a control cell for a spare of the same function takes the cell's input nets to the spare and the spare's output to the cell's loads.
+With the spare ``d`` away, each of the two legs can grow by up to ``d``, so the path gains up to 2 x 1.17 = 2.34 ps per um of distance, plus the spare's own delay against the cell it replaces.
+That difference is zero for an RVT cell of the same kind and drive.
+In a path with 30 ps of slack at SS the spare can then be 30 / 2.34 = 12.8 um away, and the bound is 12 um Manhattan, which keeps 2 ps for the difference.
+An RVT spare in place of an LVT cell is 4 to 6 ps slower (INVx1, NAND2x1 and NOR2x1 at 2 fF), which brings the reach down to about 10 to 11 um, but 4,214 of the 4,562 control cells in release 1.2's layout are RVT.
+
+A fix that adds a gate in series cuts a net and routes it through the spare.
+It costs the same two legs, 28 ps at 12 um, and the gate's own delay.
+With the input transition of about 50 ps that 12 um of wire from an x1 driver gives, and one x1 input as its load, that delay at SS is 27 ps for NOR2x1, 31 ps for NAND2x1, 44 ps for AO21x1 and 48 ps for XOR2x1.
+Such a fix therefore needs about 70 ps of slack (28 + 44 ps for an AO21x1) within the bound.
+
+In release 1.2's layout 447 of the control logic's 987 inverters are INVxp33, and most of its NAND2 and NOR2 cells are xp67.
+A bound set for the xp33 drive, 3.37 ps per um on both legs and about 29 ps of gate delay into a single x1 input (NAND2xp33 at 0.72 fF, against 20 ps for NAND2x1), would be 30 / 6.74 = 4.5 um.
+Counted as below at a pitch of 3.5 um, the bound less 1 um for the snap, that is about 200 groups and 80 sequential groups, some 1,950 cells or 4.3% of release 1.2's 45,254 placed cells, and 198 um2 or 0.57 points of utilization, against 0.17 points left in the band.
+The spares are therefore x1, and the bound is set for them.
+
+Two effects are left out of the bound.
+The added wire also slows the edge at the next cell's input, so from the same tables an INVx1 into a NAND2x1 over 12 um is 20 ps slower than with no wire, 1.7 ps per um rather than 1.16.
+Where the cell ahead of the swapped one is INVxp33, its leg costs 3.37 ps per um.
+A path with 30 ps of slack then reaches about 9 um or 6.6 um.
+The bound is therefore a rule for placing the groups, not a timing guarantee, and every fix must meet the sign-off timing before it is taken.
+
+Groups, count and area
+~~~~~~~~~~~~~~~~~~~~~~
+
+The control logic sits in the west and south-west of the core, all but a few of its cells between about 4 and 89 um in x and 22 and 142 um in y.
+The core is cut into squares of 12 um, and each square that holds control cells gets a group at the middle of the bounding box of its control cells, snapped to the nearest free filler run.
+Before the snap no control cell is more than 12 um from its group's point, since the bounding box of a square's cells is at most 12 um on a side.
+The free runs lie close enough that the snap stays within the bound in release 1.2's layout, and the floorplan check measures the distances reached.
+
+A fix that adds a register starts and ends paths of its own rather than lengthening one, so the flops and clock gates stand at twice the pitch.
+In each 24 um square that holds control cells, a flop and a clock gate are placed at the middle of those cells and join the control group nearest that point, whose tie net they share, with a bound of 24 um.
+
+The lanes (instances under ``gen_lane``) hold the interpolation and the SAD tree, where a functional fix is less likely, so they are covered at a coarser pitch.
+Each 40 um square that holds lane cells and no control group gets a lane group, and each 80 um square with a lane group gets a flop and a clock gate at the middle of its lane cells.
+Their distances are held to 40 um for the combinational spares and 80 um for the sequential ones.
+
+A group's seven combinational cells and its tie cell take 2.592 um of row (0.700 um2), and a flop and clock gate 2.322 um more (0.627 um2), at a row height of 0.27 um.
+Release 1.2 starts at 63.83% (6,396 um2 of synthesized cells, 139 um2 of taps and 15,561 um2 of SRAMs over the 34,619 um2 core), so the spares have 59.4 um2, 0.17 points, below 64.0%, the top of the band.
+A first count at 11 um for the control logic and 36 um for the lanes, with two inverters in each group, gave 69 groups and 31 sequential pairs in 70.7 um2, over that room, so the pitch went to 12 um, the lanes to 40 um and the second inverter was dropped.
+In release 1.2's final layout that gives these counts.
+
+==============================  ======  =====  =======
+Groups                          Count   Cells  Area
+==============================  ======  =====  =======
+control groups                  44      8      30.8
+lane groups                     6       8      4.2
+flop and clock gate pairs       23      2      14.4
+total                           50      446    49.4
+==============================  ======  =====  =======
+
+The areas are in um2.
+Where the bound and the area budget cannot both be met, the area budget holds, and the record gives the distances reached.
+The distances reached and the utilization with the spares are in the release 1.5 record in ``runs/``.
+
+The own checks count the spares as they count every cell.
+The share of flops behind a clock gate counts the 23 spare flops as ungated flops among 11,597, which lowers it by about 0.2 points.
+The SLVT share counts the spares as cells, all of them RVT.
+The scan check shifts through every chain as before, and no spare is in one.
+
 Known limitations
 -----------------
 
