@@ -248,6 +248,9 @@ include flow/r12/r12.mk
 include flow/g1500/g1500.mk
 include flow/l8/l8.mk
 
+# Release 1.5: spare groups on release 1.2's layout
+include flow/spare/spare.mk
+
 SIGNOFF_ECO1_RUN = signoff run signoff/lopperon_spu_eco1.toml
 ECO1_CHECK_VARS = CHECK_DIR=$(ECO1_DIR)/checks CHECK_NETLIST=$(ECO1_RESULTS)/6_final.v \
 	CHECK_DEF=$(ECO1_RESULTS)/6_final.def CHECK_SDC=$(ECO1_RESULTS)/6_final.sdc \

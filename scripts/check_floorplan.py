@@ -32,6 +32,23 @@ SOUTH_PREFIXES = ("ring_", "scan_")
 SOUTH_PORTS = {"core_clk", "ring_clk", "core_rst_n", "ring_rst_n"}
 MIRRORED = {"FN", "FS", "FE", "FW"}
 
+# Spare cells by name suffix, from the flow settings' SPARE_MIX, SPARE_SEQUENTIAL and SPARE_TIE
+SPARE_CELLS = {}
+SEQUENTIAL_SPARES = ()
+SPARE_KINDS = {}
+SPARE_NAME = re.compile(r"spare_g(\d{2})_([a-z0-9]+)")
+# Control logic by instance name, with the DEF's bracket escapes removed
+CONTROL_PATTERNS = (
+    r"(u_hypothesis|u_sorter|u_cost|u_ring)[./]",
+    r"(core_reset_q|desc_load|desc_ready|err_\w+|tpl_port_valid|tpl_read_ptr|tpl_ready|tpl_write_ptr"
+    r"|win_port_valid|win_read_ptr|win_ready|win_write_ptr)(\$|\[|$)",
+)
+LANE_PATTERN = r"gen_lane\["
+CONTROL_RADIUS_UM = 12.0
+CONTROL_BOUNDS_UM = (12.0, 24.0)
+LANE_BOUNDS_UM = (40.0, 80.0)
+SPARE_UTILIZATION_GOAL = 64.0
+
 
 class CheckError(Exception):
     """An input that is missing or cannot be read"""
@@ -172,6 +189,7 @@ def read_def(path):
             "x": int(place.group(2)) / scale if place else None,
             "y": int(place.group(3)) / scale if place else None,
             "orientation": place.group(4) if place else None,
+            "status": place.group(1) if place else None,
             "source": source.group(1) if source else "NETLIST",
         }
 
@@ -213,7 +231,7 @@ def core_box(rows, site_height):
 
 # Outline and utilization
 
-def check_outline(design, macros, core, synth_netlist):
+def check_outline(design, macros, core, synth_netlist, spares=None):
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
     ratio = height / width
@@ -231,7 +249,7 @@ def check_outline(design, macros, core, synth_netlist):
         area = master["width"] * master["height"]
         if component["master"] == MACRO:
             blocks += area
-        elif component["source"] == "DIST":
+        elif component["source"] == "DIST" and name not in (spares or ()):
             taps += area
         else:
             cells += area
@@ -239,22 +257,37 @@ def check_outline(design, macros, core, synth_netlist):
     print(f"info placed utilization: {placed:.1f}% of the core: cells {cells:.0f}, taps {taps:.0f}, "
           f"macros {blocks:.0f} um2")
 
-    synthesized = synthesized_area(synth_netlist, macros)
-    utilization = 100 * (synthesized + taps + blocks) / core_area
+    # Count the spares at the start, and leave out any that the netlist already holds
+    synthesized = synthesized_area(synth_netlist, macros, skip_spares=spares is not None)
+    spare_area = 0.0
+    spare_text = ""
+    if spares is not None:
+        spare_area = sum(macros[spares[name]["master"]]["width"] * macros[spares[name]["master"]]["height"]
+                         for name in spares)
+        spare_text = f", spares {spare_area:.1f}"
+    utilization = 100 * (synthesized + spare_area + taps + blocks) / core_area
     report("utilization",
            f"{utilization:.1f}% of the core ({core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um) at the start: "
-           f"synthesized cells {synthesized:.0f}, taps {taps:.0f}, macros {blocks:.0f} um2 "
+           f"synthesized cells {synthesized:.0f}{spare_text}, taps {taps:.0f}, macros {blocks:.0f} um2 "
            f"(plan {UTILIZATION:.0f}% +/- {UTILIZATION_BAND:.0f})",
            abs(utilization - UTILIZATION) <= UTILIZATION_BAND)
+    if spares is not None:
+        without = 100 * (synthesized + taps + blocks) / core_area
+        room = (SPARE_UTILIZATION_GOAL - without) * core_area / 100
+        report("spare utilization", f"{utilization:.2f}% at the start with the spares, {without:.2f}% without, "
+               f"{utilization - without:.3f} points for {spare_area:.1f} um2 of {room:.1f} um2 below the goal "
+               f"({SPARE_UTILIZATION_GOAL:.1f}% at most)", utilization <= SPARE_UTILIZATION_GOAL)
 
 
-def synthesized_area(path, macros):
+def synthesized_area(path, macros, skip_spares=False):
     """Standard-cell area of the synthesized netlist, macros left out."""
     text = read_text(path, "synthesized netlist")
     area = 0.0
     count = 0
-    for cell in re.findall(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+\\?\S+\s*\(", text, re.M):
+    for cell, instance in re.findall(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+\\?(\S+)\s*\(", text, re.M):
         if cell in ("module", MACRO):
+            continue
+        if skip_spares and SPARE_NAME.fullmatch(instance):
             continue
         master = macros.get(cell)
         if master is None:
@@ -469,8 +502,10 @@ def reaches(design, net_of, start_net, target):
     return False
 
 
-def check_chains(design, macros, path):
-    stitched = any(pin == "SI" for connections in design["nets"].values() for _, pin in connections)
+def check_chains(design, macros, path, spares=()):
+    spares = set(spares)
+    stitched = any(pin == "SI" and owner not in spares
+                   for connections in design["nets"].values() for owner, pin in connections)
     if not Path(path).exists():
         if stitched:
             raise CheckError(f"the layout has stitched chains but no chain list {path}")
@@ -479,7 +514,7 @@ def check_chains(design, macros, path):
 
     chains = read_chains(path)
     flops = {name for name, component in design["components"].items()
-             if re.match(r"(SDF|DFF|DHL|DLL)", component["master"])}
+             if re.match(r"(SDF|DFF|DHL|DLL)", component["master"]) and name not in spares}
     plain_flops = sorted(name for name in flops if not design["components"][name]["master"].startswith("SDF"))
     report("scan flops", f"{len(flops) - len(plain_flops)} of {len(flops)} flops are scan flops {plain_flops[:3]}",
            not plain_flops)
@@ -518,6 +553,9 @@ def check_chains(design, macros, path):
     left_out = sorted(flops - set(listed))
     report("chain cover", f"{len(set(listed))} of {len(flops)} flops in a chain, {twice} listed twice, "
            f"{len(left_out)} left out {left_out[:3]}", not twice and not left_out)
+    if spares:
+        chained = sorted(spares & set(listed))
+        report("spare scan", f"{len(chained)} spares in the chain list {chained[:3]}", not chained)
 
 
 # Lanes
@@ -556,6 +594,240 @@ def check_lane_order(design, macros, judge, expected):
            whole and not against and direction != 0)
 
 
+# Spares
+
+def read_spare_mix(settings):
+    """Take the spare mix from the flow settings, where the layout stage takes it"""
+    global SEQUENTIAL_SPARES
+    for name in ("SPARE_MIX", "SPARE_SEQUENTIAL", "SPARE_TIE"):
+        if name not in settings:
+            raise CheckError(f"the flow settings have no {name}")
+    pairs = [item.split(":") for item in (settings["SPARE_MIX"] + " " + settings["SPARE_SEQUENTIAL"]).split()]
+    if any(len(pair) != 2 for pair in pairs):
+        raise CheckError("an entry of SPARE_MIX or SPARE_SEQUENTIAL is not SUFFIX:CELL")
+    SPARE_CELLS.clear()
+    SPARE_CELLS.update({suffix: cell for suffix, cell in pairs})
+    SPARE_CELLS["tielo"] = settings["SPARE_TIE"]
+    SEQUENTIAL_SPARES = tuple(item.split(":")[0] for item in settings["SPARE_SEQUENTIAL"].split())
+    SPARE_KINDS.clear()
+    for suffix, cell in pairs:
+        SPARE_KINDS.setdefault(re.sub(r"\d+$", "", suffix), []).append(suffix)
+    print(f"check: spare mix {' '.join(f'{suffix}:{cell}' for suffix, cell in SPARE_CELLS.items())}")
+
+
+def spare_instances(components):
+    return {name: component for name, component in components.items() if name.startswith("spare_")}
+
+
+def expected_spares(spares):
+    """Cell of every spare that the groups found must hold"""
+    groups = {}
+    odd = []
+    for name in spares:
+        match = SPARE_NAME.fullmatch(name)
+        if not match or match.group(2) not in SPARE_CELLS:
+            odd.append(name)
+            continue
+        groups.setdefault(match.group(1), set()).add(match.group(2))
+    expected = {}
+    for group, kinds in groups.items():
+        members = [kind for kind in SPARE_CELLS if kind not in SEQUENTIAL_SPARES]
+        if kinds & set(SEQUENTIAL_SPARES):
+            members += SEQUENTIAL_SPARES
+        for kind in members:
+            expected[f"spare_g{group}_{kind}"] = SPARE_CELLS[kind]
+    numbers = {int(group) for group in groups}
+    gaps = sorted(set(range(1, max(numbers, default=0) + 1)) - numbers)
+    report("spare names", f"{len(spares)} spare instances in {len(groups)} groups, {len(odd)} off the naming "
+           f"{sorted(odd)[:3]}, group numbers missing {gaps[:5]}", bool(groups) and not odd and not gaps)
+    return expected
+
+
+def check_spare_cells(design, macros, expected, connected=()):
+    """Presence, cell, status and tie connections of the spares"""
+    components = design["components"]
+    missing = sorted(name for name in expected if name not in components)
+    wrong = sorted(f"{name} {components[name]['master']}" for name in expected
+                   if name in components and components[name]["master"] != expected[name])
+    extra = sorted(name for name in components if name.startswith("spare_") and name not in expected)
+    report("spare cells", f"{len(expected) - len(missing)} of {len(expected)} present, {len(missing)} missing "
+           f"{missing[:3]}, {len(wrong)} of another cell {wrong[:3]}, {len(extra)} not expected {extra[:3]}",
+           bool(expected) and not missing and not wrong and not extra)
+    present = sorted(name for name in expected if name in components)
+    loose = [f"{name} {components[name]['status']}" for name in present if components[name]["status"] != "FIXED"]
+    report("spare status", f"{len(present) - len(loose)} of {len(present)} FIXED, others {loose[:3]}", not loose)
+
+    connected = set(connected)
+    if connected:
+        print(f"info {len(connected)} spares connected on purpose, checked for presence and place only: "
+              f"{' '.join(sorted(connected)[:6])}{' ...' if len(connected) > 6 else ''}")
+    nets_of = {}
+    for net, pins in design["nets"].items():
+        for owner, pin in pins:
+            if owner.startswith("spare_"):
+                nets_of.setdefault((owner, pin), []).append(net)
+
+    # Hold every pin to its group's tie net
+    inputs = outputs = 0
+    bad_inputs, bad_outputs, bad_ties = [], [], []
+    for name in present:
+        match = SPARE_NAME.fullmatch(name)
+        if name in connected or not match:
+            continue
+        tie_net = f"spare_g{match.group(1)}_low"
+        master = components[name]["master"]
+        if master not in macros:
+            raise CheckError(f"no LEF for {master} of {name}")
+        lef_pins = macros[master]["pins"]
+        for pin, (direction, _) in sorted(lef_pins.items()):
+            nets = nets_of.get((name, pin), [])
+            if direction == "INPUT":
+                inputs += 1
+                if nets != [tie_net]:
+                    bad_inputs.append(f"{name}/{pin} on {' '.join(nets) or 'nothing'}")
+            elif direction == "OUTPUT" and match.group(2) == "tielo":
+                if nets != [tie_net]:
+                    bad_ties.append(f"{name}/{pin} drives {' '.join(nets) or 'nothing'}")
+            elif direction == "OUTPUT":
+                outputs += 1
+                if nets:
+                    bad_outputs.append(f"{name}/{pin} on {' '.join(nets)}")
+        for owner, pin in nets_of:
+            if owner == name and lef_pins.get(pin, ("",))[0] not in ("INPUT", "OUTPUT"):
+                bad_ties.append(f"{name}/{pin} on {' '.join(nets_of[(owner, pin)])}")
+    report("spare inputs", f"{inputs - len(bad_inputs)} of {inputs} input pins on their group's tie net, "
+           f"{len(bad_inputs)} not {bad_inputs[:3]}", not bad_inputs)
+    report("spare outputs", f"{outputs - len(bad_outputs)} of {outputs} outputs open, {len(bad_outputs)} in a net "
+           f"{bad_outputs[:3]}", not bad_outputs)
+
+    # Allow on each tie net only its tie cell's output and its group's inputs
+    groups = sorted({SPARE_NAME.fullmatch(name).group(1) for name in expected if SPARE_NAME.fullmatch(name)})
+    for group in groups:
+        tie_net = f"spare_g{group}_low"
+        tie = f"spare_g{group}_tielo"
+        if tie in connected:
+            continue
+        if tie_net not in design["nets"]:
+            bad_ties.append(f"no net {tie_net}")
+            continue
+        for owner, pin in design["nets"][tie_net]:
+            member = SPARE_NAME.fullmatch(owner)
+            direction = ""
+            if owner in components and components[owner]["master"] in macros:
+                direction = macros[components[owner]["master"]]["pins"].get(pin, ("",))[0]
+            allowed = owner in connected or member is not None and member.group(1) == group and (
+                direction == "INPUT" or (owner == tie and direction == "OUTPUT"))
+            if not allowed:
+                bad_ties.append(f"{owner}/{pin} on {tie_net}")
+    report("spare tie nets", f"{len(groups)} tie nets, each to hold its tie cell's output and its group's inputs "
+           f"only, {len(bad_ties)} exceptions {bad_ties[:3]}", not bad_ties)
+
+
+def cell_centre(component, macros):
+    lef = macros[component["master"]]
+    width, height = lef["width"], lef["height"]
+    if component["orientation"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return component["x"] + width / 2, component["y"] + height / 2
+
+
+class Nearest:
+    """Nearest of a set of points by Manhattan distance, through square buckets"""
+
+    def __init__(self, points, bucket):
+        self.bucket = bucket
+        self.grid = {}
+        for name, (x, y) in points:
+            self.grid.setdefault((int(x // bucket), int(y // bucket)), []).append((x, y, name))
+        keys = list(self.grid) or [(0, 0)]
+        self.box = (min(k[0] for k in keys), min(k[1] for k in keys), max(k[0] for k in keys), max(k[1] for k in keys))
+
+    def find(self, x, y):
+        if not self.grid:
+            return float("inf"), None
+        column, row = int(x // self.bucket), int(y // self.bucket)
+        last = max(column - self.box[0], self.box[2] - column, row - self.box[1], self.box[3] - row)
+        best, nearest = float("inf"), None
+        for ring in range(last + 1):
+            for i in range(column - ring, column + ring + 1):
+                rows = range(row - ring, row + ring + 1) if abs(i - column) == ring else (row - ring, row + ring)
+                for j in rows:
+                    for px, py, name in self.grid.get((i, j), ()):
+                        distance = abs(px - x) + abs(py - y)
+                        if distance < best:
+                            best, nearest = distance, name
+            # Every point beyond this ring is more than ring buckets away
+            if best <= ring * self.bucket:
+                break
+        return best, nearest
+
+
+def check_spare_reach(design, macros, spares, control_patterns, control_radius, bounds):
+    components = design["components"]
+    patterns = [re.compile(pattern) for pattern in control_patterns]
+    lane = re.compile(LANE_PATTERN)
+    cells = {"control": [], "lane": []}
+    for name, component in components.items():
+        if not component["placed"] or name in spares:
+            continue
+        if any(pattern.match(name) for pattern in patterns):
+            cells["control"].append((name, cell_centre(component, macros)))
+        elif lane.match(name):
+            cells["lane"].append((name, cell_centre(component, macros)))
+    for region, found in cells.items():
+        if not found:
+            raise CheckError(f"no placed {region} cell matches the {region} patterns")
+    print(f"info spare reach: {len(cells['control'])} control cells, {len(cells['lane'])} lane cells")
+
+    # Take a group's region from the control cells near its middle
+    groups = {}
+    for name, component in spares.items():
+        match = SPARE_NAME.fullmatch(name)
+        if match and component["placed"]:
+            groups.setdefault(match.group(1), []).append(name)
+    near_control = Nearest(cells["control"], control_radius)
+    counts = {}
+    for group in sorted(groups):
+        centres = [cell_centre(components[name], macros) for name in groups[group]]
+        x = sum(c[0] for c in centres) / len(centres)
+        y = sum(c[1] for c in centres) / len(centres)
+        distance, _ = near_control.find(x, y)
+        region = "control" if distance <= control_radius else "lanes"
+        sequential = any(SPARE_NAME.fullmatch(name).group(2) in SEQUENTIAL_SPARES for name in groups[group])
+        counts[(region, sequential)] = counts.get((region, sequential), 0) + 1
+        print(f"     g{group} {region:7} {'sequential' if sequential else 'combinational':13} at ({x:7.2f} {y:7.2f}) "
+              f"um, {len(groups[group]):2} cells, control cell at {distance:.1f} um")
+    area = sum(macros[component["master"]]["width"] * macros[component["master"]]["height"]
+               for component in spares.values())
+    sequential_count = sum(1 for name in spares if name.endswith(tuple(f"_{kind}" for kind in SEQUENTIAL_SPARES)))
+    print(f"info spare groups: {len(groups)} groups, "
+          f"{counts.get(('control', False), 0) + counts.get(('control', True), 0)} control "
+          f"({counts.get(('control', True), 0)} sequential), "
+          f"{counts.get(('lanes', False), 0) + counts.get(('lanes', True), 0)} lanes "
+          f"({counts.get(('lanes', True), 0)} sequential)")
+    print(f"info spares: {len(spares)} cells, {area:.1f} um2 ({sequential_count} flops and clock gates)")
+
+    # Measure from every cell to the nearest spare of each kind
+    for region in ("control", "lane"):
+        combinational, sequential = bounds[region]
+        for kind, suffixes in SPARE_KINDS.items():
+            bound = sequential if kind in SEQUENTIAL_SPARES else combinational
+            targets = [(name, cell_centre(component, macros)) for name, component in spares.items()
+                       if component["placed"] and SPARE_NAME.fullmatch(name)
+                       and SPARE_NAME.fullmatch(name).group(2) in suffixes]
+            nearest = Nearest(targets, combinational)
+            worst, worst_cell, worst_spare = -1.0, None, None
+            for name, (x, y) in cells[region]:
+                distance, spare = nearest.find(x, y)
+                if distance > worst:
+                    worst, worst_cell, worst_spare = distance, name, spare
+            if not targets:
+                report(f"{region} reach {kind}", f"no placed {kind} spare (bound {bound:g} um)", False)
+                continue
+            report(f"{region} reach {kind}", f"{worst:5.2f} um at most to the nearest of {len(targets)} {kind} "
+                   f"spares, from {worst_cell} to {worst_spare} (bound {bound:g})", worst <= bound)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed design (DEF)")
@@ -568,6 +840,19 @@ def main():
     parser.add_argument("--lane-order", choices=("report", "check"),
                         help="report the lanes' order along the spine, or also fail unless it is the sample order")
     parser.add_argument("--lanes", type=int, help="number of lanes that the lane order check expects")
+    parser.add_argument("--spares", action="store_true",
+                        help="also check the spare cells, count them at the start and measure their reach")
+    parser.add_argument("--control-patterns", nargs="+", default=list(CONTROL_PATTERNS), metavar="PATTERN",
+                        help="regular expressions matched at the start of control logic instance names, "
+                        "with the DEF's bracket escapes removed")
+    parser.add_argument("--control-radius", type=float, default=CONTROL_RADIUS_UM, metavar="UM",
+                        help="a group with a control cell this close to its middle is a control group")
+    parser.add_argument("--control-bounds", type=float, nargs=2, default=list(CONTROL_BOUNDS_UM),
+                        metavar=("COMBINATIONAL", "SEQUENTIAL"),
+                        help="largest distance in um from a control cell to the nearest spare of each kind")
+    parser.add_argument("--lane-bounds", type=float, nargs=2, default=list(LANE_BOUNDS_UM),
+                        metavar=("COMBINATIONAL", "SEQUENTIAL"),
+                        help="largest distance in um from a lane cell to the nearest spare of each kind")
     arguments = parser.parse_args()
 
     try:
@@ -612,14 +897,20 @@ def main():
 
         synth_netlist = arguments.synth_netlist or os.path.join(
             os.path.dirname(os.path.abspath(arguments.def_file)), "1_2_yosys.v")
-        check_outline(design, macros, core, synth_netlist)
+        spares = spare_instances(design["components"]) if arguments.spares else None
+        check_outline(design, macros, core, synth_netlist, spares)
         check_macros(design, macros, core)
         check_pins(design, pin_order)
         chains = arguments.chains or os.path.join(os.path.dirname(os.path.abspath(arguments.def_file)),
                                                   "scan_chains.txt")
-        check_chains(design, macros, chains)
+        check_chains(design, macros, chains, spares or ())
         if arguments.lane_order:
             check_lane_order(design, macros, arguments.lane_order == "check", arguments.lanes)
+        if arguments.spares:
+            read_spare_mix(settings)
+            check_spare_cells(design, macros, expected_spares(spares))
+            check_spare_reach(design, macros, spares, arguments.control_patterns, arguments.control_radius,
+                              {"control": arguments.control_bounds, "lane": arguments.lane_bounds})
     except CheckError as error:
         print(f"FLOORPLAN CHECK FAIL: {error}")
         return 2

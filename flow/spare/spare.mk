@@ -1,0 +1,98 @@
+# Release 1.5: spare groups on release 1.2's routed layout
+
+SPARE_RESULTS = $(BUILD_DIR)/results/$(PLATFORM)/$(DESIGN_NAME)/spare
+SPARE_DIR = $(PROJECT_DIR)/build/spare
+SPARE_ORFS = $(ORFS) FLOW_VARIANT=spare DESIGN_CONFIG=$(PROJECT_DIR)/flow/spare/config.mk \
+	SYNTH_NETLIST_FILES=$(ECO1_NETLIST) \
+	-o $(SPARE_RESULTS)/1_2_yosys.v -o $(SPARE_RESULTS)/1_2_yosys.sdc
+TECH_LEF_FILE = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# Route nets with every other net held
+# held_route DIR NAME START_DEF NETS_FILE OUT_DEF
+define held_route
+	python3 scripts/held_route.py prepare --def $(3) --nets $(4) --lef $(TECH_LEF_FILE) \
+		--out $(1)/$(2)_scratch.def
+	$(SPARE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/held_route.tcl RUN_LOG_NAME_STEM=$(2)_route \
+		HELD_NAME=$(2) HELD_SCRATCH_DEF=$(1)/$(2)_scratch.def HELD_ROUTED_DEF=$(1)/$(2)_routed.def
+	python3 scripts/held_route.py splice --def $(3) --routed $(1)/$(2)_routed.def --nets $(4) \
+		--out $(5)
+endef
+
+.PHONY: spare spare-insert spare-held-route
+SPARE_REPORTS = $(BUILD_DIR)/reports/$(PLATFORM)/$(DESIGN_NAME)/spare
+
+# Passes of placement and routing
+# A spare whose own M2 shapes meet a held wire, or whose pins the held wires
+# leave no access to, shows as a router violation; the next pass places the
+# spares clear of those places.
+SPARE_PASSES = 1 2 3 4 5 6 7 8 9 10 11 12
+
+spare-held-route:
+	$(call held_route,$(SPARE_RESULTS),7_spare,$(SPARE_RESULTS)/6_spare_unrouted.def,\
+		$(SPARE_RESULTS)/spare_nets.txt,$(SPARE_RESULTS)/6_spare_routed.def)
+
+# Insert the spares, route their tie nets with every other net held, and
+# write the result as the fill stage, from which the final report and GDS
+# merge run
+$(R12_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory r12
+
+SPARE_INPUTS = flow/spare/config.mk flow/spare/spare.tcl flow/spare/read_layout.tcl flow/held_route.tcl \
+	scripts/held_route.py
+
+spare-insert: $(SPARE_RESULTS)/6_1_fill.odb
+
+$(SPARE_RESULTS)/6_1_fill.odb: $(R12_RESULTS)/6_final.odb $(SPARE_INPUTS)
+	mkdir -p $(SPARE_RESULTS)
+	cp $(R12_RESULTS)/6_final.odb $(SPARE_RESULTS)/6_r12.odb
+	cp $(R12_RESULTS)/6_final.sdc $(SPARE_RESULTS)/6_r12.sdc
+	cp $(R12_RESULTS)/scan_chains.txt $(SPARE_RESULTS)/scan_chains.txt
+	rm -f $(SPARE_RESULTS)/spare_avoid.txt
+	for pass in $(SPARE_PASSES); do \
+		echo "spare: pass $$pass"; \
+		$(SPARE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/spare/spare.tcl RUN_LOG_NAME_STEM=7_spare \
+			SPARE_AVOID=$(SPARE_RESULTS)/spare_avoid.txt || exit 1; \
+		$(MAKE) --no-print-directory spare-held-route || exit 1; \
+		python3 scripts/held_route.py violations --report $(SPARE_REPORTS)/7_spare_drc.rpt \
+			--avoid $(SPARE_RESULTS)/spare_avoid.txt --scratch $(SPARE_RESULTS)/7_spare_scratch.def; \
+		status=$$?; \
+		if [ $$status -eq 0 ]; then break; fi; \
+		if [ $$status -ne 3 -o $$pass = $(lastword $(SPARE_PASSES)) ]; then exit 1; fi; \
+	done
+	$(SPARE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/spare/read_layout.tcl RUN_LOG_NAME_STEM=7_spare_read \
+		SPARE_DEF=$(SPARE_RESULTS)/6_spare_routed.def
+	cp $(SPARE_RESULTS)/6_r12.sdc $(SPARE_RESULTS)/6_1_fill.sdc
+	rm -f $(SPARE_RESULTS)/7_spare_scratch.def
+
+spare: $(SPARE_RESULTS)/6_final.def
+
+$(SPARE_RESULTS)/6_final.def: $(SPARE_RESULTS)/6_1_fill.odb
+	$(SPARE_ORFS) do-6_report do-gds
+	cp $(SPARE_RESULTS)/6_1_fill.sdc $(SPARE_RESULTS)/6_final.sdc
+
+# Checks of the spare base
+SIGNOFF_SPARE_RUN = signoff run signoff/lopperon_spu_spare.toml
+SPARE_VIEWS_DIR = $(PROJECT_DIR)/build/views_spare
+SPARE_LIST = $(SPARE_VIEWS_DIR)/lopperon_spu_spares.txt
+SPARE_CHECK_DEF ?= $(SPARE_RESULTS)/6_final.def
+SPARE_CONNECTED ?=
+
+.PHONY: floorplan-check-spare spare-list check-spares layout-check-spare
+
+# The floorplan check with the spare items: groups, area, starting
+# utilization and the reach from control and lane cells
+floorplan-check-spare: spare
+	python3 scripts/check_floorplan.py $(SPARE_RESULTS)/6_final.def --config flow/spare/config.mk \
+		--synth-netlist $(R12_RESULTS)/1_2_yosys.v --spares
+
+spare-list: spare
+	mkdir -p $(SPARE_VIEWS_DIR)
+	python3 scripts/spare_list.py $(SPARE_RESULTS)/6_final.def --out $(SPARE_LIST)
+
+# Every spare present, in its place and unconnected apart from its tie
+check-spares:
+	python3 scripts/check_spares.py $(SPARE_CHECK_DEF) --reference $(SPARE_LIST) --lefs '$(CHECK_LEFS)' \
+		$(if $(SPARE_CONNECTED),--connected $(SPARE_CONNECTED))
+
+layout-check-spare: spare
+	$(SIGNOFF_SPARE_RUN) --only placement,macros,grid,routing,slack,frozen --out build/signoff_layout_spare
