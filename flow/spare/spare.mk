@@ -8,11 +8,11 @@ SPARE_ORFS = $(ORFS) FLOW_VARIANT=spare DESIGN_CONFIG=$(PROJECT_DIR)/flow/spare/
 TECH_LEF_FILE = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 # Route nets with every other net held
-# held_route DIR NAME START_DEF NETS_FILE OUT_DEF
+# held_route DIR NAME START_DEF NETS_FILE OUT_DEF FLOW
 define held_route
 	python3 scripts/held_route.py prepare --def $(3) --nets $(4) --lef $(TECH_LEF_FILE) \
 		--out $(1)/$(2)_scratch.def
-	$(SPARE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/held_route.tcl RUN_LOG_NAME_STEM=$(2)_route \
+	$(6) run RUN_SCRIPT=$(PROJECT_DIR)/flow/held_route.tcl RUN_LOG_NAME_STEM=$(2)_route \
 		HELD_NAME=$(2) HELD_SCRATCH_DEF=$(1)/$(2)_scratch.def HELD_ROUTED_DEF=$(1)/$(2)_routed.def
 	python3 scripts/held_route.py splice --def $(3) --routed $(1)/$(2)_routed.def --nets $(4) \
 		--out $(5)
@@ -29,7 +29,7 @@ SPARE_PASSES = 1 2 3 4 5 6 7 8 9 10 11 12
 
 spare-held-route:
 	$(call held_route,$(SPARE_RESULTS),7_spare,$(SPARE_RESULTS)/6_spare_unrouted.def,\
-		$(SPARE_RESULTS)/spare_nets.txt,$(SPARE_RESULTS)/6_spare_routed.def)
+		$(SPARE_RESULTS)/spare_nets.txt,$(SPARE_RESULTS)/6_spare_routed.def,$(SPARE_ORFS))
 
 # Insert the spares, route their tie nets with every other net held, and
 # write the result as the fill stage, from which the final report and GDS
@@ -96,3 +96,48 @@ check-spares:
 
 layout-check-spare: spare
 	$(SIGNOFF_SPARE_RUN) --only placement,macros,grid,routing,slack,frozen --out build/signoff_layout_spare
+
+# Metal-only trial
+# A copy of the spare base takes the change file's edits on spares, routes
+# the changed nets alone with every other net held, and writes the result as
+# the fill stage of a variant of its own. It is judged by
+# signoff/lopperon_spu_spare_trial.toml (make metal-trial-check), and is no
+# release.
+TRIAL_RESULTS = $(BUILD_DIR)/results/$(PLATFORM)/$(DESIGN_NAME)/spare_trial
+TRIAL_REPORTS = $(BUILD_DIR)/reports/$(PLATFORM)/$(DESIGN_NAME)/spare_trial
+TRIAL_ORFS = $(ORFS) FLOW_VARIANT=spare_trial DESIGN_CONFIG=$(PROJECT_DIR)/flow/spare/config.mk \
+	SYNTH_NETLIST_FILES=$(ECO1_NETLIST) \
+	-o $(TRIAL_RESULTS)/1_2_yosys.v -o $(TRIAL_RESULTS)/1_2_yosys.sdc
+METAL_CHANGE ?= eco/metal_trial.tcl
+
+.PHONY: metal-trial metal-trial-check
+
+metal-trial: $(TRIAL_RESULTS)/6_final.def
+
+$(TRIAL_RESULTS)/6_final.def: $(SPARE_RESULTS)/6_final.def $(METAL_CHANGE) flow/metal_only.tcl \
+		flow/held_route.tcl scripts/held_route.py
+	rm -rf $(TRIAL_RESULTS)
+	mkdir -p $(TRIAL_RESULTS)
+	cp $(SPARE_RESULTS)/6_final.odb $(TRIAL_RESULTS)/6_base.odb
+	cp $(SPARE_RESULTS)/6_final.sdc $(TRIAL_RESULTS)/6_base.sdc
+	cp $(SPARE_RESULTS)/scan_chains.txt $(TRIAL_RESULTS)/scan_chains.txt
+	cd $(SPARE_RESULTS) && sha256sum 6_final.def | tee $(TRIAL_RESULTS)/base_def.sha256
+	$(TRIAL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/metal_only.tcl RUN_LOG_NAME_STEM=7_metal \
+		METAL_CHANGE=$(abspath $(METAL_CHANGE))
+	$(call held_route,$(TRIAL_RESULTS),7_metal,$(TRIAL_RESULTS)/6_metal_unrouted.def,\
+		$(TRIAL_RESULTS)/metal_nets.txt,$(TRIAL_RESULTS)/6_metal_routed.def,$(TRIAL_ORFS))
+	python3 scripts/held_route.py violations --report $(TRIAL_REPORTS)/7_metal_drc.rpt
+	rm -f $(TRIAL_RESULTS)/7_metal_scratch.def
+	$(TRIAL_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/spare/read_layout.tcl RUN_LOG_NAME_STEM=7_metal_read \
+		SPARE_DEF=$(TRIAL_RESULTS)/6_metal_routed.def
+	cp $(TRIAL_RESULTS)/6_base.sdc $(TRIAL_RESULTS)/6_1_fill.sdc
+	$(TRIAL_ORFS) do-6_report do-gds
+	cp $(TRIAL_RESULTS)/6_1_fill.sdc $(TRIAL_RESULTS)/6_final.sdc
+
+# Judge the trial: frozen base layers and changed nets, equivalence, slack
+# and clocks, with the spares checked against the base's list
+metal-trial-check: metal-trial
+	signoff run signoff/lopperon_spu_spare_trial.toml --only design,bench,placement,frozen,equiv,slack,clocks,goals \
+		--out build/signoff_metal_trial
+	$(MAKE) --no-print-directory check-spares SPARE_CHECK_DEF=$(TRIAL_RESULTS)/6_final.def \
+		SPARE_CONNECTED='spare_g08_inv spare_g28_inv spare_g24_flop spare_g24_icg'

@@ -1,0 +1,129 @@
+# Metal-only change on spare cells
+
+# A change file connects spares and moves pins between nets, and nothing
+# below the metal changes: no cell is added, removed, moved or resized.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_base.odb 6_base.sdc
+set block [ord::get_db_block]
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 960 "The change names no cell $name."
+  }
+  return $inst
+}
+
+proc find_iterm {inst_name pin} {
+  set iterm [[find_inst $inst_name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 961 "$inst_name has no pin $pin."
+  }
+  return $iterm
+}
+
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 962 "The change names no net $name."
+  }
+  return $net
+}
+
+# Commands of the change file
+proc create_net {name} {
+  if {[$::block findNet $name] ne "NULL"} {
+    utl::error FLW 963 "Net $name exists already."
+  }
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType SIGNAL
+  utl::info FLW 964 "Created net $name."
+}
+
+# Lift a spare's dont_touch around its own edit
+# The database refuses to reconnect a dont_touch cell, and the spare keeps
+# the flag afterwards, so that no later repair resizes it.
+proc edit_pin {iterm script} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  uplevel 1 $script
+  $inst setDoNotTouch $held
+}
+
+proc connect_pin {inst_name pin net_name} {
+  set iterm [find_iterm $inst_name $pin]
+  set net [find_net $net_name]
+  set old [$iterm getNet]
+  edit_pin $iterm {
+    if {$old ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  utl::info FLW 965 "$inst_name/$pin from [expr {$old eq "NULL" ? "no net" : [$old getName]}] to $net_name."
+}
+
+proc disconnect_pin {inst_name pin} {
+  set iterm [find_iterm $inst_name $pin]
+  edit_pin $iterm {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+  utl::info FLW 966 "$inst_name/$pin left open."
+}
+
+# Note each net's pins and each cell's place
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [$::block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+set places_before [cell_places]
+
+# Apply the change
+utl::info FLW 967 "Applying $::env(METAL_CHANGE)."
+source $::env(METAL_CHANGE)
+
+# Hold the cells
+# The stage stops if a cell was added, removed, moved or resized.
+if {[cell_places] ne $places_before} {
+  utl::error FLW 968 "The change touched a cell below the metal."
+}
+
+# List the changed nets
+set changed {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    lappend changed $name
+  }
+}
+if {[llength $changed] == 0} {
+  utl::error FLW 969 "The change moves no pin."
+}
+utl::info FLW 970 "The change touches [llength $changed] nets: [join $changed { }]."
+set handle [open $::env(RESULTS_DIR)/metal_nets.txt w]
+puts $handle [join $changed "\n"]
+close $handle
+
+write_def $::env(RESULTS_DIR)/6_metal_unrouted.def
