@@ -36,13 +36,13 @@ Where the 1,500 MHz grade's limit differs, it is given after the slash, and wher
 The 1,500 MHz grade's own goals, against release 1.2 (the first three are `[[goal]]` entries of `signoff/lopperon_spu_1500.toml`):
 
 | Figure | Release 1.2 | Goal | 1,500 MHz grade |
-|---|---|---|---|---|
+|---|---|---|---|
 | power_mw (sign-off workload, SRAMs included) | 52.769 | at most 61.7 | 58.788 |
 | cell_area_um2 (placed) | 7,740.0 | at most 8,520 | 7,758.1 |
 | placed standard cells | 45,254 | at most 49,800 | 45,916 |
 | starting utilization (floorplan check) | 63.8% | 62% within 2 points | 63.9% |
 | hold buffers, all classes (`make report-repair-g1500`) | 2,236 | at most 2,400 | 1,650 |
-| SLVT cells (`make checks-g1500`) | 4.0% | at most 28% | 9.7% | 2.0% |
+| SLVT cells (`make checks-g1500`) | 4.0% | at most 28% | 9.7% |
 
 The derivative's own goals, against release 1.2 (the first three are `[[goal]]` entries of `signoff/lopperon_spu_l8.toml`, from run 25):
 
@@ -122,7 +122,7 @@ Release 1.2 (commit 2d36e97) is a new layout of release 1.1's synthesized netlis
 Release 1.2's own targets, against release 1.1:
 
 | Figure | Release 1.1 | Target | Release 1.2 |
-|---|---|---|---|---|
+|---|---|---|---|
 | hold buffers, all classes (`make report-repair`) | 4,794 | at most 2,400 | 2,236 |
 | hold buffers on scan inputs | 3,019 | at most 700 | 75 |
 | placed standard cells (sign-off) | 48,499 | at most 46,300 | 45,254 |
