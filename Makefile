@@ -220,13 +220,15 @@ ci: cases bench early floorplan-check layout-check bench-eco1 check-crossings-ec
 		CHECK_CHAINS=$(R12_RESULTS)/scan_chains.txt CHECK_DIR=$(R12_DIR)/checks
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(RESULTS_DIR)/6_final.odb
 	$(MAKE) --no-print-directory equiv-r12
-	@echo "ci: the 1,500 MHz grade and the derivative side by side, the grade's log in build/ci-g1500.log"
+	@echo "ci: the 1,500 MHz grade, the derivative and the spare base side by side, logs in build/ci-*.log"
 	@$(MAKE) --no-print-directory ci-g1500 > build/ci-g1500.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory ci-spare > build/ci-spare.log 2>&1 & spare=$$!; \
 	$(MAKE) --no-print-directory ci-l8; derivative=$$?; \
 	wait $$grade; status=$$?; \
-	cat build/ci-g1500.log; \
-	echo "ci: grade exit $$status, derivative exit $$derivative"; \
-	test $$status -eq 0 -a $$derivative -eq 0
+	wait $$spare; spare_status=$$?; \
+	cat build/ci-g1500.log build/ci-spare.log; \
+	echo "ci: grade exit $$status, derivative exit $$derivative, spare base exit $$spare_status"; \
+	test $$status -eq 0 -a $$derivative -eq 0 -a $$spare_status -eq 0
 
 # The 1,500 MHz grade in CI: synthesis and the flow through detailed routing,
 # the timing ECO and threshold recovery, judged as the frozen flow is, then
@@ -325,6 +327,7 @@ signoff:
 	$(MAKE) g1500
 	$(MAKE) l8
 	$(MAKE) l8-power-sources
+	$(MAKE) spare
 	@status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -342,6 +345,12 @@ signoff:
 	$(MAKE) --no-print-directory checks-l8 || status=1; \
 	$(MAKE) --no-print-directory views-l8 || status=1; \
 	$(MAKE) --no-print-directory check-views-l8 || status=1; \
+	$(SIGNOFF_SPARE_RUN) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks-spare || status=1; \
+	$(MAKE) --no-print-directory floorplan-check-spare || status=1; \
+	$(MAKE) --no-print-directory check-spares || status=1; \
+	$(MAKE) --no-print-directory views-spare || status=1; \
+	$(MAKE) --no-print-directory check-views-spare || status=1; \
 	exit $$status
 
 # Own checks on the final layout

@@ -10,6 +10,7 @@
 #   held_route.py prepare --def IN --nets FILE --lef TECH.lef --out SCRATCH
 #   held_route.py splice --def IN --routed SCRATCH_ROUTED --nets FILE --out OUT
 #   held_route.py violations --report DRC.rpt [--avoid FILE --margin UM]
+#   held_route.py access --log ROUTE.log --def IN --avoid FILE
 
 import argparse
 import re
@@ -343,6 +344,27 @@ def violations(args):
     return 0 if not boxes else 3
 
 
+def access(args):
+    """Note the cells whose pins the held wires left without access"""
+    text = open(args.log).read()
+    names = re.findall(r"No access point for (\S+)/\S+ ", text)
+    if not names:
+        print(f"held_route: {args.log} shows no pin without access")
+        return 1
+    design = open(args.def_file).read()
+    dbu = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", design, re.M).group(1))
+    with open(args.avoid, "a") as handle:
+        for name in names:
+            place = re.search(rf"^\s*- {re.escape(name)} \S+ \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", design, re.M)
+            if not place:
+                raise DefError(f"the DEF has no placed cell {name}")
+            x, y = int(place.group(1)) / dbu, int(place.group(2)) / dbu
+            # The box spans the widest spare and the row
+            handle.write(f"{x - 0.5:.3f} {y + 0.05:.3f} {x + 1.85:.3f} {y + 0.22:.3f}\n")
+    print(f"held_route: {len(names)} pins without access, on {' '.join(names)}; added to {args.avoid}")
+    return 3
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -361,10 +383,16 @@ def main():
     third.add_argument("--avoid")
     third.add_argument("--scratch", help="the scratch copy, whose held wires the violations meet")
     third.add_argument("--margin", type=float, default=0.5)
+    fourth = commands.add_parser("access")
+    fourth.add_argument("--log", required=True)
+    fourth.add_argument("--def", dest="def_file", required=True)
+    fourth.add_argument("--avoid", required=True)
     args = parser.parse_args()
     try:
         if args.command == "violations":
             sys.exit(violations(args))
+        if args.command == "access":
+            sys.exit(access(args))
         prepare(args) if args.command == "prepare" else splice(args)
     except (DefError, OSError, ValueError, AttributeError) as error:
         print(f"held_route: FAIL: {error}", file=sys.stderr)

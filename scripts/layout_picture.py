@@ -21,6 +21,8 @@ ARRAY_LIGHT = (0x9e, 0xca, 0xe1)
 TOP_COLOR = 0x606060
 HOLD_COLOR = 0xc8b99a
 BUFFER_COLOR = 0xa8a8a8
+SPARE_COLOR = 0x000000
+SPARE_FRAME_UM = 1.5
 PIN_COLORS = [0x00897b, 0xf4511e, 0x3949ab, 0xc2185b, 0x7cb342, 0x6d4c41]
 OTHER_PIN_COLOR = 0x808080
 
@@ -36,6 +38,7 @@ HOLD_NAME = re.compile(r"hold\d+$")
 BUFFER_NAME = re.compile(r"(rebuffer|input|output|load_slew|wire|max_cap|max_length|split|remap|place)\d+$"
                          r"|clk(buf|load|inv)_")
 ARRAY_NAME = re.compile(r"(.+)\[(\d+)\]$")
+SPARE_NAME = re.compile(r"spare_g(\d+)_")
 
 
 def fail(message):
@@ -203,6 +206,7 @@ def group_cells(components, macros, min_unit_cells):
     groups["hold"] = {"label": "hold buffers", "color": HOLD_COLOR, "cells": [], "rank": 101}
     groups["buffer"] = {"label": "repair, port and clock buffers", "color": BUFFER_COLOR, "cells": [],
                         "rank": 102}
+    groups["spare"] = {"label": "spare cells, each group framed", "color": SPARE_COLOR, "cells": [], "rank": 103}
 
     for cell in cells:
         name = cell[0]
@@ -211,6 +215,8 @@ def group_cells(components, macros, min_unit_cells):
             groups[family_of[unit]]["cells"].append((int(ARRAY_NAME.match(unit).group(2)),) + cell)
         elif unit in groups:
             groups[unit]["cells"].append((None,) + cell)
+        elif unit is None and SPARE_NAME.match(name):
+            groups["spare"]["cells"].append((None,) + cell)
         elif unit is None and HOLD_NAME.match(name):
             groups["hold"]["cells"].append((None,) + cell)
         elif unit is None and BUFFER_NAME.match(name):
@@ -310,6 +316,25 @@ def main():
             for _, name, master, x, y, orient in group["cells"]:
                 shapes.insert(outline(master, x, y, orient, macros, units_per_um))
         print(f"picture: {len(group['cells']):6d} cells of {group['label']}", flush=True)
+
+    # Frame each spare group
+    spare_groups = {}
+    for group in groups:
+        if group["label"].startswith("spare"):
+            for _, name, master, x, y, orient in group["cells"]:
+                box = outline(master, x, y, orient, macros, units_per_um)
+                number = SPARE_NAME.match(name).group(1)
+                spare_groups[number] = spare_groups[number] + box if number in spare_groups else box
+    if spare_groups:
+        frames = layer(SPARE_COLOR)
+        for number, box in sorted(spare_groups.items()):
+            box = box.enlarged(SPARE_FRAME_UM, SPARE_FRAME_UM)
+            frames.insert(db.DPath([box.p1, db.DPoint(box.left, box.top), box.p2,
+                                    db.DPoint(box.right, box.bottom), box.p1], 0.5))
+        for group in groups:
+            if group["label"].startswith("spare"):
+                group["label"] = f"spare cells ({len(group['cells'])}), {len(spare_groups)} groups framed"
+        print(f"picture: {len(spare_groups)} spare groups framed", flush=True)
 
     # Tag each member of an array at its median cell, moving a tag east past any it would cover
     tag_fill = layer(BACKGROUND, 1, INK)

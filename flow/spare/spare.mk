@@ -20,11 +20,12 @@ endef
 
 .PHONY: spare spare-insert spare-held-route
 SPARE_REPORTS = $(BUILD_DIR)/reports/$(PLATFORM)/$(DESIGN_NAME)/spare
+SPARE_LOGS = $(BUILD_DIR)/logs/$(PLATFORM)/$(DESIGN_NAME)/spare
 
 # Passes of placement and routing
-# A spare whose own M2 shapes meet a held wire, or whose pins the held wires
-# leave no access to, shows as a router violation; the next pass places the
-# spares clear of those places.
+# A spare whose own M2 shapes meet a held wire shows as a router violation,
+# and one whose pins the held wires shut in stops the router; the next pass
+# places the spares clear of those places.
 SPARE_PASSES = 1 2 3 4 5 6 7 8 9 10 11 12
 
 spare-held-route:
@@ -52,10 +53,15 @@ $(SPARE_RESULTS)/6_1_fill.odb: $(R12_RESULTS)/6_final.odb $(SPARE_INPUTS)
 		echo "spare: pass $$pass"; \
 		$(SPARE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/spare/spare.tcl RUN_LOG_NAME_STEM=7_spare \
 			SPARE_AVOID=$(SPARE_RESULTS)/spare_avoid.txt || exit 1; \
-		$(MAKE) --no-print-directory spare-held-route || exit 1; \
-		python3 scripts/held_route.py violations --report $(SPARE_REPORTS)/7_spare_drc.rpt \
-			--avoid $(SPARE_RESULTS)/spare_avoid.txt --scratch $(SPARE_RESULTS)/7_spare_scratch.def; \
-		status=$$?; \
+		if $(MAKE) --no-print-directory spare-held-route; then \
+			python3 scripts/held_route.py violations --report $(SPARE_REPORTS)/7_spare_drc.rpt \
+				--avoid $(SPARE_RESULTS)/spare_avoid.txt --scratch $(SPARE_RESULTS)/7_spare_scratch.def; \
+			status=$$?; \
+		else \
+			python3 scripts/held_route.py access --log $(SPARE_LOGS)/7_spare_route.log \
+				--def $(SPARE_RESULTS)/6_spare_unrouted.def --avoid $(SPARE_RESULTS)/spare_avoid.txt; \
+			status=$$?; \
+		fi; \
 		if [ $$status -eq 0 ]; then break; fi; \
 		if [ $$status -ne 3 -o $$pass = $(lastword $(SPARE_PASSES)) ]; then exit 1; fi; \
 	done
@@ -70,10 +76,45 @@ $(SPARE_RESULTS)/6_final.def: $(SPARE_RESULTS)/6_1_fill.odb
 	$(SPARE_ORFS) do-6_report do-gds
 	cp $(SPARE_RESULTS)/6_1_fill.sdc $(SPARE_RESULTS)/6_final.sdc
 
-# Checks of the spare base
+# Checks and views of the spare base
 SIGNOFF_SPARE_RUN = signoff run signoff/lopperon_spu_spare.toml
 SPARE_VIEWS_DIR = $(PROJECT_DIR)/build/views_spare
 SPARE_LIST = $(SPARE_VIEWS_DIR)/lopperon_spu_spares.txt
+SPARE_CHECK_VARS = CHECK_DIR=$(SPARE_DIR)/checks CHECK_NETLIST=$(SPARE_RESULTS)/6_final.v \
+	CHECK_DEF=$(SPARE_RESULTS)/6_final.def CHECK_SDC=$(SPARE_RESULTS)/6_final.sdc \
+	CHECK_SPEF=$(SPARE_RESULTS)/6_final.spef CHECK_CHAINS=$(SPARE_VIEWS_DIR)/lopperon_spu_chains.txt \
+	CHECK_STITCH_CHAINS=$(SPARE_RESULTS)/scan_chains.txt \
+	CHECK_TESTBENCH=$(ECO1_SRC)/tb/lopperon_spu_tb.sv REPORT_DIR=$(SPARE_DIR)/reports
+SPARE_VIEW_VARS = VIEWS_VARIANT=spare VIEWS_DIR=$(SPARE_VIEWS_DIR) VIEWS_CONFIG=$(PROJECT_DIR)/flow/spare/config.mk \
+	VIEWS_SDC=$(ECO1_SRC)/lopperon_spu.sdc VIEWS_MODE_SDC='constraints/lopperon_spu.sdc eco/eco1.sdc' \
+	VIEWS_TESTBENCH=$(ECO1_SRC)/tb/lopperon_spu_tb.sv CHECK_DIR=$(SPARE_DIR)/checks
+
+.PHONY: checks-spare views-spare check-views-spare report-repair-spare equiv-spare
+
+# The own checks, the scan check shifting through the chains of the view
+checks-spare:
+	$(MAKE) --no-print-directory views-chains $(SPARE_VIEW_VARS)
+	$(MAKE) --no-print-directory checks $(SPARE_CHECK_VARS)
+
+report-repair-spare:
+	$(MAKE) --no-print-directory report-repair $(SPARE_CHECK_VARS)
+
+# The hand-off views of release 1.2 and the spare list
+views-spare:
+	$(MAKE) --no-print-directory views $(SPARE_VIEW_VARS)
+	$(MAKE) --no-print-directory spare-list
+
+# The views check, the LEF's pins against release 1.2's by name, edge and
+# order, and the committed spare list against the one just written
+check-views-spare:
+	$(MAKE) --no-print-directory check-views $(SPARE_VIEW_VARS)
+	python3 scripts/compare_lef_pins.py $(R12_VIEWS_DIR)/lopperon_spu.lef $(SPARE_VIEWS_DIR)/lopperon_spu.lef
+	diff floorplan/spares.txt $(SPARE_LIST)
+
+# Equivalence of the spare base's final database with ECO 1's RTL
+equiv-spare: eco1-sources
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(SPARE_RESULTS)/6_final.odb \
+		VERILOG_FILES="$$(ls $(ECO1_SRC)/rtl/*.v | LC_ALL=C sort | tr '\n' ' ')" EQUIV_DIR=$(SPARE_DIR)/equiv
 SPARE_CHECK_DEF ?= $(SPARE_RESULTS)/6_final.def
 SPARE_CONNECTED ?=
 
@@ -85,6 +126,7 @@ floorplan-check-spare: spare
 	python3 scripts/check_floorplan.py $(SPARE_RESULTS)/6_final.def --config flow/spare/config.mk \
 		--synth-netlist $(R12_RESULTS)/1_2_yosys.v --spares
 
+# The spare list view, committed as floorplan/spares.txt
 spare-list: spare
 	mkdir -p $(SPARE_VIEWS_DIR)
 	python3 scripts/spare_list.py $(SPARE_RESULTS)/6_final.def --out $(SPARE_LIST)
@@ -95,7 +137,15 @@ check-spares:
 		$(if $(SPARE_CONNECTED),--connected $(SPARE_CONNECTED))
 
 layout-check-spare: spare
-	$(SIGNOFF_SPARE_RUN) --only placement,macros,grid,routing,slack,frozen --out build/signoff_layout_spare
+	$(SIGNOFF_SPARE_RUN) --only placement,macros,grid,routing,slack --out build/signoff_layout_spare
+
+# The spare base in CI: the stage on release 1.2's routed layout, judged by
+# the layout groups, the floorplan check's spare items and the equivalence of
+# its final database with ECO 1's RTL
+.PHONY: ci-spare
+ci-spare: layout-check-spare
+	$(MAKE) --no-print-directory floorplan-check-spare
+	$(MAKE) --no-print-directory equiv-spare
 
 # Metal-only trial
 # A copy of the spare base takes the change file's edits on spares, routes

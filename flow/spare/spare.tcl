@@ -99,6 +99,8 @@ dict for {key box} [square_boxes $control [expr {2 * $pitch}]] {
 }
 
 # Place lane groups where no control group is
+# A lane group nearest the middle of the lane cells of a double square
+# holds the sequential pair at its own point.
 set lane_pitch [um $::env(SPARE_LANE_PITCH_UM)]
 set lane_groups {}
 dict for {key box} [square_boxes $lanes $lane_pitch] {
@@ -125,10 +127,13 @@ dict for {key box} [square_boxes $lanes [expr {2 * $lane_pitch}]] {
     }
   }
   if {[llength $members]} {
-    set middle [box_middle $box]
-    set owner [nearest $middle $members]
+    set owner [nearest [box_middle $box] $members]
     if {![dict exists $sequential $owner]} {
-      dict set sequential $owner $middle
+      foreach group $members {
+        if {[lindex $group 0] == $owner} {
+          dict set sequential $owner [lindex $group 1]
+        }
+      }
     }
   }
 }
