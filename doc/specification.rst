@@ -331,7 +331,7 @@ other       541 (11.9%)    none             full adders, AND2, OR2 and wider gat
 
 Every group holds the combinational spares and the tie cell, and about every other group, a sequential group, also holds the flop and the clock gate.
 The library has no two-input multiplexer, so a fix builds ``a s + b !s`` from a group's AO21x1, with its B input on a NOR2x1 of ``!b`` and ``s``.
-The spares are x1, or x2 where the library has no x1 cell that is not xp, because x1 is the control logic's drive in ECO 1's synthesized netlist and the distance bound below is set for it.
+The spares are x1, or x2 where the library has no x1 cell that is not xp, because x1 is the commonest drive of the control logic in ECO 1's synthesized netlist and the distance bound below is set for it. The control logic's XOR gates (67 of 69) and clock gates (48 of 48) are x2, so a spare XOR2x1 or ICGx1 in their place is a weaker cell, and such a fix needs the sign-off's timing like any other.
 
 Names and connections
 ~~~~~~~~~~~~~~~~~~~~~
@@ -379,7 +379,7 @@ Such a fix therefore needs about 70 ps of slack (28 + 44 ps for an AO21x1) withi
 
 In release 1.2's layout 447 of the control logic's 987 inverters are INVxp33, and most of its NAND2 and NOR2 cells are xp67.
 A bound set for the xp33 drive, 3.37 ps per um on both legs and about 29 ps of gate delay into a single x1 input (NAND2xp33 at 0.72 fF, against 20 ps for NAND2x1), would be 30 / 6.74 = 4.5 um.
-Counted as below at a pitch of 3.5 um, the bound less 1 um for the snap, that is about 200 groups and 80 sequential groups, some 1,950 cells or 4.3% of release 1.2's 45,254 placed cells, and 198 um2 or 0.57 points of utilization, against 0.17 points left in the band.
+Counted as below at a pitch of 3.5 um, the bound less 1 um for the snap, that is about 200 groups and 80 sequential groups, some 1,760 cells or 3.9% of release 1.2's 45,254 placed cells, and 190 um2 or 0.55 points of utilization, against 0.17 points left in the band.
 The spares are therefore x1, and the bound is set for them.
 
 Two effects are left out of the bound.
@@ -400,7 +400,7 @@ A fix that adds a register starts and ends paths of its own rather than lengthen
 In each 24 um square that holds control cells, a flop and a clock gate are placed at the middle of those cells and join the control group nearest that point, whose tie net they share, with a bound of 24 um.
 
 The lanes (instances under ``gen_lane``) hold the interpolation and the SAD tree, where a functional fix is less likely, so they are covered at a coarser pitch.
-Each 40 um square that holds lane cells and no control group gets a lane group, and each 80 um square with a lane group gets a flop and a clock gate at the middle of its lane cells.
+Each 40 um square that holds lane cells and no control group gets a lane group, and in each 80 um square with lane groups the one nearest the middle of its lane cells holds a flop and a clock gate at its own point.
 Their distances are held to 40 um for the combinational spares and 80 um for the sequential ones.
 
 A group's seven combinational cells and its tie cell take 2.592 um of row (0.700 um2), and a flop and clock gate 2.322 um more (0.627 um2), at a row height of 0.27 um.
@@ -417,7 +417,7 @@ flop and clock gate pairs       23      2      14.4
 total                           50      446    49.4
 ==============================  ======  =====  =======
 
-The areas are in um2.
+The areas are in um2. The floorplan check counts a group as a control group when a control cell lies within 12 um of its middle, so it reports 45 control and 5 lane groups.
 Where the bound and the area budget cannot both be met, the area budget holds, and the record gives the distances reached.
 The distances reached and the utilization with the spares are in the release 1.5 record in ``runs/``.
 

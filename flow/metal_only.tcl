@@ -46,6 +46,10 @@ proc create_net {name} {
 proc edit_pin {iterm script} {
   set inst [$iterm getInst]
   set held [$inst isDoNotTouch]
+  if {$held && ![string match spare_* [$inst getName]]} {
+    utl::error FLW 971 "[$inst getName] is dont_touch and no spare."
+  }
+  lappend ::touched $iterm
   $inst setDoNotTouch 0
   uplevel 1 $script
   $inst setDoNotTouch $held
@@ -73,6 +77,8 @@ proc disconnect_pin {inst_name pin} {
   }
   utl::info FLW 966 "$inst_name/$pin left open."
 }
+
+set touched {}
 
 # Note each net's pins and each cell's place
 proc net_pins {net} {
@@ -121,9 +127,50 @@ foreach net [$block getNets] {
 if {[llength $changed] == 0} {
   utl::error FLW 969 "The change moves no pin."
 }
+
+# Check the changed nets and pins
+# Every changed net keeps one driver and a load, unless a spare's tie is
+# all that is left on it, and no input of a design cell is left open.
+foreach name $changed {
+  set net [$block findNet $name]
+  set drivers 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  if {$drivers != 1 || ($loads == 0 && ![string match spare_*_low $name])} {
+    utl::error FLW 972 "Net $name has $drivers drivers and $loads loads after the change."
+  }
+}
+foreach iterm $touched {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL" && ![string match spare_* [$inst getName]]} {
+    utl::error FLW 973 "[$inst getName]/[[$iterm getMTerm] getName] is left open."
+  }
+}
 utl::info FLW 970 "The change touches [llength $changed] nets: [join $changed { }]."
 set handle [open $::env(RESULTS_DIR)/metal_nets.txt w]
 puts $handle [join $changed "\n"]
+close $handle
+
+# Note the dont_touch cells, which a DEF does not keep
+set handle [open $::env(RESULTS_DIR)/dont_touch.txt w]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    puts $handle [$inst getName]
+  }
+}
 close $handle
 
 write_def $::env(RESULTS_DIR)/6_metal_unrouted.def

@@ -74,3 +74,18 @@ lopperon_spu_r12,setup_slack_ns,0.012927
 lopperon_spu_r12,synth_cells,39288
 lopperon_spu_r12,timed_endpoints,50194
 lopperon_spu_r12,wire_length_um,388356
+lopperon_spu_spare,bench_block_interval_cycles,128
+lopperon_spu_spare,bench_latency_cycles,144
+lopperon_spu_spare,cell_area_um2,7789.38
+lopperon_spu_spare,core_area_um2,34618.8
+lopperon_spu_spare,die_area_um2,36279.7
+lopperon_spu_spare,excepted_endpoints,92
+lopperon_spu_spare,exceptions,19
+lopperon_spu_spare,hold_slack_ns,0.008198
+lopperon_spu_spare,max_delays_ns,32.223
+lopperon_spu_spare,period_ns,0.741
+lopperon_spu_spare,power_mw,52.7699
+lopperon_spu_spare,setup_slack_ns,0.012927
+lopperon_spu_spare,synth_cells,39288
+lopperon_spu_spare,timed_endpoints,50194
+lopperon_spu_spare,wire_length_um,388688

@@ -29,7 +29,10 @@ class ChainTracer:
         self.connect = connect
         self.scan_in = set(netlist.port_bits.get("scan_in", []))
         self.scan_out = set(netlist.port_bits.get("scan_out", []))
-        self.flops = sorted(name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master))
+        flops = sorted(name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master))
+        # Spare flops stand with their output open and join no chain
+        self.spares = [name for name in flops if name.startswith("spare_") and "QN" not in netlist.instances[name][1]]
+        self.flops = [name for name in flops if name not in self.spares]
 
     def source(self, net):
         """Driver behind buffers and inverters: (kind, name, pin), the inversions and the nets passed."""
@@ -275,7 +278,9 @@ def main():
             raise NetlistError("the netlist holds no scan flop")
 
         # Trace the chains
-        print(f"chains: tracing {len(tracer.scan_in)} chains through {len(tracer.flops)} scan flops", flush=True)
+        print(f"chains: tracing {len(tracer.scan_in)} chains through {len(tracer.flops)} scan flops"
+              f"{f', {len(tracer.spares)} spare flops with open outputs left out' if tracer.spares else ''}",
+              flush=True)
         tracer.check_paths()
         chains = tracer.trace()
         tracer.check_drivers(chains)

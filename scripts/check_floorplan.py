@@ -619,6 +619,23 @@ def spare_instances(components):
     return {name: component for name, component in components.items() if name.startswith("spare_")}
 
 
+def listed_spares(path, found):
+    """Cell of every spare in a spare list, which the layout must hold whole"""
+    listed = {}
+    for number, line in enumerate(read_text(path, "spare list").splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 6 or not SPARE_NAME.fullmatch(words[0]):
+            raise CheckError(f"{path}:{number}: unparsed line '{line.strip()}'")
+        listed[words[0]] = words[1]
+    groups = {SPARE_NAME.fullmatch(name).group(1) for name in listed}
+    sequential = sum(1 for name in listed if SPARE_NAME.fullmatch(name).group(2) in SEQUENTIAL_SPARES)
+    report("spare list", f"{len(listed)} spares in {len(groups)} groups with {sequential} flops and clock gates "
+           f"listed in {path}, the layout's groups expect {len(found)}", listed == found)
+    return listed
+
+
 def expected_spares(spares):
     """Cell of every spare that the groups found must hold"""
     groups = {}
@@ -842,6 +859,7 @@ def main():
     parser.add_argument("--lanes", type=int, help="number of lanes that the lane order check expects")
     parser.add_argument("--spares", action="store_true",
                         help="also check the spare cells, count them at the start and measure their reach")
+    parser.add_argument("--spare-list", help="spare list that the layout must hold whole (with --spares)")
     parser.add_argument("--control-patterns", nargs="+", default=list(CONTROL_PATTERNS), metavar="PATTERN",
                         help="regular expressions matched at the start of control logic instance names, "
                         "with the DEF's bracket escapes removed")
@@ -908,7 +926,10 @@ def main():
             check_lane_order(design, macros, arguments.lane_order == "check", arguments.lanes)
         if arguments.spares:
             read_spare_mix(settings)
-            check_spare_cells(design, macros, expected_spares(spares))
+            expected = expected_spares(spares)
+            if arguments.spare_list:
+                expected = listed_spares(arguments.spare_list, expected)
+            check_spare_cells(design, macros, expected)
             check_spare_reach(design, macros, spares, arguments.control_patterns, arguments.control_radius,
                               {"control": arguments.control_bounds, "lane": arguments.lane_bounds})
     except CheckError as error:

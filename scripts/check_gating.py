@@ -82,6 +82,12 @@ def main():
                 continue
             if "CLK" not in pins:
                 raise NetlistError(f"flop {name} has no clock connection")
+            # A spare flop's clock is tied, so it counts as an ungated flop
+            tie = connect.driver.get(pins["CLK"], (None, None, None))
+            if name.startswith("spare_") and tie[0] == "cell" and netlist.instances[tie[1]][0].startswith("TIE"):
+                flops["(tied)"] += 1
+                ungated["spare"] += 1
+                continue
             root, gates, inversions = trace_clock(connect, pins["CLK"], cache)
             flops[root] += 1
             if gates:
@@ -94,8 +100,12 @@ def main():
         print("gating: tracing the test enable of every clock gate", flush=True)
         bad_enables = []
         gate_count = 0
+        idle_spares = 0
         for name, (master, pins) in netlist.instances.items():
             if not GATE.match(master):
+                continue
+            if name.startswith("spare_") and "GCLK" not in pins:
+                idle_spares += 1
                 continue
             gate_count += 1
             kind, driver, _, inversions = connect.source(pins.get("SE"))
@@ -118,6 +128,8 @@ def main():
     share = 100.0 * sum(gated.values()) / total
     print(f"gating: {sum(gated.values())} of {total} flops behind a clock gate, {share:.2f}% "
           f"(at least {args.min_share:g}%), {gate_count} clock gates")
+    if idle_spares:
+        print(f"  {idle_spares} spare clock gates with an open output are left out of the test enable item")
 
     if bad_enables:
         fail(f"gating: {len(bad_enables)} clock gates have SE off {args.test_enable}, first {bad_enables[0]}")

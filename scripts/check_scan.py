@@ -83,7 +83,12 @@ def check_structure(netlist, connect, chains):
     missing = sorted(set(listed) - scan_flops)
     if missing:
         raise NetlistError(f"{len(missing)} listed flops are no scan flops of the netlist, first {missing[0]}")
-    unlisted = sorted(scan_flops - set(listed))
+    # Spare flops stand with their output open and join no chain
+    spares = sorted(name for name in scan_flops - set(listed)
+                    if name.startswith("spare_") and "QN" not in netlist.instances[name][1])
+    if spares:
+        print(f"  {len(spares)} spare flops with open outputs are in no chain, first {spares[0]}")
+    unlisted = sorted(scan_flops - set(listed) - set(spares))
     if unlisted:
         raise NetlistError(f"{len(unlisted)} scan flops are in no chain, first {unlisted[0]}")
 

@@ -23,15 +23,16 @@ reason = "the spare stage adds unconnected spare groups to release 1.2's routed 
 
 # Goals of release 1.5
 # Spares draw leakage only, so the workload's power may rise 1% over release
-# 1.2's 52.769 mW, and the placed area by the spares' 0.2 points of the core
-# over release 1.2's 7,740.0 um2.
+# 1.2's 52.769 mW. The placed area may grow by the spares' 49.4 um2 over
+# release 1.2's 7,740.0 um2, which is below the 0.2 points of the core
+# (7,810 um2) that the plan first allowed.
 [[goal]]
 figure = "power_mw"
 max = 53.3
 
 [[goal]]
 figure = "cell_area_um2"
-max = 7810
+max = 7790
 
 # Mutants
 # The patch changes spu_ring alone. The other modules are those of release 1.0,

@@ -1,7 +1,7 @@
 # Lopperon-SPU release 1.5 metal-only trial on a copy of the spare base
 # The change file (eco/metal_trial.tcl) keeps the function: two spare
 # inverters in series ahead of one register's data input, a spare flop and a
-# spare clock gate on a leaf of the core clock. It is no release.
+# spare clock gate on a clock tree leaf. It is no release.
 include = ["signoff/lopperon_spu.limits.toml", "signoff/power_sources.toml"]
 design = "eco/design_eco1.json"
 
@@ -19,8 +19,8 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 reason = "a metal-only change connects spares and reroutes the changed nets alone, so every cell, tap and filler of the base stays in its place and only the nets that the change file touches have new wiring"
 
 # The change touches seven nets: the register's data net and the two new
-# nets between the inverters, the leaf of the core clock, and the tie nets
-# of the three groups whose spares it takes.
+# nets between the inverters, the clock tree leaf, and the tie nets of the
+# three groups whose spares it takes.
 [[goal]]
 figure = "nets_rerouted"
 max = 7

@@ -8,17 +8,22 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(SPARE_DEF)
 set block [ord::get_db_block]
 
-# Mark the combinational spares and tie cells
-# A DEF keeps no dont_touch flag. The flops and clock gates stay free, since
-# the tree builder stops on a dont_touch flop.
+# Mark the dont_touch cells again
+# A DEF keeps no dont_touch flag, so the stage that wrote it listed them:
+# release 1.2's own and the combinational spares and tie cells. The spare
+# flops and clock gates stay free, since the tree builder stops on a
+# dont_touch flop.
+set handle [open $::env(RESULTS_DIR)/dont_touch.txt]
 set marked 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match spare_* $name] && ![regexp {_(flop|icg)$} $name]} {
-    $inst setDoNotTouch 1
-    incr marked
+foreach name [split [string trim [read $handle]] "\n"] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 959 "The layout has no cell $name of the dont_touch list."
   }
+  $inst setDoNotTouch 1
+  incr marked
 }
-utl::info FLW 957 "Marked $marked spares dont_touch."
+close $handle
+utl::info FLW 957 "Marked $marked cells dont_touch."
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

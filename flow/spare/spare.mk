@@ -51,16 +51,19 @@ $(SPARE_RESULTS)/6_1_fill.odb: $(R12_RESULTS)/6_final.odb $(SPARE_INPUTS)
 	rm -f $(SPARE_RESULTS)/spare_avoid.txt
 	for pass in $(SPARE_PASSES); do \
 		echo "spare: pass $$pass"; \
+		rm -f $(SPARE_LOGS)/7_spare_route.log; \
 		$(SPARE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/spare/spare.tcl RUN_LOG_NAME_STEM=7_spare \
 			SPARE_AVOID=$(SPARE_RESULTS)/spare_avoid.txt || exit 1; \
 		if $(MAKE) --no-print-directory spare-held-route; then \
 			python3 scripts/held_route.py violations --report $(SPARE_REPORTS)/7_spare_drc.rpt \
 				--avoid $(SPARE_RESULTS)/spare_avoid.txt --scratch $(SPARE_RESULTS)/7_spare_scratch.def; \
 			status=$$?; \
-		else \
+		elif [ -f $(SPARE_LOGS)/7_spare_route.log ]; then \
 			python3 scripts/held_route.py access --log $(SPARE_LOGS)/7_spare_route.log \
 				--def $(SPARE_RESULTS)/6_spare_unrouted.def --avoid $(SPARE_RESULTS)/spare_avoid.txt; \
 			status=$$?; \
+		else \
+			exit 1; \
 		fi; \
 		if [ $$status -eq 0 ]; then break; fi; \
 		if [ $$status -ne 3 -o $$pass = $(lastword $(SPARE_PASSES)) ]; then exit 1; fi; \
@@ -72,14 +75,21 @@ $(SPARE_RESULTS)/6_1_fill.odb: $(R12_RESULTS)/6_final.odb $(SPARE_INPUTS)
 
 spare: $(SPARE_RESULTS)/6_final.def
 
+# Hold the spares after routing and after the final report to the places
+# that the stage gave them
 $(SPARE_RESULTS)/6_final.def: $(SPARE_RESULTS)/6_1_fill.odb
 	$(SPARE_ORFS) do-6_report do-gds
 	cp $(SPARE_RESULTS)/6_1_fill.sdc $(SPARE_RESULTS)/6_final.sdc
+	for stage in 6_spare_routed 6_final; do \
+		python3 scripts/check_spares.py $(SPARE_RESULTS)/$$stage.def --reference $(SPARE_RESULTS)/6_spare_unrouted.def \
+			--lefs '$(CHECK_LEFS)' || exit 1; \
+	done
 
 # Checks and views of the spare base
 SIGNOFF_SPARE_RUN = signoff run signoff/lopperon_spu_spare.toml
 SPARE_VIEWS_DIR = $(PROJECT_DIR)/build/views_spare
 SPARE_LIST = $(SPARE_VIEWS_DIR)/lopperon_spu_spares.txt
+SPARE_REFERENCE = floorplan/spares.txt
 SPARE_CHECK_VARS = CHECK_DIR=$(SPARE_DIR)/checks CHECK_NETLIST=$(SPARE_RESULTS)/6_final.v \
 	CHECK_DEF=$(SPARE_RESULTS)/6_final.def CHECK_SDC=$(SPARE_RESULTS)/6_final.sdc \
 	CHECK_SPEF=$(SPARE_RESULTS)/6_final.spef CHECK_CHAINS=$(SPARE_VIEWS_DIR)/lopperon_spu_chains.txt \
@@ -109,7 +119,7 @@ views-spare:
 check-views-spare:
 	$(MAKE) --no-print-directory check-views $(SPARE_VIEW_VARS)
 	python3 scripts/compare_lef_pins.py $(R12_VIEWS_DIR)/lopperon_spu.lef $(SPARE_VIEWS_DIR)/lopperon_spu.lef
-	diff floorplan/spares.txt $(SPARE_LIST)
+	diff $(SPARE_REFERENCE) $(SPARE_LIST)
 
 # Equivalence of the spare base's final database with ECO 1's RTL
 equiv-spare: eco1-sources
@@ -124,24 +134,24 @@ SPARE_CONNECTED ?=
 # utilization and the reach from control and lane cells
 floorplan-check-spare: spare
 	python3 scripts/check_floorplan.py $(SPARE_RESULTS)/6_final.def --config flow/spare/config.mk \
-		--synth-netlist $(R12_RESULTS)/1_2_yosys.v --spares
+		--synth-netlist $(R12_RESULTS)/1_2_yosys.v --spares --spare-list $(SPARE_REFERENCE)
 
-# The spare list view, committed as floorplan/spares.txt
+# The spare list view, committed as floorplan/spares.txt with its generator
 spare-list: spare
 	mkdir -p $(SPARE_VIEWS_DIR)
 	python3 scripts/spare_list.py $(SPARE_RESULTS)/6_final.def --out $(SPARE_LIST)
 
 # Every spare present, in its place and unconnected apart from its tie
 check-spares:
-	python3 scripts/check_spares.py $(SPARE_CHECK_DEF) --reference $(SPARE_LIST) --lefs '$(CHECK_LEFS)' \
+	python3 scripts/check_spares.py $(SPARE_CHECK_DEF) --reference $(SPARE_REFERENCE) --lefs '$(CHECK_LEFS)' \
 		$(if $(SPARE_CONNECTED),--connected $(SPARE_CONNECTED))
 
 layout-check-spare: spare
-	$(SIGNOFF_SPARE_RUN) --only placement,macros,grid,routing,slack --out build/signoff_layout_spare
+	$(SIGNOFF_SPARE_RUN) --only placement,macros,grid,routing,slack,frozen --out build/signoff_layout_spare
 
 # The spare base in CI: the stage on release 1.2's routed layout, judged by
-# the layout groups, the floorplan check's spare items and the equivalence of
-# its final database with ECO 1's RTL
+# the layout groups and the frozen check, the floorplan check's spare items
+# and the equivalence of its final database with ECO 1's RTL
 .PHONY: ci-spare
 ci-spare: layout-check-spare
 	$(MAKE) --no-print-directory floorplan-check-spare
@@ -187,7 +197,9 @@ $(TRIAL_RESULTS)/6_final.def: $(SPARE_RESULTS)/6_final.def $(METAL_CHANGE) flow/
 # Judge the trial: frozen base layers and changed nets, equivalence, slack
 # and clocks, with the spares checked against the base's list
 metal-trial-check: metal-trial
-	signoff run signoff/lopperon_spu_spare_trial.toml --only design,bench,placement,frozen,equiv,slack,clocks,goals \
+	cd $(SPARE_RESULTS) && sha256sum -c $(TRIAL_RESULTS)/base_def.sha256
+	signoff run signoff/lopperon_spu_spare_trial.toml \
+		--only design,bench,placement,routing,frozen,equiv,slack,clocks,electrical,drc,lvs,goals \
 		--out build/signoff_metal_trial
 	$(MAKE) --no-print-directory check-spares SPARE_CHECK_DEF=$(TRIAL_RESULTS)/6_final.def \
-		SPARE_CONNECTED='spare_g08_inv spare_g28_inv spare_g24_flop spare_g24_icg'
+		SPARE_CONNECTED='spare_g08_inv spare_g28_inv spare_g19_flop spare_g19_icg'

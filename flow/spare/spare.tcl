@@ -397,4 +397,13 @@ foreach group $groups {
   puts $nets_file [format "spare_g%02d_low" [expr {[lindex $group 0] + 1}]]
 }
 close $nets_file
+# Note the dont_touch cells, which a DEF does not keep
+set handle [open $::env(RESULTS_DIR)/dont_touch.txt w]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    puts $handle [$inst getName]
+  }
+}
+close $handle
+
 write_def $::env(RESULTS_DIR)/6_spare_unrouted.def
