@@ -358,3 +358,55 @@ Runs named here are those of the derivative's records (``runs/l8-1-trial-and-out
      - low
      - Traced on one path (``wd_in[92]`` of window bank 3): the two timers agree within 0.7 ps on the same parasitics, and the difference is the layout tool's own extraction, which gives the path's two nets 15% and 5% less capacitance than the sign-off's extraction with the same rules. The derivative's threshold is derived on its own layout as before.
      - ``make trace-g1500``, closure record, section Threshold
+
+Spare base (release 1.5)
+------------------------
+
+The plan of the spare base (specification, section Spare cells) was read against the limits, release 1.2's layout and the router's notes on ECOs before the spare stage was written, and found S1 to S5.
+The review of release 1.4 found R1.4-a and R1.4-b.
+Runs named here are those of the spare base's records (``runs/spare-1-groups-and-placement.rst``, ``runs/spare-2-metal-trial.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A base laid out anew with every spare dont_touch stops in clock tree synthesis, because the tree builder refuses a dont_touch flop (ODB-0370).
+     - high
+     - The spares are added after release 1.2's tree by the scripted stage on its routed database. The combinational spares and tie cells are dont_touch and FIXED, the spare flops and clock gates FIXED only.
+     - the base's flow (``make spare``) and the spare check (``make check-spares``, FIXED and tie items)
+   * - S2
+     - A bound derived for the control logic's own xp33 drive (about 3.3 ps per um and 29 ps of gate delay at SS) reaches about 4.5 um and needs some 200 to 280 groups, 4 to 6% of the cells and 0.6 to 0.8 points of utilization, against 0.17 points left below 64.0%.
+     - medium
+     - The bound is set for a like-for-like swap with x1 spares, 12 um at 30 ps of slack, and the area budget holds over it.
+     - ``make floorplan-check-spare`` (reach, area and utilization items, in CI)
+   * - S3
+     - A ``[frozen]`` placement check cannot hold on a new layout, whose tree and repair buffers change names and places, and release 1.2's rows hold no empty site, only filler and decap cells.
+     - medium
+     - The scripted stage runs on release 1.2's routed database, removes the filler where a spare goes and fills the rows again. Only the spare flops and clock gates count as clock tree changes, listed under ``except``.
+     - the base's frozen check (placement and clock tree against release 1.2's final DEF)
+   * - S4
+     - An incremental route moves neighbouring nets and clock trunks, which can shift the port registers' arrivals and open hold misses that a metal-only change cannot repair with new cells.
+     - medium
+     - Only the changed nets are routed, in a scratch copy in which every other net is special wiring, and their wiring is spliced in. The trial bounds ``nets_rerouted`` by the seven nets that its change file touches, and clocks a spare flop and a spare clock gate from a core clock leaf.
+     - the trial's frozen (base layers), slack and clocks checks (``make metal-trial-check``)
+   * - S5
+     - CI already took 28.3 minutes against its aim of 30.
+     - low
+     - The spare stage starts from release 1.2's routed database, which CI builds anyway, and runs beside the grade and the derivative.
+     - the time of ``make ci`` on a fresh clone
+   * - R1.4-a
+     - Two README tables were malformed: the grade's goals table had five separator cells for four columns and a fifth cell in its SLVT row, and release 1.2's targets table five separator cells for four columns.
+     - low
+     - Both tables have four.
+     - none needed
+   * - R1.4-b
+     - The own check of the DRC windows never drawn (``make drc-undrawn``) was not run on the derivative's layout, so its open coverage row had no stand-in.
+     - low
+     - It is run on the derivative's final layout by ``make drc-undrawn-l8``, and the row's reason gives its figures.
+     - ``runs/l8-3-drc-undrawn.rst``

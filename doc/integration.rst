@@ -191,6 +191,29 @@ Chains   Clock      Length                             Inverts
 
 Each of the 455 read inputs drives one port buffer alone, placed at its pin (``make check-views-l8``), and the views are written with the layout tool's timer set as for the grade.
 
+Spare base (release 1.5)
+------------------------
+
+Release 1.5 is release 1.2's layout with 50 groups of spare cells (446 cells, 49.4 um2) in its rows, so that a later functional fix can be made in the metal and via layers alone while the wafers wait before metal.
+Every cell of release 1.2, its clock tree, its repair and its scan chains stay where they are, and only the filler under the spares changed.
+The figures in this section come from the base's whole sign-off run (run 27, ``runs/spare-1-groups-and-placement.rst``).
+
+What changes at the top:
+
+* Nothing at the pins. The LEF holds release 1.2's 697 pins with the same names, edges and order, the outline and the supply straps are the same, and the IR feed points are unchanged.
+* Replace the GDS and the LEF, which are written again from the base's layout. The netlist, the SPEF and the timing views are written again from the base (``make views-spare`` into ``build/views_spare``); the timing and power figures equal release 1.2's (setup +12.9 ps at SS, hold +8.2 ps at FF, 52.77 mW on the sign-off workload).
+* Take the spare list, ``lopperon_spu_spares.txt`` (committed as ``floorplan/spares.txt``), into the chip's ECO records: each spare's instance, cell, group, origin and orientation. Every spare's inputs are tied to its group's TIELOx1 cell and its outputs are open; none is in a scan chain, so the chain order view is release 1.2's.
+
+A later fix can go in metal only when it needs no more than the spares within reach and a route for its changed nets:
+
+* a changed compare or select, a wrong polarity, a gated or added term: swap a control cell for a spare of the same kind (INVx1, BUFx2, NAND2x1, NOR2x1, AO21x1, OA21x2, XOR2x1) within 12 um, on a path with 30 ps of slack at SS, or add one gate in series on a path with about 70 ps (specification, section Spare cells);
+* an extra state bit: a spare SDFHx1 and ICGx1 within 24 um of every control cell, clocked from a clock tree leaf near it; the new flop joins no scan chain unless its SI and QN are wired into one;
+* in the lanes and the SAD tree the spares lie up to 40 um away (80 um for the flops), so only a fix with a large slack fits there.
+
+A fix that needs more than one group's cells, a change to an SRAM, to the pins or to the power grid, or repair with new buffers needs new base layers.
+``flow/metal_only.tcl`` takes such a fix as a change file of ``create_net``, ``connect_pin`` and ``disconnect_pin`` lines on named spares, refuses any change to a cell below the metal, and routes the changed nets alone with every other net held; its trial is recorded in ``runs/spare-2-metal-trial.rst``.
+Hanging a spare on a clock tree leaf delays that leaf's sinks by about 2 ps at FF and 3.5 ps at SS, so choose a leaf whose sinks keep hold margin, and run the sign-off's slack and clock checks on the result.
+
 Views
 -----
 

@@ -683,6 +683,12 @@ def check_sdc_session(log, result, status, corner):
         if re.search(r"warning|error", line, re.I):
             problems.append(f"reading: {line.strip()}")
     setup = between(log, "views: begin check_setup", "views: end check_setup")
+    # Spare flops have their clocks tied, so they are the only unclocked registers allowed
+    spares = [line for line in setup if re.fullmatch(r"\s*spare_g\d+_flop/CLK\s*", line)]
+    unclocked = [line for line in setup if re.search(r"There are (\d+) unclocked register/latch pins", line)]
+    if len(unclocked) == 1 and spares and \
+            int(re.search(r"There are (\d+) unclocked", unclocked[0]).group(1)) == len(spares):
+        setup = [line for line in setup if line not in spares and line not in unclocked]
     problems += [f"check_setup: {line.strip()}" for line in setup]
 
     # Allow endpoints that only the mode's constant inputs leave unconstrained
