@@ -363,6 +363,7 @@ Spare base (release 1.5)
 ------------------------
 
 The plan of the spare base (specification, section Spare cells) was read against the limits, release 1.2's layout and the router's notes on ECOs before the spare stage was written, and found S1 to S5.
+A reviewer who had no part in the plan then read the specification's section, the spare stage, the held route, the metal-only stage with its trial and both configurations before the release run, and found S6 to S17.
 The review of release 1.4 found R1.4-a and R1.4-b.
 Runs named here are those of the spare base's records (``runs/spare-1-groups-and-placement.rst``, ``runs/spare-2-metal-trial.rst``).
 
@@ -400,6 +401,66 @@ Runs named here are those of the spare base's records (``runs/spare-1-groups-and
      - low
      - The spare stage starts from release 1.2's routed database, which CI builds anyway, and runs beside the grade and the derivative.
      - the time of ``make ci`` on a fresh clone
+   * - S6
+     - ``make signoff`` would fail on the spare base every time: the spare list that the views check compares was not committed, and the spare check read its reference from the views folder, written later from the same DEF that it checks.
+     - high
+     - The spare list is committed as ``floorplan/spares.txt`` with its generator, and the spare check and the views check compare the layout with it.
+     - ``make check-spares``, ``make check-views-spare``
+   * - S7
+     - The held route drops the held clock nets' non-default rule, so the router keeps the LEF's spacing to them: ``spare_g20_low`` runs 18 nm from ``clknet_leaf_0__04748_`` on M3 where the rule asks for 36 nm, and ``spare_g24_low`` 24 nm from ``clknet_leaf_3_core_clk`` on M4 where it asks for 48.
+     - medium
+     - Not fixed: the tie nets are static, and the sign-off's routing group holds rule nets to the LEF's spacing too. A fix that routes a switching net this way must be checked for coupling to the clock.
+     - open
+   * - S8
+     - The trial's only sign-off run ended in an error on three goals of the limits (bench and die figures were not measured), and it left out routing, DRC, LVS and the electrical checks, which new metal can break.
+     - medium
+     - ``make metal-trial-check`` runs the design, bench, placement, routing, frozen, equivalence, slack, clock, electrical, DRC and LVS groups and the goals.
+     - ``runs/spare-2-metal-trial.rst`` (run 28)
+   * - S9
+     - The trial wrote the base's digest but nothing compared it, and after a rebuild of the base it named a DEF that no longer existed.
+     - medium
+     - ``make metal-trial-check`` checks the digest before it judges.
+     - ``make metal-trial-check``
+   * - S10
+     - The spare flop and clock gate on ``clknet_leaf_14_core_clk`` delayed its 17 sinks by 1.8 to 2.0 ps at FF, and the hold slack at ``results_taken[1]/SI`` fell from 9.62 to 7.24 ps, below the base's worst end.
+     - medium
+     - The trial takes the leaf whose sinks keep the most hold margin within 3 um of a spare flop, and the integration notes say how to choose one.
+     - run 28: hold at FF +8.198 ps before and after
+   * - S11
+     - The floorplan check passed a copy of the base with every ``spare_g50_*`` cell removed, because it built the expected spares from those that it found.
+     - medium
+     - With ``--spare-list`` it holds the layout to the committed list, group for group.
+     - ``make floorplan-check-spare`` (in CI); a list without group 50 against the whole layout fails
+   * - S12
+     - When the held route failed at another step after a pass that ended on a pin without access, the pass loop read the old route log again and took the failure for a new one.
+     - low
+     - Each pass removes the route log first, and a failure without a new log stops the loop.
+     - ``make spare``
+   * - S13
+     - CI no longer ran the base's frozen check once it was left out of ``layout-check-spare``.
+     - low
+     - ``layout-check-spare`` runs the frozen group again.
+     - ``make ci``
+   * - S14
+     - The metal-only stage took a change file that gave a net two drivers or left a design cell's input open, and lifted dont_touch on any cell.
+     - low
+     - It stops on a changed net without exactly one driver and a load, on an open input of a design cell and on an edit of a design cell under dont_touch.
+     - the bad change files of run 28's record
+   * - S15
+     - The DEF round trip kept dont_touch on the spares only, and lost release 1.2's nine on the ``scan_out`` buffers.
+     - low
+     - Each stage lists its dont_touch cells, and the database read back from the DEF marks them again.
+     - the stage's log (409 cells marked)
+   * - S16
+     - The specification placed the lanes' sequential pairs at the middle of their lane cells, counted the xp33 alternative with two inverters, called x1 the control logic's drive where its XOR gates and clock gates are x2, and gave other group counts than the floorplan check.
+     - low
+     - The section follows the stage, names the x2 kinds and says how the check counts groups.
+     - none needed
+   * - S17
+     - The cell area goal of 7,810 um2 came from the first count's 0.2 points, so 20 um2 of extra cells over the 49.4 um2 of spares would pass unseen.
+     - low
+     - The goal is 7,790 um2, release 1.2's 7,740.0 um2 and the spares' 49.4.
+     - the base's goals
    * - R1.4-a
      - Two README tables were malformed: the grade's goals table had five separator cells for four columns and a fifth cell in its SLVT row, and release 1.2's targets table five separator cells for four columns.
      - low
