@@ -319,9 +319,14 @@ proc scan_source {iterm} {
 }
 
 # Confirm each chain in the netlist
+# Spare flops stand with their output open and join no chain
 set scan_flops 0
 foreach inst $cells {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set output [$inst findITerm QN]
+    if {[string match spare_* [$inst getName]] && [$output getNet] eq "NULL"} {
+      continue
+    }
     incr scan_flops
   }
 }

@@ -1,6 +1,6 @@
 # Lopperon-SPU
 
-Lopperon-SPU is the motion-vector-difference sign predictor of each video decoder core, hardened as one ASAP7 macro (`lopperon_spu`) at 1.35 GHz, with a second speed grade at 1.5 GHz in the same outline and pins, and a derivative at eight lanes (`lopperon_spu_l8`) in an outline of its own.
+Lopperon-SPU is the motion-vector-difference sign predictor of each video decoder core, hardened as one ASAP7 macro (`lopperon_spu`) at 1.35 GHz, with a second speed grade at 1.5 GHz in the same outline and pins, a derivative at eight lanes (`lopperon_spu_l8`) in an outline of its own, and a base of the 1.35 GHz grade with spare cells for fixes in metal only.
 For an inter block with up to four nonzero MVD components it scores all sign hypotheses, up to 16, by bilinear template matching over 16 interpolation lanes, sorts the costs and returns the signed MVDs that the coded index selects.
 It holds ten fakeram7_64x256 SRAMs: eight window banks and two template banks.
 
@@ -12,26 +12,26 @@ The 1,350 MHz grade has the same floorplan; its lanes lie in order along the spi
 ## Targets and results
 
 Both grades are measured in release 1.3's release run ([runs/release-1.3-whole-run.rst](runs/release-1.3-whole-run.rst)), which rebuilt release 1.2 exactly: the sign-off figures come from the whole sign-off run of each configuration, and the own checks and the views check from the same `make signoff`.
-The derivative at eight lanes, `lopperon_spu_l8`, is measured in its whole sign-off run 25 ([runs/l8-2-closure.rst](runs/l8-2-closure.rst)), with its own checks and views check on the same layout.
+The derivative at eight lanes, `lopperon_spu_l8`, is measured in its whole sign-off run 25 ([runs/l8-2-closure.rst](runs/l8-2-closure.rst)), and the spare base in its whole sign-off run 27 ([runs/spare-1-groups-and-placement.rst](runs/spare-1-groups-and-placement.rst)), each with its own checks and views check on the same layout.
 Where the 1,500 MHz grade's limit differs, it is given after the slash, and where the derivative's differs, in brackets.
 
-| Target | Specification | 1,350 MHz grade (release 1.2) | 1,500 MHz grade (release 1.3) | Derivative, 8 lanes (release 1.4, run 25) |
-|---|---|---|---|---|
-| core clock | 741 ps / 666 ps | 741 ps | 666 ps | 741 ps |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 22 ps uncertainty | slack at least 0 | +12.9 ps (func), +5.30 ns (shift) | +10.6 ps (func), +5.31 ns (shift) | +34.2 ps (func), +5.30 ns (shift) |
-| hold at SS and FF, 10 ps uncertainty | slack at least 0 | +23.6 ps at SS, +8.2 ps at FF | +24.4 ps at SS, +5.3 ps at FF | +24.9 ps at SS, +8.3 ps at FF |
-| port budgets, both modes | win 300 / 270, tpl 370 / 333, desc 333 / 300, res 370 / 333 ps, ring 4 ns | met (sign-off slack and sdc checks) | met (sign-off slack and sdc checks) | met (sign-off slack and sdc checks) |
-| throughput, worst-case blocks | one every 128 cycles [256] | 128 cycles (testbench workload run) | 128 cycles (testbench workload run at 666 ps) | 256 cycles (testbench workload run) |
-| latency, descriptor to result | at most 148 cycles [276] | 144 cycles | 144 cycles | 272 cycles |
-| static IR drop per rail, SRAMs at 2.0 / 2.23 mW | at most 3% | 1.73% (12.1 mV) | 2.10% (14.7 mV) | 1.10% (7.7 mV) |
-| SLVT cells | at most 28% | 4.0% | 9.7% | 2.0% |
-| idle standard-cell power | at most 15% of full load | 1.8% (0.60 of 33.2 mW) | 2.1% (0.79 of 38.0 mW) | 3.0% (0.58 of 19.3 mW) |
-| partial load, one worst-case block in four slots | at most 40% of full load | 27.9% (9.3 of 33.2 mW) | 28.1% (10.7 of 38.0 mW) | 29.0% (5.6 of 19.3 mW) |
-| flops behind clock gates | at least 92% | 98.8% (11,431 of 11,574) | 98.8% (11,431 of 11,574) | 98.4% (8,618 of 8,761) |
-| size | 40,000 synthesized cells planned, at most 80,000 [28,000, at most 56,000] | 39,288 synthesized, 45,254 placed | 39,554 synthesized, 45,916 placed | 27,298 synthesized, 32,737 placed |
-| utilization | 62% at the start of the floorplan | 63.8% at the start, 67.7% routed | 63.9% at the start, 67.8% routed | 61.9% at the start, 65.2% routed |
-| pin order held | the four wide interfaces on the west edge in the neighbor's order, the rest on the south edge [the same, on its own outline] | held: the frozen check against release 1.1's layout and the views check | held: the frozen check against release 1.2's layout and the views check | held: the frozen check against release 1.2's layout and the views check |
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS; own checks 6 of 6; views 19 of 19 | SIGNOFF PASS; own checks 6 of 6; views 19 of 19 | SIGNOFF PASS; own checks 6 of 6; views 20 of 20 |
+| Target | Specification | 1,350 MHz grade (release 1.2) | 1,500 MHz grade (release 1.3) | Derivative, 8 lanes (release 1.4, run 25) | Spare base (release 1.5, run 27) |
+|---|---|---|---|---|---|
+| core clock | 741 ps / 666 ps | 741 ps | 666 ps | 741 ps | 741 ps |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 22 ps uncertainty | slack at least 0 | +12.9 ps (func), +5.30 ns (shift) | +10.6 ps (func), +5.31 ns (shift) | +34.2 ps (func), +5.30 ns (shift) | +12.9 ps (func), +5.30 ns (shift) |
+| hold at SS and FF, 10 ps uncertainty | slack at least 0 | +23.6 ps at SS, +8.2 ps at FF | +24.4 ps at SS, +5.3 ps at FF | +24.9 ps at SS, +8.3 ps at FF | +23.6 ps at SS, +8.2 ps at FF |
+| port budgets, both modes | win 300 / 270, tpl 370 / 333, desc 333 / 300, res 370 / 333 ps, ring 4 ns | met (sign-off slack and sdc checks) | met (sign-off slack and sdc checks) | met (sign-off slack and sdc checks) | met (sign-off slack and sdc checks) |
+| throughput, worst-case blocks | one every 128 cycles [256] | 128 cycles (testbench workload run) | 128 cycles (testbench workload run at 666 ps) | 256 cycles (testbench workload run) | 128 cycles (testbench workload run) |
+| latency, descriptor to result | at most 148 cycles [276] | 144 cycles | 144 cycles | 272 cycles | 144 cycles |
+| static IR drop per rail, SRAMs at 2.0 / 2.23 mW | at most 3% | 1.73% (12.1 mV) | 2.10% (14.7 mV) | 1.10% (7.7 mV) | 1.73% (12.1 mV) |
+| SLVT cells | at most 28% | 4.0% | 9.7% | 2.0% | 4.0% |
+| idle standard-cell power | at most 15% of full load | 1.8% (0.60 of 33.2 mW) | 2.1% (0.79 of 38.0 mW) | 3.0% (0.58 of 19.3 mW) | 1.8% (0.60 of 33.2 mW) |
+| partial load, one worst-case block in four slots | at most 40% of full load | 27.9% (9.3 of 33.2 mW) | 28.1% (10.7 of 38.0 mW) | 29.0% (5.6 of 19.3 mW) | 27.9% (9.3 of 33.2 mW) |
+| flops behind clock gates | at least 92% | 98.8% (11,431 of 11,574) | 98.8% (11,431 of 11,574) | 98.4% (8,618 of 8,761) | 98.6% (11,431 of 11,597, the 23 spare flops ungated) |
+| size | 40,000 synthesized cells planned, at most 80,000 [28,000, at most 56,000] | 39,288 synthesized, 45,254 placed | 39,554 synthesized, 45,916 placed | 27,298 synthesized, 32,737 placed | 39,288 synthesized, 45,700 placed (446 spares) |
+| utilization | 62% at the start of the floorplan | 63.8% at the start, 67.7% routed | 63.9% at the start, 67.8% routed | 61.9% at the start, 65.2% routed | 64.0% at the start (63.97%), 67.9% routed |
+| pin order held | the four wide interfaces on the west edge in the neighbor's order, the rest on the south edge [the same, on its own outline] | held: the frozen check against release 1.1's layout and the views check | held: the frozen check against release 1.2's layout and the views check | held: the frozen check against release 1.2's layout and the views check | held: the frozen check against release 1.2's layout and the views check |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS; own checks 6 of 6; views 19 of 19 | SIGNOFF PASS; own checks 6 of 6; views 19 of 19 | SIGNOFF PASS; own checks 6 of 6; views 20 of 20 | SIGNOFF PASS; own checks 6 of 6; views 19 of 19 |
 
 The 1,500 MHz grade's own goals, against release 1.2 (the first three are `[[goal]]` entries of `signoff/lopperon_spu_1500.toml`):
 
@@ -54,7 +54,40 @@ The derivative's own goals, against release 1.2 (the first three are `[[goal]]` 
 | hold buffers, all classes (`make report-repair-l8`) | 2,236 | at most 1,700 | 1,291 |
 | SLVT cells (`make checks-l8`) | 4.0% | at most 28% | 2.0% |
 
+The spare base's own goals, against release 1.2 (the first two are `[[goal]]` entries of `signoff/lopperon_spu_spare.toml`, from run 27):
+
+| Figure | Release 1.2 | Goal | Spare base |
+|---|---|---|---|
+| power_mw (sign-off workload, SRAMs included) | 52.769 | at most 53.3 (1% over) | 52.770 |
+| cell_area_um2 (placed) | 7,740.0 | at most 7,790 (the spares' 49.4 um2) | 7,789.4 |
+| starting utilization with the spares (`make floorplan-check-spare`) | 63.83% | at most 64.0% | 63.97% |
+| hold buffers, all classes (`make report-repair-spare`) | 2,236 | 2,236, release 1.2's repair kept | 2,236 (no cell of release 1.2 moved or removed) |
+| setup at SS, hold at FF | +12.9, +8.2 ps | at least 0 | +12.9, +8.2 ps |
+| largest distance from a control cell to a spare of each kind | | 12 um (24 um for the flop and clock gate) | 11.1 um (18.9 um) |
+
 Power, IR drop and every path through the SRAMs are estimates, because the fakeram7_64x256 views are typical only and carry no layout.
+
+## Release 1.5
+
+Release 1.5 adds the spare base of the 1,350 MHz grade, `lopperon_spu` with spare groups, so that a later functional fix can be made in the metal and via layers alone while the wafers wait before metal.
+It is release 1.2's design, with ECO 1's RTL and netlist, outline, pins, pin order, SRAM places, grid and constraints, and no change of function.
+Releases 1.0 to 1.4 are unchanged and rebuild with their digests.
+
+![Layout of the spare base](runs/layout_spare.png)
+
+The spare base's layout from run 27, drawn by `scripts/layout_picture.py` (`make layout-picture LAYOUT_DEF=build/flow/results/asap7/lopperon_spu/spare/6_final.def LAYOUT_IMAGE=runs/layout_spare.png`): each spare group is framed in black, over the control logic in the south-west and along the spine, and more sparsely over the lanes.
+
+- The specification's section Spare cells gives the mix, counted in ECO 1's control logic by `scripts/spare_mix.py` (INVx1, BUFx2, NAND2x1, NOR2x1, AO21x1, OA21x2, XOR2x1 and a TIELOx1 in every group, an SDFHx1 and an ICGx1 in 23 of them; the library has no two-input multiplexer), the distance bound of 12 um for a like-for-like swap on a path with 30 ps of slack, the 70 ps that a gate in series needs, and the pitch, count and area against the 59.4 um2 left below 64.0%.
+- The flow variant `spare` (`flow/spare/`, `make spare`) runs a scripted stage on release 1.2's routed database: it finds the control and lane cells by name, places 50 groups (446 cells, 49.4 um2) in filler runs near them, FIXED, ties every input to the group's tie cell, routes the tie nets in a scratch copy in which every other net is held as special wiring (`flow/held_route.tcl`, `scripts/held_route.py`), splices them in and fills the rows again. No cell of release 1.2 moves, and its tree, repair and timing stay as signed off ([runs/spare-1-groups-and-placement.rst](runs/spare-1-groups-and-placement.rst)).
+- `signoff/lopperon_spu_spare.toml` signs it off with the 1,350 MHz grade's limits, the goals above and a frozen check that holds ports, pins, pin order, outline, placement and clock tree to release 1.2's final layout; the spare flops and clock gates are the clock tree's only changes. `make floorplan-check-spare` reports the groups, the area, the starting utilization and the reach of each kind and holds the layout to the committed spare list, `make check-spares` confirms every spare in its place, FIXED and tied, and `make equiv-spare` proves the final database equal to ECO 1's RTL.
+- The metal-only stage (`flow/metal_only.tcl`) takes a change file on named spares, refuses any change below the metal, routes only the changed nets with every other net held and splices them in. Its trial (`make metal-trial`, `make metal-trial-check`), two spare inverters ahead of a register, a spare flop and a spare clock gate on a clock tree leaf, changed 7 nets and no cell, with the base's layers held to its digest and slack, clocks, routing, DRC and LVS passing ([runs/spare-2-metal-trial.rst](runs/spare-2-metal-trial.rst)). It is no release.
+- The hand-off views (`make views-spare`, checked by `make check-views-spare`, 19 of 19) are release 1.2's set written from the base, and the spare list, `lopperon_spu_spares.txt`, committed as `floorplan/spares.txt`. The LEF holds release 1.2's 697 pins with the same names, edges and order. The integration notes' section on release 1.5 says what the top changes and which fixes can go in metal only.
+- The design review's section on the spare base lists the plan's five faults (S1 to S5), a reviewer's twelve (S6 to S17) and the review of release 1.4 (R1.4-a and R1.4-b).
+
+Open in release 1.5:
+
+- The held route keeps the LEF's spacing to held clock nets, not their non-default rule's (design review, S7); two tie nets run at 18 and 24 nm from clock leaves whose rule asks for 36 and 48 nm.
+- DRC coverage, as in release 1.0, for the spare base too.
 
 ## Release 1.4
 
@@ -202,7 +235,7 @@ Synthesis, place and route, simulation and the equivalence check use the tools n
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: regenerates the test cases, runs the testbench with coverage and mutants under the sign-off command, the flow through detailed routing, the early sign-off run and the floorplan check on the placed design, the layout checks on the routed design, and the equivalence check; then, for ECO 1, the patched copy's testbench with coverage and mutants, the crossing checks, the ECO stage on the routed database and its layout and frozen checks; then release 1.2's flow, its layout and frozen checks and the chain trace's test; then the 1,500 MHz grade's synthesis and flow, its layout checks, early run, floorplan check and equivalence; then the derivative's bench and mutants, synthesis and flow through detailed routing, layout checks, early run, floorplan check and both equivalence checks |
+| `make ci` | the test command: regenerates the test cases, runs the testbench with coverage and mutants under the sign-off command, the flow through detailed routing, the early sign-off run and the floorplan check on the placed design, the layout checks on the routed design, and the equivalence check; then, for ECO 1, the patched copy's testbench with coverage and mutants, the crossing checks, the ECO stage on the routed database and its layout and frozen checks; then release 1.2's flow, its layout and frozen checks and the chain trace's test; then the 1,500 MHz grade's synthesis and flow, its layout checks, early run, floorplan check and equivalence; then the derivative's bench and mutants, synthesis and flow through detailed routing, layout checks, early run, floorplan check and both equivalence checks; then the spare stage on release 1.2's routed database, its layout and frozen checks, its floorplan check with the spare items and its equivalence |
 | `make place`, `make route`, `make final`, `make eco` | the flow up to that stage, in `build/flow` |
 | `make eco1` | functional ECO 1 on the release's final database: patched copies of the RTL and testbench, their synthesis, the changed cones copied into the layout, repair, routing and a new GDS, in the flow variant `eco1` |
 | `make checks-eco1`, `check-crossings-eco1`, `views-eco1`, `check-views-eco1` | the own checks, the ring crossing checks, and the hand-off views and their check, on ECO 1's layout |
@@ -215,12 +248,15 @@ Synthesis, place and route, simulation and the equivalence check use the tools n
 | `make l8` | the derivative at eight lanes in the flow variant `l8`: patched sources, synthesis, placement with the lanes anchored in order, the tree, the stitch by leaf, hop and port buffers, repair, routing, the timing ECO and the threshold recovery, and the chains' shift check |
 | `make bench-l8`, `checks-l8`, `views-l8`, `check-views-l8`, `layout-check-l8`, `early-l8`, `floorplan-check-l8`, `equiv-l8`, `equiv-l8-16` | the derivative's bench with mutants, own checks, hand-off views and their check, layout and frozen checks, early run, floorplan check with the lanes' order, and the equivalence of its layout with the patched RTL and of the patched RTL at sixteen lanes with ECO 1's |
 | `make l8-classes`, `report-repair-l8`, `report-tree-l8`, `report-paths-l8`, `trace-g1500` | setup slack by class at a stage of the derivative, its records, and the trace of one SRAM write path of the grade in both timers |
+| `make spare` | the spare base in the flow variant `spare`: the spare groups on release 1.2's routed database, their tie nets routed with every other net held, the final report and GDS merge, and the spare check after routing and at the end |
+| `make checks-spare`, `floorplan-check-spare`, `check-spares`, `views-spare`, `check-views-spare`, `layout-check-spare`, `equiv-spare`, `report-repair-spare` | the spare base's own checks, floorplan check with the spare items, spare check against `floorplan/spares.txt`, hand-off views with the spare list and their check, layout and frozen checks, equivalence with ECO 1's RTL, and repair by class |
+| `make metal-trial`, `metal-trial-check` | the metal-only stage on a copy of the spare base with `eco/metal_trial.tcl`, and its judgement |
 | `make test-chain-order` | bad copies of a final netlist that the chain trace must refuse |
 | `make report-leakage`, `layout-picture` | leakage and power by threshold and cell class; the small picture of a final layout |
 | `make views` | the hand-off views from the final layout: GDS, LEF, Liberty at SS and FF (each written in a session of its own), netlist, SPEF, an SDC for each mode, the pin order and the power report, in `build/views` |
 | `make check-views` | checks the views against the layout, the netlist, the pin order and flat timing |
 | `make checks` | the project's own checks on the final netlist: scan shift, unknown outputs after reset, SLVT share, clock gating share, power at idle, partial and full load, utilization, skew and insertion delay |
-| `make signoff` | rebuilds the macro from a clean checkout to GDS, through ECO 1, release 1.2's layout, the 1,500 MHz grade's and the derivative's, runs the whole sign-off and the own checks of all five configurations, and writes and checks the views of release 1.2, the grade and the derivative; `make signoff SIGNOFF_FLAGS=--release` is the release run |
+| `make signoff` | rebuilds the macro from a clean checkout to GDS, through ECO 1, release 1.2's layout, the 1,500 MHz grade's, the derivative's and the spare base's, runs the whole sign-off and the own checks of all six configurations, and writes and checks the views of release 1.2, the grade, the derivative and the spare base; `make signoff SIGNOFF_FLAGS=--release` is the release run |
 | `make report-paths`, `report-repair`, `report-tree`, `report-scan-enable` | records of the final layout in `build/reports`: worst paths by class, repair cells by class and scan hops, the clock tree's levels and insertion, and `scan_en` against the clock |
 | `make drc-seeds`, `drc-windows`, `drc-undrawn` | further draws of the sign-off's drc group, the tally of the windows drawn, and the own check of the windows that no draw reached |
 
