@@ -216,19 +216,20 @@ layout-check: eco
 # The equivalence check picks its netlist when make starts, so it runs in a
 # make of its own once the flow has written the final layout.
 ci: cases bench early floorplan-check layout-check bench-eco1 check-crossings-eco1 layout-check-eco1 layout-check-r12
+	@echo "ci: the spare base in the background from here, the grade and the derivative side by side after the equivalence checks, logs in build/ci-*.log"
+	@$(MAKE) --no-print-directory ci-spare > build/ci-spare.log 2>&1 & spare=$$!; \
+	status=0; \
 	$(MAKE) --no-print-directory test-chain-order CHECK_NETLIST=$(R12_RESULTS)/6_final.v \
-		CHECK_CHAINS=$(R12_RESULTS)/scan_chains.txt CHECK_DIR=$(R12_DIR)/checks
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(RESULTS_DIR)/6_final.odb
-	$(MAKE) --no-print-directory equiv-r12
-	@echo "ci: the 1,500 MHz grade, the derivative and the spare base side by side, logs in build/ci-*.log"
-	@$(MAKE) --no-print-directory ci-g1500 > build/ci-g1500.log 2>&1 & grade=$$!; \
-	$(MAKE) --no-print-directory ci-spare > build/ci-spare.log 2>&1 & spare=$$!; \
+		CHECK_CHAINS=$(R12_RESULTS)/scan_chains.txt CHECK_DIR=$(R12_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(RESULTS_DIR)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory equiv-r12 || status=1; \
+	$(MAKE) --no-print-directory ci-g1500 > build/ci-g1500.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory ci-l8; derivative=$$?; \
-	wait $$grade; status=$$?; \
+	wait $$grade; grade_status=$$?; \
 	wait $$spare; spare_status=$$?; \
 	cat build/ci-g1500.log build/ci-spare.log; \
-	echo "ci: grade exit $$status, derivative exit $$derivative, spare base exit $$spare_status"; \
-	test $$status -eq 0 -a $$derivative -eq 0 -a $$spare_status -eq 0
+	echo "ci: equivalence and chain checks exit $$status, grade exit $$grade_status, derivative exit $$derivative, spare base exit $$spare_status"; \
+	test $$status -eq 0 -a $$grade_status -eq 0 -a $$derivative -eq 0 -a $$spare_status -eq 0
 
 # The 1,500 MHz grade in CI: synthesis and the flow through detailed routing,
 # the timing ECO and threshold recovery, judged as the frozen flow is, then

@@ -165,12 +165,7 @@ puts $handle [join $changed "\n"]
 close $handle
 
 # Note the dont_touch cells, which a DEF does not keep
-set handle [open $::env(RESULTS_DIR)/dont_touch.txt w]
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    puts $handle [$inst getName]
-  }
-}
-close $handle
+source $::env(DESIGN_DIR)/spare/dont_touch.tcl
+write_dont_touch $block $::env(RESULTS_DIR)/dont_touch.txt
 
 write_def $::env(RESULTS_DIR)/6_metal_unrouted.def

@@ -38,7 +38,7 @@ spare-held-route:
 $(R12_RESULTS)/6_final.odb:
 	$(MAKE) --no-print-directory r12
 
-SPARE_INPUTS = flow/spare/config.mk flow/spare/spare.tcl flow/spare/read_layout.tcl flow/held_route.tcl \
+SPARE_INPUTS = flow/spare/config.mk flow/spare/spare.tcl flow/spare/read_layout.tcl flow/spare/dont_touch.tcl flow/held_route.tcl \
 	scripts/held_route.py
 
 spare-insert: $(SPARE_RESULTS)/6_1_fill.odb
@@ -175,7 +175,7 @@ METAL_CHANGE ?= eco/metal_trial.tcl
 metal-trial: $(TRIAL_RESULTS)/6_final.def
 
 $(TRIAL_RESULTS)/6_final.def: $(SPARE_RESULTS)/6_final.def $(METAL_CHANGE) flow/metal_only.tcl \
-		flow/held_route.tcl scripts/held_route.py
+		flow/spare/dont_touch.tcl flow/held_route.tcl scripts/held_route.py
 	rm -rf $(TRIAL_RESULTS)
 	mkdir -p $(TRIAL_RESULTS)
 	cp $(SPARE_RESULTS)/6_final.odb $(TRIAL_RESULTS)/6_base.odb

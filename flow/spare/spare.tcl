@@ -53,6 +53,17 @@ proc box_middle {box} {
   return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
 }
 
+proc groups_in {groups key pitch} {
+  set members {}
+  foreach group $groups {
+    lassign [lindex $group 1] x y
+    if {[list [expr {$x / $pitch}] [expr {$y / $pitch}]] eq $key} {
+      lappend members $group
+    }
+  }
+  return $members
+}
+
 proc nearest {point candidates} {
   lassign $point x y
   set best ""
@@ -81,13 +92,7 @@ set control_groups $groups
 # joins the group nearest that point, whose tie net it shares.
 set sequential [dict create]
 dict for {key box} [square_boxes $control [expr {2 * $pitch}]] {
-  set members {}
-  foreach group $control_groups {
-    lassign [lindex $group 1] x y
-    if {[list [expr {$x / (2 * $pitch)}] [expr {$y / (2 * $pitch)}]] eq $key} {
-      lappend members $group
-    }
-  }
+  set members [groups_in $control_groups $key [expr {2 * $pitch}]]
   if {[llength $members] == 0} {
     set members $control_groups
   }
@@ -104,28 +109,14 @@ dict for {key box} [square_boxes $control [expr {2 * $pitch}]] {
 set lane_pitch [um $::env(SPARE_LANE_PITCH_UM)]
 set lane_groups {}
 dict for {key box} [square_boxes $lanes $lane_pitch] {
-  set taken 0
-  foreach group $control_groups {
-    lassign [lindex $group 1] x y
-    if {[list [expr {$x / $lane_pitch}] [expr {$y / $lane_pitch}]] eq $key} {
-      set taken 1
-      break
-    }
-  }
-  if {!$taken} {
+  if {[llength [groups_in $control_groups $key $lane_pitch]] == 0} {
     set group [list [llength $groups] [box_middle $box] lanes]
     lappend groups $group
     lappend lane_groups $group
   }
 }
 dict for {key box} [square_boxes $lanes [expr {2 * $lane_pitch}]] {
-  set members {}
-  foreach group $lane_groups {
-    lassign [lindex $group 1] x y
-    if {[list [expr {$x / (2 * $lane_pitch)}] [expr {$y / (2 * $lane_pitch)}]] eq $key} {
-      lappend members $group
-    }
-  }
+  set members [groups_in $lane_groups $key [expr {2 * $lane_pitch}]]
   if {[llength $members]} {
     set owner [nearest [box_middle $box] $members]
     if {![dict exists $sequential $owner]} {
@@ -398,12 +389,7 @@ foreach group $groups {
 }
 close $nets_file
 # Note the dont_touch cells, which a DEF does not keep
-set handle [open $::env(RESULTS_DIR)/dont_touch.txt w]
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    puts $handle [$inst getName]
-  }
-}
-close $handle
+source $::env(DESIGN_DIR)/spare/dont_touch.tcl
+write_dont_touch $block $::env(RESULTS_DIR)/dont_touch.txt
 
 write_def $::env(RESULTS_DIR)/6_spare_unrouted.def
