@@ -84,6 +84,9 @@ The spare base's layout from run 27, drawn by `scripts/layout_picture.py` (`make
 - The hand-off views (`make views-spare`, checked by `make check-views-spare`, 19 of 19) are release 1.2's set written from the base, and the spare list, `lopperon_spu_spares.txt`, committed as `floorplan/spares.txt`. The LEF holds release 1.2's 697 pins with the same names, edges and order. The integration notes' section on release 1.5 says what the top changes and which fixes can go in metal only.
 - The design review's section on the spare base lists the plan's five faults (S1 to S5), a reviewer's twelve (S6 to S17) and the review of release 1.4 (R1.4-a and R1.4-b).
 
+Release 1.5 is commit **ab1954c**. Its release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone with an empty build folder and an empty HOME, gave **SIGNOFF PASS** for all six configurations (releases 1.0, 1.1 and 1.2, the 1,500 MHz grade, the derivative and the spare base) in 117 minutes, with the own checks of each layout, the crossing checks, the spare base's floorplan and spare checks, and the views checks of release 1.2, the grade, the derivative and the spare base passed, releases 1.0 to 1.4 rebuilt with their DEF and date-free GDS digests, and the spare base's layout equal to that of run 27 ([runs/release-1.5-whole-run.rst](runs/release-1.5-whole-run.rst), run 29).
+The commits after it add the release's records and documents.
+
 Open in release 1.5:
 
 - The held route keeps the LEF's spacing to held clock nets, not their non-default rule's (design review, S7); two tie nets run at 18 and 24 nm from clock leaves whose rule asks for 36 and 48 nm.
