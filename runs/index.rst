@@ -56,5 +56,6 @@ Run 22 is release 1.3's release run, with the figures of the grade's configurati
 ``runs/signoff.csv`` holds run 15's figures for the three configurations of the 1,350 MHz grade and run 21's for the 1,500 MHz grade, which equal run 22's.
 Runs 23 to 25 are the derivative at eight lanes, at 741 ps: run 23 its first whole sign-off run (failed on the frozen check's start, the power goal and the record), run 24 the sign-off's power, clocks, slack and electrical groups on the trial variant ``l8b`` with the tree's slew aim and threshold given on the command line, and run 25 the whole sign-off run that passed and wrote the derivative's rows of ``runs/signoff.csv``; the trial synthesis, outline and placement trials before them are in ``l8-1-trial-and-outline``, and the trace of the layout tool's optimism on the grade's layout in ``l8-2-closure``.
 Run 26 is release 1.4's release run, with the figures of the derivative's configuration; releases 1.0 to 1.3 gave the figures of runs 9, 12, 15 and 22 in it, with the same layouts, and the derivative's equal run 25's.
+``l8-3-drc-undrawn`` gives further draws of the drc group on the derivative's layout of run 26 and the windows that no draw reached.
 Runs 27 and 28 are the spare base of release 1.5, at 741 ps, on the working build: run 27 the whole sign-off run of its configuration, which passed and wrote its rows of ``runs/signoff.csv``, and run 28 the metal-only trial on a copy of it, judged by the trial configuration's design, bench, placement, routing, frozen, equivalence, slack, clock, electrical, DRC and LVS groups and its goals. The attempts at the groups' pitch before run 27 are in ``spare-1-groups-and-placement``.
 Run 29 is release 1.5's release run, with the figures of the spare base's configuration; releases 1.0 to 1.4 gave the figures of runs 9, 12, 15, 22 and 26 in it, with the same layouts, and the spare base equals run 27.

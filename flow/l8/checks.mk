@@ -98,3 +98,36 @@ ci-l8: bench-l8 l8-final
 	$(MAKE) --no-print-directory floorplan-check-l8
 	$(MAKE) --no-print-directory equiv-l8
 	$(MAKE) --no-print-directory equiv-l8-16
+
+# DRC coverage of the derivative
+# The draw without a seed is the whole run's, and the seeds run release 1.0's
+# target into the derivative's folder.
+L8_DRC_DIR = $(PROJECT_DIR)/build/drc_l8
+L8_DRC_SEEDS ?= 2 3
+L8_DIE_SIZE = 151.2 226.8
+
+# The tally leaves out the whole run's draw, because its window 70, over the
+# east SRAMs, holds the end cell of a row at their west edge, 27 um west of
+# the window, besides the window's own via stacks, and cannot be placed. The
+# windows of that draw are then checked as undrawn unless a seed drew them.
+L8_DRC_DRAWS ?= $(foreach seed,$(L8_DRC_SEEDS),$(L8_DRC_DIR)/seed$(seed)/drc)
+
+.PHONY: drc-draw-l8 drc-seeds-l8 drc-windows-l8 drc-undrawn-l8
+
+drc-draw-l8:
+	mkdir -p $(L8_DRC_DIR)
+	$(SIGNOFF_L8_RUN) --only drc -j 4 --out $(L8_DRC_DIR)/signoff > $(L8_DRC_DIR)/signoff.log 2>&1; \
+	status=$$?; tail -n 3 $(L8_DRC_DIR)/signoff.log; exit $$status
+
+drc-seeds-l8:
+	$(MAKE) --no-print-directory drc-seeds SIGNOFF_RUN='$(SIGNOFF_L8_RUN)' DRC_DIR=$(L8_DRC_DIR) \
+		DRC_SEEDS='$(L8_DRC_SEEDS)' DRC_THREADS=4
+
+drc-windows-l8:
+	$(PYTHON_EXE) scripts/drc_windows.py --die $(L8_DIE_SIZE) $(L8_DRC_DRAWS) | tee $(L8_DRC_DIR)/windows.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+drc-undrawn-l8:
+	$(PYTHON_EXE) scripts/drc_undrawn.py --jobs 4 --die $(L8_DIE_SIZE) \
+		--gds $(L8_RESULTS)/6_final.gds --deck $(PLATFORM_DIR)/drc/asap7.lydrc --work $(L8_DRC_DIR)/undrawn \
+		$(L8_DRC_DRAWS) | tee $(L8_DRC_DIR)/undrawn.log; test $${PIPESTATUS[0]} -eq 0

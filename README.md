@@ -115,7 +115,7 @@ CI runs, besides the steps of releases 1.0 to 1.3, the derivative's lock, design
 
 Open in release 1.4:
 
-- DRC coverage, as in release 1.0: the sign-off's drc group draws a fifth of the derivative's windows too, and the own check of undrawn windows (`make drc-undrawn`) was not run on the derivative's layout.
+- DRC coverage, as in release 1.0: the sign-off's drc group draws 74 of the derivative's 368 windows in each run, and seeds 2 and 3 reached 114 (31.0%). The own check of the windows never drawn (`make drc-undrawn-l8`) found no marker in a rule that the drawn windows did not show in the other 254 ([runs/l8-3-drc-undrawn.rst](runs/l8-3-drc-undrawn.rst)). The tally leaves out the whole run's draw, because it cannot place one of that draw's windows.
 - A value of `LANES` other than 8 or 16 elaborates without an error (design review, L9), and the bench does not compare the case records' beat count with its own segment count (L12).
 - The layout tool's extraction differs from the sign-off's net by net, both ways, so each layout's threshold is derived end by end; only one path of the grade was traced.
 - Release 1.2's flow copies its constraints with their own time, which is older than the stamp of ECO 1's sources that it depends on, so a later make that reaches one of its stages runs that flow again from its netlist; the release run calls it once. The derivative's copy takes the time of the copy.
@@ -262,6 +262,7 @@ Synthesis, place and route, simulation and the equivalence check use the tools n
 | `make signoff` | rebuilds the macro from a clean checkout to GDS, through ECO 1, release 1.2's layout, the 1,500 MHz grade's, the derivative's and the spare base's, runs the whole sign-off and the own checks of all six configurations, and writes and checks the views of release 1.2, the grade, the derivative and the spare base; `make signoff SIGNOFF_FLAGS=--release` is the release run |
 | `make report-paths`, `report-repair`, `report-tree`, `report-scan-enable` | records of the final layout in `build/reports`: worst paths by class, repair cells by class and scan hops, the clock tree's levels and insertion, and `scan_en` against the clock |
 | `make drc-seeds`, `drc-windows`, `drc-undrawn` | further draws of the sign-off's drc group, the tally of the windows drawn, and the own check of the windows that no draw reached |
+| `make drc-draw-l8`, `drc-seeds-l8`, `drc-windows-l8`, `drc-undrawn-l8` | the same for the derivative in `build/drc_l8`, with the whole run's draw of its drc group first |
 
 `build/` is a link to a folder outside the checkout in a working copy, so that CI and a release run start empty.
 
