@@ -400,7 +400,7 @@ Runs named here are those of the spare base's records (``runs/spare-1-groups-and
      - CI already took 28.3 minutes against its aim of 30.
      - low
      - The spare stage starts from release 1.2's routed database, which CI builds anyway, and runs beside the grade and the derivative.
-     - the time of ``make ci`` on a fresh clone
+     - the time of ``make ci`` on a fresh clone: 28.5 minutes for commit ab1954c, with the spare stage started beside the equivalence checks (30.9 minutes with it beside the grade and the derivative)
    * - S6
      - ``make signoff`` would fail on the spare base every time: the spare list that the views check compares was not committed, and the spare check read its reference from the views folder, written later from the same DEF that it checks.
      - high

@@ -85,7 +85,9 @@ The spare base's layout from run 27, drawn by `scripts/layout_picture.py` (`make
 - The design review's section on the spare base lists the plan's five faults (S1 to S5), a reviewer's twelve (S6 to S17) and the review of release 1.4 (R1.4-a and R1.4-b).
 
 Release 1.5 is commit **ab1954c**. Its release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone with an empty build folder and an empty HOME, gave **SIGNOFF PASS** for all six configurations (releases 1.0, 1.1 and 1.2, the 1,500 MHz grade, the derivative and the spare base) in 117 minutes, with the own checks of each layout, the crossing checks, the spare base's floorplan and spare checks, and the views checks of release 1.2, the grade, the derivative and the spare base passed, releases 1.0 to 1.4 rebuilt with their DEF and date-free GDS digests, and the spare base's layout equal to that of run 27 ([runs/release-1.5-whole-run.rst](runs/release-1.5-whole-run.rst), run 29).
-The commits after it add the release's records and documents.
+The commits after it add the release's records and documents, and the derivative's DRC coverage record.
+
+CI runs, besides the steps of releases 1.0 to 1.4, the spare stage on release 1.2's routed database, judged by the sign-off's placement, macros, grid, routing, slack and frozen groups, the floorplan check's spare items against the committed spare list, and the equivalence of the base's final database with ECO 1's RTL. It starts in the background once release 1.2's layout is checked, beside the equivalence checks, the grade and the derivative; `make ci` passed on a fresh clone of commit ab1954c with an empty HOME in 28.5 minutes. With the spare stage started beside the grade and the derivative instead, a fresh clone of commit 1488b48 took 30.9 minutes.
 
 Open in release 1.5:
 
