@@ -193,11 +193,16 @@ PLACED_DEF = $(RESULTS_DIR)/3_place.odb.def
 
 .PHONY: cases bench early floorplan-check layout-check ci
 
-# Regenerate the test cases and compare them with the committed ones
+# Regenerate both case sets and compare them with the committed ones
+# The second set, in tests/cases/eco2, follows ECO 2's index rule.
+# CASES_DIR=... compares another copy of the committed folder.
+CASES_DIR = tests/cases
 cases:
-	rm -rf build/cases
+	rm -rf build/cases build/cases_eco2
 	python3 model/gen_cases.py build/cases
-	diff -r tests/cases build/cases
+	python3 model/gen_cases.py --index-rule lowest build/cases_eco2
+	diff -r -x eco2 $(CASES_DIR) build/cases
+	diff -r $(CASES_DIR)/eco2 build/cases_eco2
 
 bench:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff_bench

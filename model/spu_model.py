@@ -15,6 +15,11 @@ ERR_INDEX = 2
 ERR_SIZE = 4
 ERR_TEMPLATE = 8
 
+# Entry selected by a coded index at or beyond the hypothesis count
+INDEX_LAST = "last"      # releases 1.0 to 1.5, the 1,500 MHz grade and the derivative
+INDEX_LOWEST = "lowest"  # functional ECO 2, release 1.6
+INDEX_RULES = (INDEX_LAST, INDEX_LOWEST)
+
 
 def field(value, low, width):
     return (value >> low) & ((1 << width) - 1)
@@ -196,13 +201,21 @@ def result_mvds(d, h):
     return [signed_mvd(d, j, signs[j]) if j in active else 0 for j in range(4)]
 
 
-def run_block(desc, windows, template, beats_sent=None):
+def beyond_position(count, index_rule):
+    """Sorted entry that a coded index at or beyond the count selects."""
+    return count - 1 if index_rule == INDEX_LAST else 0
+
+
+def run_block(desc, windows, template, beats_sent=None, index_rule=INDEX_LAST):
     """Model one block.
 
     Returns (result, error flags, hypothesis count, chosen hypothesis,
     costs).  template maps (part, line) to samples as the unit stores
-    them, so beats past the eighth are already gone.
+    them, so beats past the eighth are already gone.  index_rule picks
+    the entry for a coded index at or beyond the count (INDEX_RULES).
     """
+    if index_rule not in INDEX_RULES:
+        raise ValueError("unknown index rule %r" % (index_rule,))
     d = decode(desc)
     count = hypothesis_count(d)
     flags = 0
@@ -214,7 +227,7 @@ def run_block(desc, windows, template, beats_sent=None):
         flags |= ERR_TEMPLATE
     position = d.index
     if position >= count:
-        position = count - 1
+        position = beyond_position(count, index_rule)
         flags |= ERR_INDEX
     costs = block_costs(d, windows, template)
     chosen = sort_hypotheses(costs)[position]
