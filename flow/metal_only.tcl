@@ -68,6 +68,13 @@ proc connect_pin {inst_name pin net_name} {
   utl::info FLW 965 "$inst_name/$pin from [expr {$old eq "NULL" ? "no net" : [$old getName]}] to $net_name."
 }
 
+# Route a net again without changing its pins
+proc reroute_net {name} {
+  find_net $name
+  lappend ::rerouted $name
+  utl::info FLW 974 "$name is routed again."
+}
+
 proc disconnect_pin {inst_name pin} {
   set iterm [find_iterm $inst_name $pin]
   edit_pin $iterm {
@@ -79,6 +86,7 @@ proc disconnect_pin {inst_name pin} {
 }
 
 set touched {}
+set rerouted {}
 
 # Note each net's pins and each cell's place
 proc net_pins {net} {
@@ -117,15 +125,33 @@ if {[cell_places] ne $places_before} {
 }
 
 # List the changed nets
+# A net that the change leaves without any pin is removed with its wiring.
 set changed {}
+set removed {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    lappend changed $name
+  set pins [net_pins $net]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+    continue
   }
+  if {[llength $pins] == 0} {
+    lappend removed $name
+    odb::dbNet_destroy $net
+    continue
+  }
+  lappend changed $name
 }
 if {[llength $changed] == 0} {
   utl::error FLW 969 "The change moves no pin."
+}
+foreach name $removed {
+  utl::info FLW 975 "Removed net $name, which the change leaves without a pin."
+}
+foreach name [lsort -unique $rerouted] {
+  if {[lsearch -exact $changed $name] >= 0} {
+    utl::error FLW 976 "Net $name is routed again and has changed pins as well."
+  }
+  lappend changed $name
 }
 
 # Check the changed nets and pins
@@ -159,7 +185,8 @@ foreach iterm $touched {
     utl::error FLW 973 "[$inst getName]/[[$iterm getMTerm] getName] is left open."
   }
 }
-utl::info FLW 970 "The change touches [llength $changed] nets: [join $changed { }]."
+utl::info FLW 970 "The change touches [expr {[llength $changed] + [llength $removed]}] nets:\
+  [llength $changed] to route ([join $changed { }]) and [llength $removed] removed ([join $removed { }])."
 set handle [open $::env(RESULTS_DIR)/metal_nets.txt w]
 puts $handle [join $changed "\n"]
 close $handle

@@ -7,9 +7,9 @@
 # every other net is a special net, whose wiring the router takes as fixed
 # shapes, and their new wiring is spliced into the layout afterwards.
 #
-#   held_route.py prepare --def IN --nets FILE --lef TECH.lef --out SCRATCH
+#   held_route.py prepare --def IN --nets FILE --lef TECH.lef --out SCRATCH [--rules FILE]
 #   held_route.py splice --def IN --routed SCRATCH_ROUTED --nets FILE --out OUT
-#   held_route.py violations --report DRC.rpt [--avoid FILE --margin UM]
+#   held_route.py violations --report DRC.rpt [--avoid FILE --margin UM] [--nets FILE]
 #   held_route.py access --log ROUTE.log --def IN --avoid FILE
 
 import argparse
@@ -193,13 +193,16 @@ def prepare(args):
     missing = changed - found
     if missing:
         raise DefError(f"nets not in the DEF: {' '.join(sorted(missing))}")
-    kept, held = [], []
+    kept, held, rules = [], [], []
     for name, entry in nets:
         if name in changed:
             # The changed nets start unrouted
             kept.append(entry_head(entry) + " ;\n")
         else:
             held.append(convert_entry(entry, widths))
+            rule = re.search(r"\+ NONDEFAULTRULE (\S+)", entry_head(entry))
+            if rule:
+                rules.append(f"{name} {rule.group(1)}\n")
     special = sections["SPECIALNETS"]
     special_body = special.group(2) + "".join(held)
     special_count = int(special.group(1)) + len(held)
@@ -213,6 +216,16 @@ def prepare(args):
     with open(args.out, "w") as handle:
         handle.write(out)
     print(f"held_route: held {len(held)} nets as special wiring, wrote {args.out}")
+
+    # List the held nets that keep a non-default rule
+    # Special wiring has no rule, so the route script keeps the new wires clear
+    # of these nets when asked to.
+    if args.rules:
+        if not rules:
+            raise DefError("no held net has a non-default rule")
+        with open(args.rules, "w") as handle:
+            handle.writelines(rules)
+        print(f"held_route: {len(rules)} held nets with a non-default rule, listed in {args.rules}")
 
 
 def splice(args):
@@ -294,6 +307,8 @@ def violations(args):
     boxes = []
     held = []
     kinds = {}
+    kept_out = 0
+    routed = set(read_nets_file(args.nets)) if args.nets else None
     with open(args.report) as handle:
         kind = None
         sources = []
@@ -301,13 +316,19 @@ def violations(args):
             line = line.strip()
             if line.startswith("violation type:"):
                 kind = line.split(":", 1)[1].strip()
-                kinds[kind] = kinds.get(kind, 0) + 1
             elif line.startswith("srcs:"):
                 sources = line.split()[1:]
             elif line.startswith("bbox ="):
                 match = re.match(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", line)
                 if not match or kind is None:
                     raise DefError(f"an unparsed line in {args.report}: {line}")
+                # Leave out a held wire against a keep-out of the scratch copy
+                # Neither shape is routed here nor reaches the layout.
+                if routed is not None and "obstruction:" in sources and \
+                        not any(source[4:] in routed for source in sources if source.startswith("net:")):
+                    kept_out += 1
+                    continue
+                kinds[kind] = kinds.get(kind, 0) + 1
                 box = tuple(float(value) for value in match.groups()[:4])
                 boxes.append(box)
                 for source in sources:
@@ -335,6 +356,8 @@ def violations(args):
                     boxes.append(shape)
     summary = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
     print(f"held_route: {len(boxes)} router violations" + (f" ({summary})" if boxes else ""))
+    if routed is not None:
+        print(f"held_route: {kept_out} more between held wires and keep-outs alone, left out")
     if args.avoid and boxes:
         with open(args.avoid, "a") as handle:
             for left, bottom, right, top in boxes:
@@ -373,6 +396,7 @@ def main():
     first.add_argument("--nets", required=True)
     first.add_argument("--lef", required=True)
     first.add_argument("--out", required=True)
+    first.add_argument("--rules", help="a file for the held nets that have a non-default rule")
     second = commands.add_parser("splice")
     second.add_argument("--def", dest="def_file", required=True)
     second.add_argument("--routed", required=True)
@@ -383,6 +407,7 @@ def main():
     third.add_argument("--avoid")
     third.add_argument("--scratch", help="the scratch copy, whose held wires the violations meet")
     third.add_argument("--margin", type=float, default=0.5)
+    third.add_argument("--nets", help="the routed nets, where keep-outs were set")
     fourth = commands.add_parser("access")
     fourth.add_argument("--log", required=True)
     fourth.add_argument("--def", dest="def_file", required=True)

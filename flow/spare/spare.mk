@@ -8,12 +8,14 @@ SPARE_ORFS = $(ORFS) FLOW_VARIANT=spare DESIGN_CONFIG=$(PROJECT_DIR)/flow/spare/
 TECH_LEF_FILE = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 # Route nets with every other net held
-# held_route DIR NAME START_DEF NETS_FILE OUT_DEF FLOW
+# held_route DIR NAME START_DEF NETS_FILE OUT_DEF FLOW [KEEP_RULES]
+# With KEEP_RULES set, the new wires keep the held nets' non-default spacing.
 define held_route
 	python3 scripts/held_route.py prepare --def $(3) --nets $(4) --lef $(TECH_LEF_FILE) \
-		--out $(1)/$(2)_scratch.def
+		--out $(1)/$(2)_scratch.def $(if $(7),--rules $(1)/$(2)_rules.txt)
 	$(6) run RUN_SCRIPT=$(PROJECT_DIR)/flow/held_route.tcl RUN_LOG_NAME_STEM=$(2)_route \
-		HELD_NAME=$(2) HELD_SCRATCH_DEF=$(1)/$(2)_scratch.def HELD_ROUTED_DEF=$(1)/$(2)_routed.def
+		HELD_NAME=$(2) HELD_SCRATCH_DEF=$(1)/$(2)_scratch.def HELD_ROUTED_DEF=$(1)/$(2)_routed.def \
+		HELD_RULES=$(if $(7),$(1)/$(2)_rules.txt)
 	python3 scripts/held_route.py splice --def $(3) --routed $(1)/$(2)_routed.def --nets $(4) \
 		--out $(5)
 endef
