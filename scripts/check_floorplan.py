@@ -860,6 +860,8 @@ def main():
     parser.add_argument("--spares", action="store_true",
                         help="also check the spare cells, count them at the start and measure their reach")
     parser.add_argument("--spare-list", help="spare list that the layout must hold whole (with --spares)")
+    parser.add_argument("--connected", nargs="+", default=[], metavar="NAME",
+                        help="spares that a metal-only change connected, checked for presence and place only")
     parser.add_argument("--control-patterns", nargs="+", default=list(CONTROL_PATTERNS), metavar="PATTERN",
                         help="regular expressions matched at the start of control logic instance names, "
                         "with the DEF's bracket escapes removed")
@@ -929,7 +931,7 @@ def main():
             expected = expected_spares(spares)
             if arguments.spare_list:
                 expected = listed_spares(arguments.spare_list, expected)
-            check_spare_cells(design, macros, expected)
+            check_spare_cells(design, macros, expected, arguments.connected)
             check_spare_reach(design, macros, spares, arguments.control_patterns, arguments.control_radius,
                               {"control": arguments.control_bounds, "lane": arguments.lane_bounds})
     except CheckError as error:

@@ -35,6 +35,43 @@ def read_reference(path):
     return spares
 
 
+def read_change(path):
+    """Pin edits of a metal-only change file: (instance, pin, net or None)"""
+    edits = []
+    for number, line in enumerate(read_text(path, "change file").splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words or words[0] in ("create_net", "reroute_net"):
+            continue
+        names = [word.strip("{}") for word in words[1:]]
+        if words[0] == "connect_pin" and len(names) == 3:
+            edits.append((names[0], names[1], names[2]))
+        elif words[0] == "disconnect_pin" and len(names) == 2:
+            edits.append((names[0], names[1], None))
+        else:
+            raise CheckError(f"{path}:{number}: unparsed line '{line.strip()}'")
+    if not edits:
+        raise CheckError(f"{path} edits no pin")
+    return edits
+
+
+def check_change(design, edits):
+    """Each pin that the change file connects or opens is so in the layout"""
+    pin_nets = {}
+    for net, pins in design["nets"].items():
+        for pin in pins:
+            pin_nets[pin] = net
+    wrong = []
+    for instance, pin, net in edits:
+        if instance not in design["components"]:
+            wrong.append(f"{instance} is not in the layout")
+        elif pin_nets.get((instance, pin)) != net:
+            wrong.append(f"{instance}/{pin} on {pin_nets.get((instance, pin)) or 'no net'}, not {net or 'no net'}")
+    spares = sorted({instance for instance, _, _ in edits if SPARE_NAME.fullmatch(instance)})
+    report("change connections", f"{len(edits) - len(wrong)} of {len(edits)} pin edits as the change file says, "
+           f"{len(spares)} spares used {spares[:4]}; {wrong[:3]}", not wrong)
+    return spares
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check a layout's spare cells against a reference")
     parser.add_argument("def_file", help="layout to check (DEF)")
@@ -42,6 +79,8 @@ def main():
     parser.add_argument("--lefs", required=True, help="cell LEFs, separated by spaces")
     parser.add_argument("--connected", nargs="+", default=[], metavar="NAME",
                         help="spares connected on purpose, checked for presence and place only")
+    parser.add_argument("--change", help="metal-only change file whose pin edits the layout must show; "
+                        "the spares that it names count as connected on purpose")
     arguments = parser.parse_args()
 
     try:
@@ -54,7 +93,9 @@ def main():
         reference = read_reference(arguments.reference)
         if not reference:
             raise CheckError(f"{arguments.reference} holds no spare")
-        unknown = sorted(set(arguments.connected) - set(reference))
+        edits = read_change(arguments.change) if arguments.change else []
+        connected = set(arguments.connected) | {instance for instance, _, _ in edits if SPARE_NAME.fullmatch(instance)}
+        unknown = sorted(connected - set(reference))
         if unknown:
             raise CheckError(f"{len(unknown)} names after --connected are no spare of the reference {unknown[:3]}")
         print(f"check: reading {arguments.def_file}")
@@ -63,7 +104,9 @@ def main():
               f"{len(reference)} spares in the reference")
 
         check_spare_cells(design, macros, {name: spare[0] for name, spare in reference.items()},
-                          arguments.connected)
+                          sorted(connected))
+        if edits:
+            check_change(design, edits)
 
         # Compare each origin and orientation with the reference to the DEF's grid
         components = design["components"]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Pin names, edges and order of two abstract LEFs"""
+"""Pin names, edges, order and shapes of two abstract LEFs"""
 
 import argparse
 import re
@@ -17,6 +17,8 @@ def read_pins(path):
         name, body = match.group(1), match.group(2)
         boxes = [tuple(float(v) for v in box) for box in
                  re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;", body)]
+        shapes = sorted((layer, box) for layer, box in
+                        re.findall(r"LAYER\s+(\S+)\s*;((?:\s*RECT[^;]*;)+)", body))
         if not boxes:
             raise SystemExit(f"FAIL: {path}: pin {name} has no shape")
         x0 = min(b[0] for b in boxes)
@@ -35,7 +37,8 @@ def read_pins(path):
             edge = "inside"
         use = re.search(r"USE\s+(\w+)", body)
         pins[name] = {"edge": edge, "x": (x0 + x1) / 2, "y": (y0 + y1) / 2,
-                      "use": use.group(1) if use else "SIGNAL"}
+                      "use": use.group(1) if use else "SIGNAL",
+                      "shapes": [(layer, " ".join(box.split())) for layer, box in shapes]}
     return pins
 
 
@@ -47,9 +50,10 @@ def order(pins, edge):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare the pins of two abstract LEFs by name, edge and order.")
+    parser = argparse.ArgumentParser(description="Compare the pins of two abstract LEFs by name, edge and order, and shape if asked.")
     parser.add_argument("reference")
     parser.add_argument("candidate")
+    parser.add_argument("--shapes", action="store_true", help="also compare each pin's layers and rectangles")
     args = parser.parse_args()
     reference = read_pins(args.reference)
     candidate = read_pins(args.candidate)
@@ -62,6 +66,14 @@ def main():
     if moved:
         print(f"FAIL edges: {len(moved)} pins on another edge, such as {moved[0]}")
         failures += 1
+    if args.shapes:
+        reshaped = [name for name in reference if name in candidate
+                    and reference[name]["shapes"] != candidate[name]["shapes"]]
+        if reshaped:
+            print(f"FAIL shapes: {len(reshaped)} pins with other layers or rectangles, such as {reshaped[0]}")
+            failures += 1
+        else:
+            print(f"ok   shapes: {len(reference)} pins with the same layers and rectangles")
     for edge in ("west", "south", "east", "north"):
         if order(reference, edge) != order(candidate, edge):
             print(f"FAIL order: the {edge} edge's signal pins are in another order")
