@@ -259,6 +259,9 @@ include flow/l8/l8.mk
 # Release 1.5: spare groups on release 1.2's layout
 include flow/spare/spare.mk
 
+# Release 1.6: functional ECO 2 in metal only on the spare base
+include eco2/eco2.mk
+
 SIGNOFF_ECO1_RUN = signoff run signoff/lopperon_spu_eco1.toml
 ECO1_CHECK_VARS = CHECK_DIR=$(ECO1_DIR)/checks CHECK_NETLIST=$(ECO1_RESULTS)/6_final.v \
 	CHECK_DEF=$(ECO1_RESULTS)/6_final.def CHECK_SDC=$(ECO1_RESULTS)/6_final.sdc \
