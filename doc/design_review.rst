@@ -409,8 +409,8 @@ Runs named here are those of the spare base's records (``runs/spare-1-groups-and
    * - S7
      - The held route drops the held clock nets' non-default rule, so the router keeps the LEF's spacing to them: ``spare_g20_low`` runs 18 nm from ``clknet_leaf_0__04748_`` on M3 where the rule asks for 36 nm, and ``spare_g24_low`` 24 nm from ``clknet_leaf_3_core_clk`` on M4 where it asks for 48.
      - medium
-     - Not fixed: the tie nets are static, and the sign-off's routing group holds rule nets to the LEF's spacing too. A fix that routes a switching net this way must be checked for coupling to the clock.
-     - open
+     - Not fixed in release 1.5: the tie nets are static, and the sign-off's routing group holds rule nets to the LEF's spacing too. Release 1.6 routes both again with the rule kept (R1.5-a).
+     - ``make spacing-check-spare``, ``make spacing-check-eco2``
    * - S8
      - The trial's only sign-off run ended in an error on three goals of the limits (bench and die figures were not measured), and it left out routing, DRC, LVS and the electrical checks, which new metal can break.
      - medium
@@ -471,3 +471,56 @@ Runs named here are those of the spare base's records (``runs/spare-1-groups-and
      - low
      - It is run on the derivative's final layout by ``make drc-undrawn-l8``, and the row's reason gives its figures.
      - ``runs/l8-3-drc-undrawn.rst``
+
+Functional ECO 2 (release 1.6)
+------------------------------
+
+The plan of ECO 2 (specification, section Functional ECO 2) was worked through the RTL, the case files, the spare groups, the metal-only stage and the sign-off's checks before the first script, and found E1 to E5.
+The review of release 1.5 found R1.5-a and R1.5-b.
+A reviewer who had no part in the change then read the patches, the change file, the stage's new setting and command, the spacing check and the configuration before the release run, and found E6 and later.
+Runs named here are those of release 1.6's records (``runs/eco2-1-slack-and-mapping.rst``, ``runs/eco2-2-stage-and-signoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Block 2 of the errors run has four hypotheses, coded index 14 and costs 10820, 6887, 66 and 7829. Release 1.5 takes entry 3 and the case file expects it, while the new rule takes entry 0, so the locked bench fails. Eight blocks of the errors, random, ring and ring reset runs change, and the same files feed the benches of releases 1.0 to 1.5, the grade and the derivative.
+     - high
+     - The model takes the index rule as an option, and the case generator writes a second set under the new rule to ``tests/cases/eco2``, which ``make cases`` compares too. The bench patch reads that set.
+     - ``make cases``, ``make bench-eco2``, ``make bench-eco2-on-release``
+   * - E2
+     - The first plan put an AND spare fed by an inverter of the compare on each index bit, about 106 ps after the compare, against the 70 ps that the spare plan gives a gate in series, and needed groups beyond the 12 um bound.
+     - high
+     - One NOR2 per bit of the index's inverted net and the compare, with the slack read at the compare, at ``err_index``, at the table's data inputs and along the sorter's rank before any mapping. The mapping that met setup uses two gates in series on two bits.
+     - the slack record, the sign-off's slack group
+   * - E3
+     - The spare stage reads the held route's scripts, so keeping the clock rule for every use would move the spare base's two tie nets and change its released DEF.
+     - high
+     - The rule's spacing is a setting that only the metal-only stage turns on.
+     - the release run's rebuild of release 1.5 (sha256 3b8a7e75...)
+   * - E4
+     - The stage counted a net as changed only when its pins changed, so ``spare_g20_low`` at (77.0, 170.1) um, far from the change, would keep its 18 nm from the clock leaf.
+     - medium
+     - The change file's ``reroute_net`` routes a named net again, and the nets_rerouted goal counts it. An own check measures the spacing of every other wire to the clock nets against their rule.
+     - ``make spacing-check-spare`` (fails on the two tie nets), ``make spacing-check-eco2``, the goal
+   * - E5
+     - The scan flop SDFHx1 draws four V1 and four M2 shapes, and ICGx1 and XOR2x1 two of each, so a flat comparison of the layers that cells draw reports them changed for any new connection.
+     - medium
+     - The comparison covers the layers below M1 and must find nothing there, and it lists the layers from M1 up that differ. Cell identity and placement are the base_layers check's.
+     - ``make compare-layers-eco2``, with a copy of the base with one cell moved
+   * - R1.5-a
+     - S7 stayed open, so a metal-only change of switching nets could not be routed with the held route.
+     - medium
+     - Closed by E3 and E4.
+     - ``make spacing-check-eco2``
+   * - R1.5-b
+     - The spare base's DRC coverage row had no stand-in, since the own check of undrawn windows was not run on it.
+     - low
+     - ``make drc-undrawn-spare`` and ``make drc-undrawn-eco2`` run it, and ``make drc-nets-eco2`` lists the windows that the changed nets cross.
+     - ``runs/eco2-2-stage-and-signoff.rst``

@@ -214,6 +214,24 @@ A fix that needs more than one group's cells, a change to an SRAM, to the pins o
 ``flow/metal_only.tcl`` takes such a fix as a change file of ``create_net``, ``connect_pin`` and ``disconnect_pin`` lines on named spares, refuses any change to a cell below the metal, and routes the changed nets alone with every other net held; its trial is recorded in ``runs/spare-2-metal-trial.rst``.
 Hanging a spare on a clock tree leaf delays that leaf's sinks by about 2 ps at FF and 3.5 ps at SS, so choose a leaf whose sinks keep hold margin, and run the sign-off's slack and clock checks on the result.
 
+Functional ECO 2 (release 1.6)
+------------------------------
+
+Release 1.6 is the spare base with functional ECO 2, made in its metal and via layers alone.
+A coded index at or beyond the block's hypothesis count now selects entry 0 of the sorted list, the lowest cost, and still sets ``err_index`` (interface document, section Errors).
+Releases 1.0 to 1.5, the 1,500 MHz grade and the derivative select entry ``N - 1``, and the grade and the derivative have no spares, so they stay without the change.
+The figures in this section come from release 1.6's whole sign-off run (run 33, ``runs/eco2-2-stage-and-signoff.rst``).
+
+What changes at the top:
+
+* Nothing at the pins or below M1. The LEF is release 1.5's, with the same pins by name, edge, order and shape, the outline and supply straps are the same, and every cell, tap and filler is in its place.
+* Replace the GDS. The masks that change are V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7, as the comparison of the two GDS files lists them (``make compare-layers-eco2``); no layer below M1 differs.
+* Take the new netlist, SPEF and timing views (``make views-eco2`` into ``build/views_eco2``). Setup is +2.5 ps at SS, on the new paths from the compare into the table, against +12.9 ps in release 1.5; hold is +8.2 ps at FF, and power on the sign-off workload is 52.77 mW, as in release 1.5.
+* Take the new spare list into the chip's ECO records. It marks the six spares in use, ``spare_g03_inv``, ``spare_g03_nor2``, ``spare_g03_oa21``, ``spare_g26_inv``, ``spare_g26_nor2`` and ``spare_g26_oa21``, with the nets that their outputs drive. The scan chains and their order are release 1.5's.
+
+A further metal-only fix on release 1.6 has 48 groups untouched, and groups 03 and 26 keep their NAND2, AO21, XOR2 and BUFx2.
+The new paths from the compare into the index table have 2.5 to 4.6 ps of setup slack at SS, so no further load may go on the compare net ``_08089_`` or on the table's index inputs.
+
 Views
 -----
 

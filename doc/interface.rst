@@ -209,7 +209,9 @@ Error                                                 Outcome
 ====================================================  ============================================================================
 list mask 0                                           one hypothesis, result all zero, ``err_mask`` set, and ``err_index``
                                                       as well for a coded index above 0
-coded index at or beyond ``N``                        entry ``N - 1`` is selected, ``err_index`` set
+coded index at or beyond ``N``                        release 1.6: entry 0, the lowest cost, is selected, ``err_index`` set;
+                                                      releases 1.0 to 1.5, the 1,500 MHz grade and the derivative: entry
+                                                      ``N - 1`` is selected, ``err_index`` set
 width or height code 3                                the part is taken as 32 samples long, ``err_size`` set
 more than eight template beats before ``tpl_last``    beats past the eighth are dropped, ``err_template`` set, ``tpl_last`` still closes
                                                       the slot

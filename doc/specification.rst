@@ -426,6 +426,65 @@ The share of flops behind a clock gate counts the 23 spare flops as ungated flop
 The SLVT share counts the spares as cells, all of them RVT.
 The scan check shifts through every chain as before, and no spare is in one.
 
+Functional ECO 2
+----------------
+
+Release 1.6 changes what a coded index at or beyond the block's hypothesis count ``N`` selects.
+Releases 1.0 to 1.5, the 1,500 MHz grade and the derivative select entry ``N - 1`` of the sorted list, the worst template match.
+Release 1.6 selects entry 0, the lowest cost, which is the best guess for the decoder's error concealment.
+``err_index`` is set as before, and every other result, flag, port, cycle count and scan chain is unchanged.
+The change is made in the metal layers of the spare base alone, so every cell, tap and filler of release 1.5 stays where it is and the layers below M1 are unchanged.
+
+Where the change is made
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hypothesis generator writes the descriptor's fields into its table while a descriptor is loaded, and it already forms ``cidx > hyp_last`` there for ``err_index``.
+Release 1.6 stores the index as 0 when that term is true.
+The sorter's rank is the stored index whenever it is within the count, so it then picks entry 0.
+The RTL patch (``eco2/rtl.patch`` on ECO 1's RTL) writes exactly that function at the table's data inputs, so the sign-off's equivalence with registers matched proves the layout against it.
+
+The other place is the sorter's read, where the rank is formed from the table's registered index and count.
+Both were read on the spare base's layout with the sign-off's parasitics before any mapping.
+The worst setup path at SS from the table's index and count through the rank into the result queue had 31.4 ps, and the compare at the store had 72.7 ps, so the change is made at the store.
+The table's eight data inputs of the index had 510 ps or more, and 26.8 ps of hold at FF.
+
+Gates
+~~~~~
+
+The compare is the output of one OAI21x1 (``_08089_``), which fed only the ``err_index`` register.
+The staging flops give each index bit inverted at their QN pins, so a NOR2 of that net and the compare gives the bit AND NOT the compare in one gate.
+Each group holds one NOR2, and the two groups beside the compare, 03 and 26, are 3 to 5 um from it, while the next NOR2 spares are 16 to 18 um away.
+Taking four NOR2 spares from four groups loaded the OAI21x1 with 9.6 fF and missed setup by 1.7 ps, so each of the two near groups serves two bits:
+
+==========  ===============================  ==============================  =============================
+Index bit   Spare                            Inputs                          Function
+==========  ===============================  ==============================  =============================
+0           ``spare_g26_oa21``               bit from the table's old        ``(cidx[0] | 0) & !gt``
+                                             inverter, ``!gt`` from
+                                             ``spare_g26_inv``
+1           ``spare_g26_nor2``               ``!cidx[1]`` at QN, ``gt``      ``!(!cidx[1] | gt)``
+2           ``spare_g03_oa21``               bit from the table's old        ``(cidx[2] | 0) & !gt``
+                                             inverter, ``!gt`` from
+                                             ``spare_g03_inv``
+3           ``spare_g03_nor2``               ``!cidx[3]`` at QN, ``gt``      ``!(!cidx[3] | gt)``
+==========  ===============================  ==============================  =============================
+
+Each output drives its bit of both table halves.
+The OA21's A2 stays on the group's tie.
+The two inverters that drove bits 1 and 3 of the table before keep their inputs and have their outputs opened, and their nets are removed.
+The record of release 1.6 in ``runs/`` gives the distances, the estimates before routing and the slack of each attempt.
+
+Metal-only stage
+~~~~~~~~~~~~~~~~
+
+The change file (``eco2/change.tcl``) connects and opens pins of spares and design cells, and names nets to route again without a pin change.
+The stage refuses any change to a cell, routes only the nets that the change touches with every other net held, and keeps each held clock net's non-default spacing to the new wires.
+That spacing is a setting of the metal-only stage alone, so the spare stage rebuilds the spare base as released.
+The two tie nets of the spare base that run at the layer's spacing from clock leaves, ``spare_g20_low`` and ``spare_g24_low``, are routed again in the same change.
+The change touches 17 nets, and the sign-off's frozen check allows no more to be rerouted.
+
+The own checks of release 1.6 add a spacing check of every signal wire on M2 to M7 against each clock net's rule, which fails on release 1.5's two tie nets, and a comparison of the two GDS files layer by layer, which must find no change below M1 and lists the layers from M1 up that changed, the masks that the change needs.
+
 Known limitations
 -----------------
 

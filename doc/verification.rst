@@ -244,6 +244,25 @@ The sign-off allows twelve runs, so ``+then=lanes`` lets the ``sequence`` run go
 The reset cases were added after the first mutant run at eight lanes left one survivor, the reset value of bit 7 of the cost unit's valid pipe inverted; the run now fails on it with ``res_valid`` after the reset and no descriptor outstanding.
 The other time-outs and the pacing of the two reset runs (150 and 260 cycles) keep their 16-lane values; they pass at eight lanes, but in ``core_reset`` the engine, not the bench, now paces worst-case blocks.
 
+Release 1.6 (functional ECO 2)
+------------------------------
+
+Release 1.6 selects entry 0 of the sorted list for a coded index at or beyond the hypothesis count, where earlier releases select entry ``N - 1``.
+The model takes the rule as an option (``index_rule`` of ``run_block``, ``last`` or ``lowest``), and ``python3 model/gen_cases.py --index-rule lowest`` writes a second case set into ``tests/cases/eco2/``.
+It holds the same blocks as ``tests/cases/`` with the same draws, and only the expected results of the blocks with an index beyond the count differ: eight blocks of the ``errors``, ``random_1``, ``ring`` and ``ring_reset`` runs.
+``make cases`` writes both sets again and compares each with its folder, so the case files of releases 1.0 to 1.5 stay as they are.
+
+The patch ``eco2/tb.patch`` applies to ECO 1's patched bench and points every run at the second set.
+It adds the directed cases of ``tests/cases/eco2/index.hex`` (seed 111, 107 blocks):
+
+* every index from ``N`` to 15 for ``N`` = 1, 2, 4 and 8, twice in a row so that each lands in both table halves, with the descriptors offered back to back and costs that differ between hypotheses
+* ``N`` = 16 with index 15, list mask 0 with index 9, and in-range blocks between them
+* a block with an index beyond the count, then a core reset in the middle of a worst-case block, with windows, template and descriptor offered in the first cycle after the reset, and three blocks after it
+* ``err_index`` read through the ring after such a block, cleared through the ring, read again clear, and set again by the next such block
+
+The sign-off allows twelve runs, so the ``errors`` run goes on to the index cases after a core reset; ``+test=index`` runs them alone.
+On release 1.5's RTL with the bench patch alone (``make bench-eco2-on-release``) the ``errors``, ``random_1``, ``ring`` and ``ring_reset`` runs fail, on the 70 index cases with ``N`` above 1 and on the eight changed blocks of the existing runs; the other eight runs pass.
+
 Ring controls after a ring reset
 --------------------------------
 
