@@ -38,8 +38,11 @@ if {[info exists ::env(HELD_RULES)] && $::env(HELD_RULES) ne ""} {
     if {$growth <= 0} {
       return
     }
-    odb::dbObstruction_create $::block $layer [expr {$x1 - $growth}] [expr {$y1 - $growth}] \
-      [expr {$x2 + $growth}] [expr {$y2 + $growth}]
+    set obstruction [odb::dbObstruction_create $::block $layer [expr {$x1 - $growth}] [expr {$y1 - $growth}] \
+      [expr {$x2 + $growth}] [expr {$y2 + $growth}]]
+    # Space the keep-out as a wire of the rule's width
+    # Otherwise the router takes its own size for the wide-metal spacing.
+    $obstruction setEffectiveWidth [$layer_rule getWidth]
     incr ::keepouts
   }
 

@@ -309,19 +309,22 @@ def violations(args):
     kinds = {}
     kept_out = 0
     routed = set(read_nets_file(args.nets)) if args.nets else None
+    headers = 0
     with open(args.report) as handle:
         kind = None
-        sources = []
+        sources = None
         for line in handle:
             line = line.strip()
             if line.startswith("violation type:"):
                 kind = line.split(":", 1)[1].strip()
+                sources = None
+                headers += 1
             elif line.startswith("srcs:"):
                 sources = line.split()[1:]
             elif line.startswith("bbox ="):
                 match = re.match(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", line)
-                if not match or kind is None:
-                    raise DefError(f"an unparsed line in {args.report}: {line}")
+                if not match or kind is None or sources is None:
+                    raise DefError(f"an unparsed line or a violation without sources in {args.report}: {line}")
                 # Leave out a held wire against a keep-out of the scratch copy
                 # Neither shape is routed here nor reaches the layout.
                 if routed is not None and "obstruction:" in sources and \
@@ -336,8 +339,8 @@ def violations(args):
                         held.append((source[4:], match.group(5), box))
             elif line and not line.startswith("comment"):
                 raise DefError(f"an unparsed line in {args.report}: {line}")
-    if len(boxes) != sum(kinds.values()):
-        raise DefError(f"{args.report} gives {sum(kinds.values())} violations and {len(boxes)} boxes")
+    if len(boxes) + kept_out != headers:
+        raise DefError(f"{args.report} gives {headers} violations and {len(boxes) + kept_out} boxes")
 
     # Take in the whole held wire that a violation meets
     # A violation's box is only where two shapes meet, and a spare moved off
