@@ -632,10 +632,16 @@ def case_index():
     blocks.append(worst(rng, len(blocks) % 4, 1))
 
     # Slots restart at 0 after the reset
+    restart = len(blocks)
     add(2, 0, 8, rng.between(1, 6))
     add(2, 1, 8, 12)
     add(2, 2, 2, 0)
-    write_cases("index", blocks, "coded index at and beyond the count, core reset in mid-block")
+
+    # Single blocks for err_index, set with index bit 3 clear and clear at the top of the range
+    for hypotheses, index in ((1, 1), (4, 4), (4, 5), (4, 6), (4, 7), (16, 15), (2, 1)):
+        add(2, (len(blocks) - restart) % 4, hypotheses, index)
+    write_cases("index", blocks, "coded index at and beyond the count, core reset in mid-block, "
+                "err_index of single blocks")
 
     beyond = [b for b in blocks if b["flags"] & m.ERR_INDEX]
     changed = [b for b in beyond if b["chosen"] != present_choice(b)]
