@@ -750,6 +750,14 @@ def main():
         nets = read_nets(layout, net_entries, rules)
         special = set()
         for tokens in special_entries:
+            # Judge power and ground alone as special wiring
+            # A special net of another use would carry signal shapes that this
+            # check does not hold to the rule.
+            uses = [tokens[index + 2] for index in range(len(tokens) - 2)
+                    if tokens[index] == "+" and tokens[index + 1] == "USE"]
+            if uses != ["POWER"] and uses != ["GROUND"]:
+                raise CheckError(f"special net {tokens[1]} has use {' '.join(uses) or 'none'}, "
+                                 f"not POWER or GROUND, which the check does not judge")
             special_wiring(layout, tokens, tokens[1])
             special.add(tokens[1])
         pin_shapes = read_pins(layout, pin_entries, nets, special)
