@@ -53,9 +53,11 @@ bench-eco2: eco2-sources
 	$(SIGNOFF_ECO2_RUN) --only lock,design,bench,coverage,mutants --out build/signoff_bench_eco2
 
 # The same bench on release 1.5's RTL (ECO 1's) with ECO 2's testbench patch
-# alone, where the cases of an index beyond the count must fail
+# alone, which must fail on the runs that hold an index beyond the count and
+# on no other, so the target passes only then
 ECO2_RELEASE_SRC = build/eco2_tbonly/src
 ECO2_RELEASE_DESIGN = build/eco2_tbonly/design_eco2.json
+ECO2_RELEASE_MISSES = run/test=random,seed=1 run/test=errors run/test=ring_reset run/test=ring
 bench-eco2-on-release: eco2-sources
 	rm -rf $(dir $(ECO2_RELEASE_SRC))
 	mkdir -p $(ECO2_RELEASE_SRC)
@@ -64,8 +66,11 @@ bench-eco2-on-release: eco2-sources
 	patch -p1 -d $(ECO2_RELEASE_SRC) --no-backup-if-mismatch < $(ECO_TB_PATCH)
 	patch -p1 -d $(ECO2_RELEASE_SRC) --no-backup-if-mismatch < $(ECO2_TB_PATCH)
 	sed 's|build/eco2/src/|$(ECO2_RELEASE_SRC)/|' eco2/design_eco2.json > $(ECO2_RELEASE_DESIGN)
-	$(SIGNOFF_ECO2_RUN) -D eco2_design=$(ECO2_RELEASE_DESIGN) --only lock,design,bench \
-		--out build/signoff_bench_eco2_on_release
+	if $(SIGNOFF_ECO2_RUN) -D eco2_design=$(ECO2_RELEASE_DESIGN) --only lock,design,bench \
+		--out build/signoff_bench_eco2_on_release; then \
+		echo "bench: release 1.5's RTL passed ECO 2's bench"; exit 1; fi
+	python3 scripts/expect_bench_misses.py build/signoff_bench_eco2_on_release/report.json \
+		--runs $(ECO2_RELEASE_MISSES)
 
 # The metal-only change
 # A copy of the spare base takes the change file's edits on spares, routes
@@ -79,6 +84,15 @@ ECO2_ORFS = $(ORFS) FLOW_VARIANT=eco2 DESIGN_CONFIG=$(PROJECT_DIR)/flow/spare/co
 	-o $(ECO2_RESULTS)/1_2_yosys.v -o $(ECO2_RESULTS)/1_2_yosys.sdc
 ECO2_CHANGE = eco2/change.tcl
 
+# Digests of release 1.5's final DEF and of its GDS without dates
+# The change must start from the layout that the wafers hold, so the rebuilt
+# spare base is checked against them before the stage runs and before judging.
+SPARE_DEF_SHA256 = 3b8a7e75f16988fc949fb69c20f41e16d74b79355d9e9a3436e5664fb56ca7dd
+SPARE_GDS_DIGEST = f625b30a3446275203ab16aec625573146755474c78adb683bc2f046fce063c3
+check_spare_base = echo "$(SPARE_DEF_SHA256)  $(SPARE_RESULTS)/6_final.def" | sha256sum -c && \
+	test "$$(python3 scripts/gds_digest.py $(SPARE_RESULTS)/6_final.gds | cut -d' ' -f1)" = $(SPARE_GDS_DIGEST) && \
+	echo "spare base: release 1.5's DEF and GDS digests"
+
 .PHONY: eco2 eco2-layout
 
 eco2: $(ECO2_RESULTS)/6_final.def
@@ -90,7 +104,7 @@ $(ECO2_RESULTS)/6_final.def: $(SPARE_RESULTS)/6_final.def $(ECO2_CHANGE) flow/me
 	cp $(SPARE_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_base.odb
 	cp $(SPARE_RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_base.sdc
 	cp $(SPARE_RESULTS)/scan_chains.txt $(ECO2_RESULTS)/scan_chains.txt
-	cd $(SPARE_RESULTS) && sha256sum 6_final.def | tee $(ECO2_RESULTS)/base_def.sha256
+	$(check_spare_base)
 	$(ECO2_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/metal_only.tcl RUN_LOG_NAME_STEM=7_metal \
 		METAL_CHANGE=$(abspath $(ECO2_CHANGE))
 	$(call held_route,$(ECO2_RESULTS),7_metal,$(ECO2_RESULTS)/6_metal_unrouted.def,\
@@ -121,21 +135,23 @@ ECO2_VIEW_VARS = VIEWS_VARIANT=eco2 VIEWS_DIR=$(ECO2_VIEWS_DIR) VIEWS_CONFIG=$(P
 	spacing-check-eco2 compare-layers-eco2 views-eco2 check-views-eco2 equiv-eco2 spare-list-eco2 ci-eco2
 
 # Judge the change's layout by the layout groups and the frozen check, after
-# its start's digest
+# the start's digests
 layout-check-eco2: eco2
-	cd $(SPARE_RESULTS) && sha256sum -c $(ECO2_RESULTS)/base_def.sha256
+	$(check_spare_base)
 	$(SIGNOFF_ECO2_RUN) --only placement,macros,grid,routing,slack,frozen --out build/signoff_layout_eco2
 
 # The own checks, with the scan check shifting through the chains of the view,
 # and the ring crossing cases on the patched RTL
 checks-eco2: eco2-sources
 	@status=0; \
-	$(MAKE) --no-print-directory check-crossings-eco1 CROSSINGS_RTL=$(ECO2_SRC)/rtl || status=1; \
+	$(MAKE) --no-print-directory check-crossings-eco1 CROSSINGS_RTL=$(ECO2_SRC)/rtl CROSSINGS_SRC=$(ECO2_SRC) \
+		CROSSINGS_WORK=$(ECO2_DIR)/checks/crossings || status=1; \
 	$(MAKE) --no-print-directory views-chains $(ECO2_VIEW_VARS) || status=1; \
 	$(MAKE) --no-print-directory checks $(ECO2_CHECK_VARS) || status=1; \
 	exit $$status
 
-# The floorplan check with the spare items, the four NOR2 spares in use
+# The floorplan check with the spare items, the spares in use checked for
+# presence and place only
 floorplan-check-eco2: eco2
 	python3 scripts/check_floorplan.py $(ECO2_RESULTS)/6_final.def --config flow/spare/config.mk \
 		--synth-netlist $(R12_RESULTS)/1_2_yosys.v --spares --spare-list $(SPARE_REFERENCE) \
@@ -214,3 +230,29 @@ ci-eco2: layout-check-eco2
 picture-eco2: eco2
 	timeout 300 $(PYTHON_EXE) scripts/change_picture.py --def $(ECO2_RESULTS)/6_final.def --lefs $(CHECK_LEFS) \
 		--nets $(ECO2_RESULTS)/metal_nets.txt --spares $(ECO2_USED_SPARES) --out $(ECO2_DIR)/change.png
+
+# DRC coverage of the spare base and of release 1.6
+# The windows that the whole run's draw of the drc group did not reach are
+# checked with the platform's deck in flat cuts (make drc-undrawn), and the
+# windows that the changed nets cross are listed with the runs that drew them.
+SPARE_SIGNOFF_DRC = $(PROJECT_DIR)/build/signoff/lopperon_spu_spare/drc
+ECO2_SIGNOFF_DRC = $(PROJECT_DIR)/build/signoff/lopperon_spu_eco2/drc
+UNDRAWN_JOBS ?= 4
+.PHONY: drc-undrawn-spare drc-undrawn-eco2 drc-nets-eco2
+
+drc-undrawn-spare:
+	mkdir -p $(SPARE_DIR)
+	$(PYTHON_EXE) scripts/drc_undrawn.py --jobs $(UNDRAWN_JOBS) --die $(DIE_SIZE) \
+		--gds $(SPARE_RESULTS)/6_final.gds --deck $(PLATFORM_DIR)/drc/asap7.lydrc --work $(SPARE_DIR)/undrawn \
+		$(SPARE_SIGNOFF_DRC) | tee $(SPARE_DIR)/undrawn.log; test $${PIPESTATUS[0]} -eq 0
+
+drc-undrawn-eco2:
+	mkdir -p $(ECO2_DIR)
+	$(PYTHON_EXE) scripts/drc_undrawn.py --jobs $(UNDRAWN_JOBS) --die $(DIE_SIZE) \
+		--gds $(ECO2_RESULTS)/6_final.gds --deck $(PLATFORM_DIR)/drc/asap7.lydrc --work $(ECO2_DIR)/undrawn \
+		$(ECO2_SIGNOFF_DRC) | tee $(ECO2_DIR)/undrawn.log; test $${PIPESTATUS[0]} -eq 0
+
+drc-nets-eco2:
+	mkdir -p $(ECO2_DIR)
+	$(PYTHON_EXE) scripts/net_windows.py --def $(ECO2_RESULTS)/6_final.def --nets $(ECO2_RESULTS)/metal_nets.txt \
+		--die $(DIE_SIZE) $(ECO2_SIGNOFF_DRC) | tee $(ECO2_DIR)/net_windows.log; test $${PIPESTATUS[0]} -eq 0

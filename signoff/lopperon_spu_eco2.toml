@@ -16,8 +16,8 @@ def = "build/flow/results/asap7/lopperon_spu/eco2/6_final.def"
 gds = "build/flow/results/asap7/lopperon_spu/eco2/6_final.gds"
 
 # Start of the change
-# The spare base's final layout, whose digest the change's build checks
-# against the one that it wrote at its start (base_def.sha256).
+# The spare base's final layout, whose DEF and GDS the change's build and its
+# layout check hold to release 1.5's digests (eco2/eco2.mk).
 [frozen]
 start = "build/flow/results/asap7/lopperon_spu/spare/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
@@ -45,8 +45,9 @@ max = 7790
 # Mutants
 # The patch changes spu_hypothesis alone. The other modules are those of
 # release 1.5, whose configurations draw their mutants in them, so here they
-# are simulated as written and the draw falls in spu_hypothesis and in the top,
-# which the sign-off does not let a configuration keep.
+# are simulated as written and the draw falls in spu_hypothesis, in the SRAM
+# wrapper spu_sram_64x256, which is not kept either, and in the top, which the
+# sign-off does not let a configuration keep.
 [[mutants.keep]]
 module = "spu_ring"
 reason = "changed by ECO 1 and unchanged since, where ECO 1's configuration draws mutants in it"
