@@ -220,9 +220,9 @@ layout-check: eco
 
 # The equivalence check picks its netlist when make starts, so it runs in a
 # make of its own once the flow has written the final layout.
-ci: cases bench early floorplan-check layout-check bench-eco1 check-crossings-eco1 layout-check-eco1 layout-check-r12
-	@echo "ci: the spare base in the background from here, the grade and the derivative side by side after the equivalence checks, logs in build/ci-*.log"
-	@$(MAKE) --no-print-directory ci-spare > build/ci-spare.log 2>&1 & spare=$$!; \
+ci: cases bench early floorplan-check layout-check bench-eco1 bench-eco2 check-crossings-eco1 layout-check-eco1 layout-check-r12
+	@echo "ci: the spare base and release 1.6 in the background from here, the grade and the derivative side by side after the equivalence checks, logs in build/ci-*.log"
+	@{ $(MAKE) --no-print-directory ci-spare && $(MAKE) --no-print-directory ci-eco2; } > build/ci-spare.log 2>&1 & spare=$$!; \
 	status=0; \
 	$(MAKE) --no-print-directory test-chain-order CHECK_NETLIST=$(R12_RESULTS)/6_final.v \
 		CHECK_CHAINS=$(R12_RESULTS)/scan_chains.txt CHECK_DIR=$(R12_DIR)/checks || status=1; \
@@ -233,7 +233,7 @@ ci: cases bench early floorplan-check layout-check bench-eco1 check-crossings-ec
 	wait $$grade; grade_status=$$?; \
 	wait $$spare; spare_status=$$?; \
 	cat build/ci-g1500.log build/ci-spare.log; \
-	echo "ci: equivalence and chain checks exit $$status, grade exit $$grade_status, derivative exit $$derivative, spare base exit $$spare_status"; \
+	echo "ci: equivalence and chain checks exit $$status, grade exit $$grade_status, derivative exit $$derivative, spare base and release 1.6 exit $$spare_status"; \
 	test $$status -eq 0 -a $$grade_status -eq 0 -a $$derivative -eq 0 -a $$spare_status -eq 0
 
 # The 1,500 MHz grade in CI: synthesis and the flow through detailed routing,
@@ -307,14 +307,17 @@ checks-eco1:
 # The ring crossing cases with the checker that reaches into u_ring, which the
 # sign-off's bench may not do. CROSSINGS_RTL=rtl runs them on release 1.0's
 # RTL, where they fail.
+# CROSSINGS_SRC=... takes the bench of another patched copy.
 CROSSINGS_RTL ?= $(ECO1_SRC)/rtl
+CROSSINGS_SRC ?= $(ECO1_SRC)
+CROSSINGS_WORK ?= $(ECO1_DIR)/checks/crossings
 CROSSINGS_TESTS = core_reset_sweep status_reset core_reset ring_reset
 .PHONY: check-crossings-eco1
 check-crossings-eco1: eco1-sources
 	python3 scripts/check_crossings.py --rtl $(CROSSINGS_RTL) \
-		--bench $(ECO1_SRC)/tb/lopperon_spu_tb.sv $(ECO1_SRC)/tb/ring_crossing_checks.sv \
+		--bench $(CROSSINGS_SRC)/tb/lopperon_spu_tb.sv $(CROSSINGS_SRC)/tb/ring_crossing_checks.sv \
 		--models $(CHECK_MODELS) --sram-model $(CHECK_SRAM_MODEL) --tests $(CROSSINGS_TESTS) \
-		--work $(ECO1_DIR)/checks/crossings
+		--work $(CROSSINGS_WORK)
 
 views-eco1:
 	$(MAKE) --no-print-directory views $(ECO1_VIEW_VARS)
@@ -337,6 +340,8 @@ signoff:
 	$(MAKE) l8
 	$(MAKE) l8-power-sources
 	$(MAKE) spare
+	$(MAKE) eco2-synth
+	$(MAKE) eco2
 	@status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -360,6 +365,15 @@ signoff:
 	$(MAKE) --no-print-directory check-spares || status=1; \
 	$(MAKE) --no-print-directory views-spare || status=1; \
 	$(MAKE) --no-print-directory check-views-spare || status=1; \
+	$(MAKE) --no-print-directory spacing-check-spare || status=1; \
+	$(SIGNOFF_ECO2_RUN) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks-eco2 || status=1; \
+	$(MAKE) --no-print-directory floorplan-check-eco2 || status=1; \
+	$(MAKE) --no-print-directory check-spares-eco2 || status=1; \
+	$(MAKE) --no-print-directory spacing-check-eco2 || status=1; \
+	$(MAKE) --no-print-directory compare-layers-eco2 || status=1; \
+	$(MAKE) --no-print-directory views-eco2 || status=1; \
+	$(MAKE) --no-print-directory check-views-eco2 || status=1; \
 	exit $$status
 
 # Own checks on the final layout

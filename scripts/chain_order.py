@@ -107,7 +107,8 @@ class ChainTracer:
                     queue.append((name, inversions))
                 elif kind == "cell":
                     master, pins = self.netlist.instances[name]
-                    if passes(master) and pin == "A":
+                    # An inverter or buffer whose output a metal-only change left open reaches nothing
+                    if passes(master) and pin == "A" and "Y" in pins:
                         queue.append((pins["Y"], inversions + bool(INVERTER.match(master))))
         return None, 0
 
@@ -131,7 +132,8 @@ class ChainTracer:
                     if SCAN_FLOP.match(master) and pin == "SI":
                         found.append({"kind": "flop", "name": name, "inversions": inversions})
                     elif passes(master) and pin == "A":
-                        queue.append((pins["Y"], inversions + bool(INVERTER.match(master))))
+                        if "Y" in pins:
+                            queue.append((pins["Y"], inversions + bool(INVERTER.match(master))))
                     elif SCAN_GATE.match(master):
                         port, more = self.output_port(pins["Y"])
                         if port:
