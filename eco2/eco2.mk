@@ -238,21 +238,25 @@ picture-eco2: eco2
 SPARE_SIGNOFF_DRC = $(PROJECT_DIR)/build/signoff/lopperon_spu_spare/drc
 ECO2_SIGNOFF_DRC = $(PROJECT_DIR)/build/signoff/lopperon_spu_eco2/drc
 UNDRAWN_JOBS ?= 4
+# UNDRAWN_ONLY=cC_rR,... checks those undrawn windows alone.
+UNDRAWN_ONLY ?=
 .PHONY: drc-undrawn-spare drc-undrawn-eco2 drc-nets-eco2
 
 drc-undrawn-spare:
 	mkdir -p $(SPARE_DIR)
 	$(PYTHON_EXE) scripts/drc_undrawn.py --jobs $(UNDRAWN_JOBS) --die $(DIE_SIZE) \
 		--gds $(SPARE_RESULTS)/6_final.gds --deck $(PLATFORM_DIR)/drc/asap7.lydrc --work $(SPARE_DIR)/undrawn \
-		$(SPARE_SIGNOFF_DRC) | tee $(SPARE_DIR)/undrawn.log; test $${PIPESTATUS[0]} -eq 0
+		$(if $(UNDRAWN_ONLY),--only $(UNDRAWN_ONLY)) $(SPARE_SIGNOFF_DRC) | tee $(SPARE_DIR)/undrawn.log; \
+		test $${PIPESTATUS[0]} -eq 0
 
 drc-undrawn-eco2:
 	mkdir -p $(ECO2_DIR)
 	$(PYTHON_EXE) scripts/drc_undrawn.py --jobs $(UNDRAWN_JOBS) --die $(DIE_SIZE) \
 		--gds $(ECO2_RESULTS)/6_final.gds --deck $(PLATFORM_DIR)/drc/asap7.lydrc --work $(ECO2_DIR)/undrawn \
-		$(ECO2_SIGNOFF_DRC) | tee $(ECO2_DIR)/undrawn.log; test $${PIPESTATUS[0]} -eq 0
+		$(if $(UNDRAWN_ONLY),--only $(UNDRAWN_ONLY)) $(ECO2_SIGNOFF_DRC) | tee $(ECO2_DIR)/undrawn.log; \
+		test $${PIPESTATUS[0]} -eq 0
 
 drc-nets-eco2:
 	mkdir -p $(ECO2_DIR)
 	$(PYTHON_EXE) scripts/net_windows.py --def $(ECO2_RESULTS)/6_final.def --nets $(ECO2_RESULTS)/metal_nets.txt \
-		--die $(DIE_SIZE) $(ECO2_SIGNOFF_DRC) | tee $(ECO2_DIR)/net_windows.log; test $${PIPESTATUS[0]} -eq 0
+		--before $(SPARE_RESULTS)/6_final.def --die $(DIE_SIZE) $(ECO2_SIGNOFF_DRC) | tee $(ECO2_DIR)/net_windows.log; test $${PIPESTATUS[0]} -eq 0

@@ -13,6 +13,9 @@ try:
 except ImportError:
     sys.exit("FAIL: change picture: the klayout module is missing; run with $PYTHON_EXE")
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from layout_picture import statements  # noqa: E402
+
 BACKGROUND = 0xffffff
 INK = 0x202020
 CELL_FRAME = 0xd0d0d0
@@ -146,25 +149,6 @@ def read_lefs(paths):
     if not routing or any(layers[name]["width"] is None for name in routing):
         fail("the LEFs give no routing layers or a routing layer without a WIDTH; the tech LEF must come first")
     return layers, vias, macros
-
-
-def statements(path, lines, end):
-    # Join a section's lines into statements, because a writer may wrap one
-    # over several lines.
-    text = []
-    for number, line in lines:
-        stripped = line.strip()
-        if stripped.startswith(end):
-            if text:
-                fail(f"{path}:{number}: statement not closed before {end}")
-            return
-        if not stripped or stripped.startswith("#"):
-            continue
-        text.append(stripped)
-        if stripped.endswith(";"):
-            yield number, " ".join(text)
-            text = []
-    fail(f"{path} ends before {end}")
 
 
 def read_def_vias(path, where, text, scale, layers, vias):

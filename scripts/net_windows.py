@@ -10,21 +10,28 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from drc_windows import grid, tally  # noqa: E402
 
 
-def net_boxes(def_path, names):
-    """Bounding boxes in um of each named net's wire segments and vias"""
+def net_entries(def_path):
+    """Each net's entry text by name, and the DEF's units per um"""
     text = def_path.read_text()
     scale = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
     section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
     if not section:
         raise ValueError(f"{def_path} has no NETS section")
+    entries = {match.group(1).replace("\\", ""): match.group(2)
+               for match in re.finditer(r"^\s*- (\S+)(.*?);\s*$", section.group(1), re.M | re.S)}
+    return entries, scale
+
+
+def net_boxes(def_path, names):
+    """Points in um of each named net's wire segments and vias"""
+    entries, scale = net_entries(def_path)
     boxes = {}
-    for match in re.finditer(r"^\s*- (\S+)(.*?);\s*$", section.group(1), re.M | re.S):
-        name = match.group(1).replace("\\", "")
+    for name, body in entries.items():
         if name not in names:
             continue
         # Each segment starts anew, and '*' repeats the last point's value
         points = []
-        for segment in re.split(r"\bNEW\b", match.group(2).partition("+ ROUTED")[2]):
+        for segment in re.split(r"\bNEW\b", body.partition("+ ROUTED")[2]):
             last = None
             for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", segment):
                 if last is None and "*" in (x, y):
@@ -47,6 +54,8 @@ def main():
     parser.add_argument("--nets", type=Path, required=True, help="file with one net name a line")
     parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--before", type=Path, help="the layout before the change: the named nets' old wiring "
+                        "and the wiring of every net that the change removed count too")
     parser.add_argument("runs", type=Path, nargs="+", help="drc folders of sign-off runs")
     args = parser.parse_args()
 
@@ -59,8 +68,16 @@ def main():
         # Place every point of the nets' wiring on the window grid
         # The wiring runs straight between its points, so the windows of a
         # segment are those between the windows of its ends.
+        wiring = list(net_boxes(args.def_file, names).items())
+        if args.before:
+            before, _ = net_entries(args.before)
+            after, _ = net_entries(args.def_file)
+            removed = sorted(set(before) - set(after))
+            print(f"net windows: {len(removed)} nets removed by the change: {' '.join(removed)}", flush=True)
+            old = [name for name in names if name in before and "+ ROUTED" in before[name]] + removed
+            wiring += [(f"{name} (before)", points) for name, points in net_boxes(args.before, old).items()]
         crossed = {}
-        for name, points in net_boxes(args.def_file, names).items():
+        for name, points in wiring:
             cells = [(min(int(x // pitch_x), columns - 1), min(int(y // pitch_y), rows - 1)) for x, y in points]
             for (c0, r0), (c1, r1) in zip(cells, cells[1:] + cells[-1:]):
                 for column in range(min(c0, c1), max(c0, c1) + 1):
