@@ -477,7 +477,7 @@ Functional ECO 2 (release 1.6)
 
 The plan of ECO 2 (specification, section Functional ECO 2) was worked through the RTL, the case files, the spare groups, the metal-only stage and the sign-off's checks before the first script, and found E1 to E5.
 The review of release 1.5 found R1.5-a and R1.5-b.
-A reviewer who had no part in the change then read the patches, the change file, the stage's new setting and command, the spacing check and the configuration before the release run, and found E6 and later.
+A reviewer who had no part in the change then read the patches, the change file, the stage's new setting and command, the spacing check and the configuration before the release run, built twelve wrong versions of the hypothesis generator against the bench and evaluated the table's new cone against the patched rule, and found E6 to E13; it found no fault in the change's function.
 Runs named here are those of release 1.6's records (``runs/eco2-1-slack-and-mapping.rst``, ``runs/eco2-2-stage-and-signoff.rst``).
 
 .. list-table::
@@ -524,3 +524,43 @@ Runs named here are those of release 1.6's records (``runs/eco2-1-slack-and-mapp
      - low
      - ``make drc-undrawn-spare`` and ``make drc-undrawn-eco2`` run it, and ``make drc-nets-eco2`` lists the windows that the changed nets cross.
      - ``runs/eco2-2-stage-and-signoff.rst``
+   * - E6
+     - The change's build took the digest of whatever spare base it had just built and checked later steps against that, and the layer comparison and the frozen check read the rebuilt base too, so a changed spare stage would give a new base that every check of release 1.6 passes while the wafers hold the old one.
+     - medium
+     - ``eco2/eco2.mk`` holds release 1.5's DEF sha256 and date-free GDS digest and checks the rebuilt base against both before the stage and before the layout check.
+     - ``make eco2``, ``make layout-check-eco2``
+   * - E7
+     - Since the held route's report parser counted violations at their box lines, a report entry with no box was never counted, and an entry without sources took the previous entry's: a truncated report of one short on a routed net gave 0 violations and exit 0. The parser gates the spare stage too.
+     - medium
+     - Headers are counted on their own and compared with the boxes, the sources start empty at each header, and a box without sources fails.
+     - a truncated report and one without sources, both refused; the spare stage, rebuilt with its released digests
+   * - E8
+     - The router spaced each keep-out as a wire of the keep-out's own size, so on M4 to M7 its wide-metal spacing (72 nm) applied, and a new wire had to keep 96 nm from an M5 clock wire where the rule asks for 48.
+     - low
+     - Each keep-out carries the rule's width as its effective width, so the router spaces it as a wire of that width.
+     - the route's report of held wires against keep-outs
+   * - E9
+     - The index cases read ``err_index`` only as one sticky flag over the 102 blocks sent back to back, and alone only after indices 9 and 12, both with bit 3 set, so a design whose ``err_index`` follows bit 3 alone passed them, and a flag set wrongly for ``N`` = 16 with index 15 went unseen.
+     - low
+     - Seven blocks after the reset are read one at a time and cleared after each: ``N`` = 1 with index 1, ``N`` = 4 with indices 4 to 7, ``N`` = 16 with index 15 and ``N`` = 2 with index 1.
+     - ``+test=index`` on both wrong designs (6 and 2 misses)
+   * - E10
+     - The spacing check took every special net as power, so a special net of signal or clock use inside a clock net's rule would pass, and it reads no macro pin above M1.
+     - low
+     - A special net whose use is not power or ground fails the check. The SRAMs' M4 pins are not read, which the record states.
+     - a copy of release 1.6's DEF with VSS of signal use, refused
+   * - E11
+     - A comment of the floorplan check's target named four NOR2 spares, where the change uses six spares.
+     - low
+     - The comment follows the change file, from which the target takes the spares.
+     - none needed
+   * - E12
+     - The configuration's comment on mutants named the top as the only module besides the changed one that is drawn, where the SRAM wrapper is not kept either.
+     - low
+     - The comment names the wrapper.
+     - none needed
+   * - E13
+     - ``make bench-eco2-on-release`` must fail, and did, but nothing checked which runs failed, so it could not stand as a check.
+     - low
+     - The target passes only when the bench fails on exactly the runs ``random`` seed 1, ``errors``, ``ring_reset`` and ``ring``.
+     - ``make bench-eco2-on-release``, and the list checked against two wrong lists

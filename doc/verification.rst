@@ -253,15 +253,16 @@ It holds the same blocks as ``tests/cases/`` with the same draws, and only the e
 ``make cases`` writes both sets again and compares each with its folder, so the case files of releases 1.0 to 1.5 stay as they are.
 
 The patch ``eco2/tb.patch`` applies to ECO 1's patched bench and points every run at the second set.
-It adds the directed cases of ``tests/cases/eco2/index.hex`` (seed 111, 107 blocks):
+It adds the directed cases of ``tests/cases/eco2/index.hex`` (seed 111, 114 blocks):
 
 * every index from ``N`` to 15 for ``N`` = 1, 2, 4 and 8, twice in a row so that each lands in both table halves, with the descriptors offered back to back and costs that differ between hypotheses
 * ``N`` = 16 with index 15, list mask 0 with index 9, and in-range blocks between them
-* a block with an index beyond the count, then a core reset in the middle of a worst-case block, with windows, template and descriptor offered in the first cycle after the reset, and three blocks after it
-* ``err_index`` read through the ring after such a block, cleared through the ring, read again clear, and set again by the next such block
+* a block with an index beyond the count, then a core reset in the middle of a worst-case block, with windows, template and descriptor offered in the first cycle after the reset
+* after the reset, ten blocks released one at a time, with ``err_index`` read through the ring after each and cleared through the ring before the next: it must be set for ``N`` = 1 with index 1, ``N`` = 4 with indices 4 to 7, ``N`` = 8 with index 12, and clear for in-range blocks, ``N`` = 16 with index 15 among them
 
 The sign-off allows twelve runs, so the ``errors`` run goes on to the index cases after a core reset; ``+test=index`` runs them alone.
-On release 1.5's RTL with the bench patch alone (``make bench-eco2-on-release``) the ``errors``, ``random_1``, ``ring`` and ``ring_reset`` runs fail, on the 70 index cases with ``N`` above 1 and on the eight changed blocks of the existing runs; the other eight runs pass.
+On release 1.5's RTL with the bench patch alone (``make bench-eco2-on-release``) the ``errors``, ``random_1``, ``ring`` and ``ring_reset`` runs fail, on the eight changed blocks of the existing runs, and the other eight runs pass; the target passes only when exactly those four fail. ``+test=index`` alone fails there too, since 74 of its 106 blocks beyond the count change result under the new rule.
+A design whose ``err_index`` follows bit 3 of the index alone, or is also set for an index equal to ``N - 1``, fails ``+test=index`` on the blocks read one at a time.
 
 Ring controls after a ring reset
 --------------------------------

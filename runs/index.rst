@@ -38,6 +38,11 @@ Run  Commit   Stage      WNS    TNS     Hold   Overflow  DRC  Area  Cells   Reco
 27   831500c  Spare      +12.9  0       +8.2   0         0    7789  45,700  spare-1-groups-and-placement
 28   995091a  Trial      +12.9  0       +8.2   0         0    7789  45,700  spare-2-metal-trial
 29   ab1954c  Spare      +12.9  0       +8.2   0         0    7789  45,700  release-1.5-whole-run
+30   adf2f6f  ECO 2      -1.7   -1.7    +8.2   0         0    7789  45,700  eco2-1-slack-and-mapping
+31   adf2f6f  ECO 2      +2.5   0       +8.2   0         0    7789  45,700  eco2-1-slack-and-mapping
+32   adf2f6f  ECO 2      +2.5   0       +8.2   0         0    7789  45,700  eco2-2-stage-and-signoff
+33   adf2f6f  ECO 2      +2.5   0       +8.2   0         0    7789  45,700  eco2-2-stage-and-signoff
+34   509714a  ECO 2      +2.6   0       +8.2   0         0    7789  45,700  eco2-2-stage-and-signoff
 ===  =======  =========  =====  ======  =====  ========  ===  ====  ======  ========================
 
 The overflow of run 1 comes from a trial global route after placement; runs 2 and 3 were not routed.
@@ -59,3 +64,4 @@ Run 26 is release 1.4's release run, with the figures of the derivative's config
 ``l8-3-drc-undrawn`` gives further draws of the drc group on the derivative's layout of run 26 and the windows that no draw reached.
 Runs 27 and 28 are the spare base of release 1.5, at 741 ps, on the working build: run 27 the whole sign-off run of its configuration, which passed and wrote its rows of ``runs/signoff.csv``, and run 28 the metal-only trial on a copy of it, judged by the trial configuration's design, bench, placement, routing, frozen, equivalence, slack, clock, electrical, DRC and LVS groups and its goals. The attempts at the groups' pitch before run 27 are in ``spare-1-groups-and-placement``.
 Run 29 is release 1.5's release run, with the figures of the spare base's configuration; releases 1.0 to 1.4 gave the figures of runs 9, 12, 15, 22 and 26 in it, with the same layouts, and the spare base equals run 27.
+Runs 30 to 34 are release 1.6, functional ECO 2 in metal only on the spare base, at 741 ps, on the working build: runs 30 and 31 the sign-off's placement, macros, grid, routing, slack and frozen groups on the change's first and second mappings (``eco2-1-slack-and-mapping``), run 30 on the working tree before commit adf2f6f with the first change file, which only that record gives, run 32 the first whole sign-off run of its configuration, which failed on the record alone, run 33 the whole run that passed and wrote its rows of ``runs/signoff.csv``, and run 34 the whole run after the review's fixes, which passed and wrote them again.

@@ -44,6 +44,21 @@ lopperon_spu_eco1,setup_slack_ns,0.017206
 lopperon_spu_eco1,synth_cells,39288
 lopperon_spu_eco1,timed_endpoints,50194
 lopperon_spu_eco1,wire_length_um,389063
+lopperon_spu_eco2,bench_block_interval_cycles,128
+lopperon_spu_eco2,bench_latency_cycles,144
+lopperon_spu_eco2,cell_area_um2,7789.38
+lopperon_spu_eco2,core_area_um2,34618.8
+lopperon_spu_eco2,die_area_um2,36279.7
+lopperon_spu_eco2,excepted_endpoints,92
+lopperon_spu_eco2,exceptions,19
+lopperon_spu_eco2,hold_slack_ns,0.008198
+lopperon_spu_eco2,max_delays_ns,32.223
+lopperon_spu_eco2,period_ns,0.741
+lopperon_spu_eco2,power_mw,52.7699
+lopperon_spu_eco2,setup_slack_ns,0.00256
+lopperon_spu_eco2,synth_cells,39095
+lopperon_spu_eco2,timed_endpoints,50194
+lopperon_spu_eco2,wire_length_um,388749
 lopperon_spu_l8,bench_block_interval_cycles,256
 lopperon_spu_l8,bench_latency_cycles,272
 lopperon_spu_l8,cell_area_um2,5601.17

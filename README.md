@@ -1,6 +1,6 @@
 # Lopperon-SPU
 
-Lopperon-SPU is the motion-vector-difference sign predictor of each video decoder core, hardened as one ASAP7 macro (`lopperon_spu`) at 1.35 GHz, with a second speed grade at 1.5 GHz in the same outline and pins, a derivative at eight lanes (`lopperon_spu_l8`) in an outline of its own, and a base of the 1.35 GHz grade with spare cells for fixes in metal only.
+Lopperon-SPU is the motion-vector-difference sign predictor of each video decoder core, hardened as one ASAP7 macro (`lopperon_spu`) at 1.35 GHz, with a second speed grade at 1.5 GHz in the same outline and pins, a derivative at eight lanes (`lopperon_spu_l8`) in an outline of its own, a base of the 1.35 GHz grade with spare cells for fixes in metal only, and release 1.6, that base with a functional fix in its metal layers.
 For an inter block with up to four nonzero MVD components it scores all sign hypotheses, up to 16, by bilinear template matching over 16 interpolation lanes, sorts the costs and returns the signed MVDs that the coded index selects.
 It holds ten fakeram7_64x256 SRAMs: eight window banks and two template banks.
 
@@ -12,26 +12,26 @@ The 1,350 MHz grade has the same floorplan; its lanes lie in order along the spi
 ## Targets and results
 
 Both grades are measured in release 1.3's release run ([runs/release-1.3-whole-run.rst](runs/release-1.3-whole-run.rst)), which rebuilt release 1.2 exactly: the sign-off figures come from the whole sign-off run of each configuration, and the own checks and the views check from the same `make signoff`.
-The derivative at eight lanes, `lopperon_spu_l8`, is measured in its whole sign-off run 25 ([runs/l8-2-closure.rst](runs/l8-2-closure.rst)), and the spare base in its whole sign-off run 27 ([runs/spare-1-groups-and-placement.rst](runs/spare-1-groups-and-placement.rst)), each with its own checks and views check on the same layout.
+The derivative at eight lanes, `lopperon_spu_l8`, is measured in its whole sign-off run 25 ([runs/l8-2-closure.rst](runs/l8-2-closure.rst)), the spare base in its whole sign-off run 27 ([runs/spare-1-groups-and-placement.rst](runs/spare-1-groups-and-placement.rst)) and release 1.6 in its whole sign-off run 34 ([runs/eco2-2-stage-and-signoff.rst](runs/eco2-2-stage-and-signoff.rst)), each with its own checks and views check on the same layout.
 Where the 1,500 MHz grade's limit differs, it is given after the slash, and where the derivative's differs, in brackets.
 
-| Target | Specification | 1,350 MHz grade (release 1.2) | 1,500 MHz grade (release 1.3) | Derivative, 8 lanes (release 1.4, run 25) | Spare base (release 1.5, run 27) |
-|---|---|---|---|---|---|
-| core clock | 741 ps / 666 ps | 741 ps | 666 ps | 741 ps | 741 ps |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 22 ps uncertainty | slack at least 0 | +12.9 ps (func), +5.30 ns (shift) | +10.6 ps (func), +5.31 ns (shift) | +34.2 ps (func), +5.30 ns (shift) | +12.9 ps (func), +5.30 ns (shift) |
-| hold at SS and FF, 10 ps uncertainty | slack at least 0 | +23.6 ps at SS, +8.2 ps at FF | +24.4 ps at SS, +5.3 ps at FF | +24.9 ps at SS, +8.3 ps at FF | +23.6 ps at SS, +8.2 ps at FF |
-| port budgets, both modes | win 300 / 270, tpl 370 / 333, desc 333 / 300, res 370 / 333 ps, ring 4 ns | met (sign-off slack and sdc checks) | met (sign-off slack and sdc checks) | met (sign-off slack and sdc checks) | met (sign-off slack and sdc checks) |
-| throughput, worst-case blocks | one every 128 cycles [256] | 128 cycles (testbench workload run) | 128 cycles (testbench workload run at 666 ps) | 256 cycles (testbench workload run) | 128 cycles (testbench workload run) |
-| latency, descriptor to result | at most 148 cycles [276] | 144 cycles | 144 cycles | 272 cycles | 144 cycles |
-| static IR drop per rail, SRAMs at 2.0 / 2.23 mW | at most 3% | 1.73% (12.1 mV) | 2.10% (14.7 mV) | 1.10% (7.7 mV) | 1.73% (12.1 mV) |
-| SLVT cells | at most 28% | 4.0% | 9.7% | 2.0% | 4.0% |
-| idle standard-cell power | at most 15% of full load | 1.8% (0.60 of 33.2 mW) | 2.1% (0.79 of 38.0 mW) | 3.0% (0.58 of 19.3 mW) | 1.8% (0.60 of 33.2 mW) |
-| partial load, one worst-case block in four slots | at most 40% of full load | 27.9% (9.3 of 33.2 mW) | 28.1% (10.7 of 38.0 mW) | 29.0% (5.6 of 19.3 mW) | 27.9% (9.3 of 33.2 mW) |
-| flops behind clock gates | at least 92% | 98.8% (11,431 of 11,574) | 98.8% (11,431 of 11,574) | 98.4% (8,618 of 8,761) | 98.6% (11,431 of 11,597, the 23 spare flops ungated) |
-| size | 40,000 synthesized cells planned, at most 80,000 [28,000, at most 56,000] | 39,288 synthesized, 45,254 placed | 39,554 synthesized, 45,916 placed | 27,298 synthesized, 32,737 placed | 39,288 synthesized, 45,700 placed (446 spares) |
-| utilization | 62% at the start of the floorplan | 63.8% at the start, 67.7% routed | 63.9% at the start, 67.8% routed | 61.9% at the start, 65.2% routed | 64.0% at the start (63.97%), 67.9% routed |
-| pin order held | the four wide interfaces on the west edge in the neighbor's order, the rest on the south edge [the same, on its own outline] | held: the frozen check against release 1.1's layout and the views check | held: the frozen check against release 1.2's layout and the views check | held: the frozen check against release 1.2's layout and the views check | held: the frozen check against release 1.2's layout and the views check |
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS; own checks 6 of 6; views 19 of 19 | SIGNOFF PASS; own checks 6 of 6; views 19 of 19 | SIGNOFF PASS; own checks 6 of 6; views 20 of 20 | SIGNOFF PASS; own checks 6 of 6; views 19 of 19 |
+| Target | Specification | 1,350 MHz grade (release 1.2) | 1,500 MHz grade (release 1.3) | Derivative, 8 lanes (release 1.4, run 25) | Spare base (release 1.5, run 27) | Release 1.6, ECO 2 (run 34) |
+|---|---|---|---|---|---|---|
+| core clock | 741 ps / 666 ps | 741 ps | 666 ps | 741 ps | 741 ps | 741 ps |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 22 ps uncertainty | slack at least 0 | +12.9 ps (func), +5.30 ns (shift) | +10.6 ps (func), +5.31 ns (shift) | +34.2 ps (func), +5.30 ns (shift) | +12.9 ps (func), +5.30 ns (shift) | +2.6 ps (func), +5.30 ns (shift) |
+| hold at SS and FF, 10 ps uncertainty | slack at least 0 | +23.6 ps at SS, +8.2 ps at FF | +24.4 ps at SS, +5.3 ps at FF | +24.9 ps at SS, +8.3 ps at FF | +23.6 ps at SS, +8.2 ps at FF | +23.6 ps at SS, +8.2 ps at FF |
+| port budgets, both modes | win 300 / 270, tpl 370 / 333, desc 333 / 300, res 370 / 333 ps, ring 4 ns | met (sign-off slack and sdc checks) | met (sign-off slack and sdc checks) | met (sign-off slack and sdc checks) | met (sign-off slack and sdc checks) | met (sign-off slack and sdc checks) |
+| throughput, worst-case blocks | one every 128 cycles [256] | 128 cycles (testbench workload run) | 128 cycles (testbench workload run at 666 ps) | 256 cycles (testbench workload run) | 128 cycles (testbench workload run) | 128 cycles (testbench workload run) |
+| latency, descriptor to result | at most 148 cycles [276] | 144 cycles | 144 cycles | 272 cycles | 144 cycles | 144 cycles |
+| static IR drop per rail, SRAMs at 2.0 / 2.23 mW | at most 3% | 1.73% (12.1 mV) | 2.10% (14.7 mV) | 1.10% (7.7 mV) | 1.73% (12.1 mV) | 1.73% (12.1 mV) |
+| SLVT cells | at most 28% | 4.0% | 9.7% | 2.0% | 4.0% | 4.0% |
+| idle standard-cell power | at most 15% of full load | 1.8% (0.60 of 33.2 mW) | 2.1% (0.79 of 38.0 mW) | 3.0% (0.58 of 19.3 mW) | 1.8% (0.60 of 33.2 mW) | 1.8% (0.60 of 33.2 mW) |
+| partial load, one worst-case block in four slots | at most 40% of full load | 27.9% (9.3 of 33.2 mW) | 28.1% (10.7 of 38.0 mW) | 29.0% (5.6 of 19.3 mW) | 27.9% (9.3 of 33.2 mW) | 27.9% (9.3 of 33.2 mW) |
+| flops behind clock gates | at least 92% | 98.8% (11,431 of 11,574) | 98.8% (11,431 of 11,574) | 98.4% (8,618 of 8,761) | 98.6% (11,431 of 11,597, the 23 spare flops ungated) | 98.6% (11,431 of 11,597, the 23 spare flops ungated) |
+| size | 40,000 synthesized cells planned, at most 80,000 [28,000, at most 56,000] | 39,288 synthesized, 45,254 placed | 39,554 synthesized, 45,916 placed | 27,298 synthesized, 32,737 placed | 39,288 synthesized, 45,700 placed (446 spares) | 39,095 synthesized, 45,700 placed (446 spares, 6 in use) |
+| utilization | 62% at the start of the floorplan | 63.8% at the start, 67.7% routed | 63.9% at the start, 67.8% routed | 61.9% at the start, 65.2% routed | 64.0% at the start (63.97%), 67.9% routed | 64.0% at the start (63.97%), 67.9% routed |
+| pin order held | the four wide interfaces on the west edge in the neighbor's order, the rest on the south edge [the same, on its own outline] | held: the frozen check against release 1.1's layout and the views check | held: the frozen check against release 1.2's layout and the views check | held: the frozen check against release 1.2's layout and the views check | held: the frozen check against release 1.2's layout and the views check | held: the frozen check against the spare base and the views check, pins equal shape for shape |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS; own checks 6 of 6; views 19 of 19 | SIGNOFF PASS; own checks 6 of 6; views 19 of 19 | SIGNOFF PASS; own checks 6 of 6; views 20 of 20 | SIGNOFF PASS; own checks 6 of 6; views 19 of 19 | SIGNOFF PASS; own checks 6 of 6; views 19 of 19 |
 
 The 1,500 MHz grade's own goals, against release 1.2 (the first three are `[[goal]]` entries of `signoff/lopperon_spu_1500.toml`):
 
@@ -65,7 +65,45 @@ The spare base's own goals, against release 1.2 (the first two are `[[goal]]` en
 | setup at SS, hold at FF | +12.9, +8.2 ps | at least 0 | +12.9, +8.2 ps |
 | largest distance from a control cell to a spare of each kind | | 12 um (24 um for the flop and clock gate) | 11.1 um (18.9 um) |
 
+Release 1.6's own goals, against the spare base (the first three are `[[goal]]` entries of `signoff/lopperon_spu_eco2.toml`, from run 34):
+
+| Figure | Spare base | Goal | Release 1.6 |
+|---|---|---|---|
+| nets_rerouted (frozen check) | | at most 17, the nets that the change file touches | 17 |
+| power_mw (sign-off workload, SRAMs included) | 52.770 | at most 53.3 | 52.770 |
+| cell_area_um2 (placed) | 7,789.4 | at most 7,790 | 7,789.4 |
+| cells added, removed, resized or moved | | none (base_layers) | 0 |
+| layers below M1 that differ from the spare base's GDS (`make compare-layers-eco2`) | | none | none; 12 masks from M1 up differ |
+| wires closer to a clock net than its rule (`make spacing-check-eco2`) | 2 (`spare_g20_low`, `spare_g24_low`) | none | none |
+
 Power, IR drop and every path through the SRAMs are estimates, because the fakeram7_64x256 views are typical only and carry no layout.
+
+## Release 1.6
+
+Release 1.6 is functional ECO 2 in the metal layers of the spare base: a coded index at or beyond the block's hypothesis count now selects entry 0 of the sorted list, the lowest cost, and still sets `err_index`.
+Every cell, tap and filler of release 1.5 stays, no layer below M1 changes, and the pins, outline and power grid are release 1.5's.
+The 1,500 MHz grade and the derivative have no spares and stay as released, without the change, and releases 1.0 to 1.5 are unchanged and rebuild with their digests.
+
+![Changed region of release 1.6](runs/layout_eco2_change.png)
+
+The changed region of release 1.6 from run 34, drawn by `scripts/change_picture.py` (`make picture-eco2`): the six spares in use in yellow, the changed nets by layer, the clock nets in cyan and the cells that the changed nets reach by name; the tie net `spare_g20_low`, which the change routes again, lies outside it at (77, 170) um.
+
+- The specification's section Functional ECO 2 gives the rule, why it is made where the index is stored (72.7 ps of setup slack at the compare against 31.4 ps along the sorter's rank, read on the spare base before any mapping), and the gates; the interface document's error table gives the outcome by release. `eco2/rtl.patch` stores index 0 when the index is beyond the count, at the table's data inputs, where the layout makes the change.
+- The model takes the index rule as an option, and the case generator writes a second case set, `tests/cases/eco2/`, which `make cases` compares too; the case files of releases 1.0 to 1.5 are unchanged. `eco2/tb.patch` points the bench at it and adds the index cases (every index beyond the count for one to eight hypotheses in both table halves, back to back, sixteen hypotheses with index 15, list mask 0, a core reset in mid-block, `err_index` read and cleared through the ring after single blocks). On release 1.5's RTL the bench fails on exactly the four runs that hold such an index (`make bench-eco2-on-release`).
+- `eco2/change.tcl` connects six spares of groups 26 and 03, 3 to 5 um from the compare: a NOR2 per group for one index bit and, with the group's inverter, an OA21 for the next. Four NOR2 spares from four groups missed setup by 1.7 ps, because the compare's OAI21x1 drove all four legs ([runs/eco2-1-slack-and-mapping.rst](runs/eco2-1-slack-and-mapping.rst)).
+- The metal-only stage (`make eco2`) refuses any change to a cell, routes only the 15 nets that the change touches (two more are removed) with every other net held, and keeps each held clock net's non-default spacing, a setting of this stage alone, so that the spare stage rebuilds release 1.5 with its digests. The change routes the two tie nets of S7 again (`reroute_net`), and an own check of every wire's spacing to the clock nets fails on release 1.5 and passes on release 1.6.
+- `signoff/lopperon_spu_eco2.toml` signs it off with the 1,350 MHz grade's limits and a frozen check of base layers, ports, pins, pin order and outline against the spare base's final DEF, which the build holds to release 1.5's digests. `make compare-layers-eco2` finds no change below M1 and lists the masks that change (V1, M2 to M7 and the vias between them), and fails on a copy of the base with one cell moved.
+- The hand-off views (`make views-eco2`, checked by `make check-views-eco2`, 19 of 19): GDS, LEF (release 1.5's pins by name, edge, order and shape), Liberty at SS and FF, netlist, SPEF, an SDC for each mode, pin order, chain order, power at three loads, and the spare list with the six spares in use marked with their nets. The integration notes' section on release 1.6 says what the top changes.
+- The design review's section on ECO 2 lists the plan's five faults (E1 to E5), the review of release 1.5 (R1.5-a and R1.5-b), and a reviewer's eight (E6 to E13), all fixed.
+
+CI runs, besides the steps of releases 1.0 to 1.5, ECO 2's bench with coverage and mutants on the patched RTL with the second case set, the case sets' comparison with the model, and, after the spare stage, the metal-only stage on the spare base with its layout and frozen checks, the equivalence of its final database with the patched RTL and the spacing check.
+
+Open in release 1.6:
+
+- The new paths from the compare into the index table have 2.6 to 4.6 ps of setup slack at SS, the design's worst, against 12.9 ps in release 1.5, so the compare net takes no further load.
+- One control mutant of `spu_hypothesis` survives (`seg_last` stuck at 1), which changes clock gate enables only and no result, flag or cycle at the ports.
+- DRC coverage, as in release 1.0: the drc group draws 77 of the 384 windows, the same for the spare base and release 1.6. The own check of the windows never drawn passed the five undrawn windows that the change's wiring crosses; on the spare base it passed 259 of the other 307 windows with a 2 um cut, and of the 48 that need a 31 um cut for the well-tap rule, 5 were cut and passed and 43 were not cut in this release ([runs/eco2-2-stage-and-signoff.rst](runs/eco2-2-stage-and-signoff.rst)).
+- The spacing check judges signal wiring on M2 to M7; it does not read the SRAMs' pins, and tapered clock wires near their pins keep the default rule.
 
 ## Release 1.5
 
@@ -240,7 +278,7 @@ Synthesis, place and route, simulation and the equivalence check use the tools n
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: regenerates the test cases, runs the testbench with coverage and mutants under the sign-off command, the flow through detailed routing, the early sign-off run and the floorplan check on the placed design, the layout checks on the routed design, and the equivalence check; then, for ECO 1, the patched copy's testbench with coverage and mutants, the crossing checks, the ECO stage on the routed database and its layout and frozen checks; then release 1.2's flow, its layout and frozen checks and the chain trace's test; then the 1,500 MHz grade's synthesis and flow, its layout checks, early run, floorplan check and equivalence; then the derivative's bench and mutants, synthesis and flow through detailed routing, layout checks, early run, floorplan check and both equivalence checks; then the spare stage on release 1.2's routed database, its layout and frozen checks, its floorplan check with the spare items and its equivalence |
+| `make ci` | the test command: regenerates the test cases, runs the testbench with coverage and mutants under the sign-off command, the flow through detailed routing, the early sign-off run and the floorplan check on the placed design, the layout checks on the routed design, and the equivalence check; then, for ECO 1, the patched copy's testbench with coverage and mutants, the crossing checks, the ECO stage on the routed database and its layout and frozen checks; then release 1.2's flow, its layout and frozen checks and the chain trace's test; then the 1,500 MHz grade's synthesis and flow, its layout checks, early run, floorplan check and equivalence; then the derivative's bench and mutants, synthesis and flow through detailed routing, layout checks, early run, floorplan check and both equivalence checks; then the spare stage on release 1.2's routed database, its layout and frozen checks, its floorplan check with the spare items and its equivalence; then ECO 2's bench with coverage and mutants, and after the spare stage the metal-only stage of release 1.6, its layout and frozen checks, its equivalence and the spacing check |
 | `make place`, `make route`, `make final`, `make eco` | the flow up to that stage, in `build/flow` |
 | `make eco1` | functional ECO 1 on the release's final database: patched copies of the RTL and testbench, their synthesis, the changed cones copied into the layout, repair, routing and a new GDS, in the flow variant `eco1` |
 | `make checks-eco1`, `check-crossings-eco1`, `views-eco1`, `check-views-eco1` | the own checks, the ring crossing checks, and the hand-off views and their check, on ECO 1's layout |
@@ -256,12 +294,16 @@ Synthesis, place and route, simulation and the equivalence check use the tools n
 | `make spare` | the spare base in the flow variant `spare`: the spare groups on release 1.2's routed database, their tie nets routed with every other net held, the final report and GDS merge, and the spare check after routing and at the end |
 | `make checks-spare`, `floorplan-check-spare`, `check-spares`, `views-spare`, `check-views-spare`, `layout-check-spare`, `equiv-spare`, `report-repair-spare` | the spare base's own checks, floorplan check with the spare items, spare check against `floorplan/spares.txt`, hand-off views with the spare list and their check, layout and frozen checks, equivalence with ECO 1's RTL, and repair by class |
 | `make metal-trial`, `metal-trial-check` | the metal-only stage on a copy of the spare base with `eco/metal_trial.tcl`, and its judgement |
+| `make eco2` | release 1.6 in the flow variant `eco2`: the spare base held to release 1.5's digests, the metal-only stage with `eco2/change.tcl`, the held route with the clock nets' rule kept, the final report and GDS merge |
+| `make bench-eco2`, `bench-eco2-on-release`, `eco2-synth`, `equiv-eco2` | ECO 2's bench with coverage and mutants, the same bench on release 1.5's RTL (which must fail on exactly four runs), the synthesis of the patched RTL, and the equivalence of release 1.6's final database with the patched RTL |
+| `make checks-eco2`, `floorplan-check-eco2`, `check-spares-eco2`, `spacing-check-spare`, `spacing-check-eco2`, `compare-layers-eco2`, `views-eco2`, `check-views-eco2`, `layout-check-eco2`, `picture-eco2` | release 1.6's own checks with the crossing runs, floorplan and spare checks with the spares in use, the spacing check on both layouts, the layer comparison with its failing copy, the hand-off views and their check, the layout and frozen checks, and the picture of the changed region |
+| `make drc-undrawn-spare`, `drc-undrawn-eco2`, `drc-nets-eco2` | the own check of the DRC windows that the whole run's draw did not reach, on the spare base and on release 1.6, and the windows that the changed nets cross |
 | `make test-chain-order` | bad copies of a final netlist that the chain trace must refuse |
 | `make report-leakage`, `layout-picture` | leakage and power by threshold and cell class; the small picture of a final layout |
 | `make views` | the hand-off views from the final layout: GDS, LEF, Liberty at SS and FF (each written in a session of its own), netlist, SPEF, an SDC for each mode, the pin order and the power report, in `build/views` |
 | `make check-views` | checks the views against the layout, the netlist, the pin order and flat timing |
 | `make checks` | the project's own checks on the final netlist: scan shift, unknown outputs after reset, SLVT share, clock gating share, power at idle, partial and full load, utilization, skew and insertion delay |
-| `make signoff` | rebuilds the macro from a clean checkout to GDS, through ECO 1, release 1.2's layout, the 1,500 MHz grade's, the derivative's and the spare base's, runs the whole sign-off and the own checks of all six configurations, and writes and checks the views of release 1.2, the grade, the derivative and the spare base; `make signoff SIGNOFF_FLAGS=--release` is the release run |
+| `make signoff` | rebuilds the macro from a clean checkout to GDS, through ECO 1, release 1.2's layout, the 1,500 MHz grade's, the derivative's, the spare base's and release 1.6's, runs the whole sign-off and the own checks of all seven configurations, the spacing checks and the layer comparison, and writes and checks the views of release 1.2, the grade, the derivative, the spare base and release 1.6; `make signoff SIGNOFF_FLAGS=--release` is the release run |
 | `make report-paths`, `report-repair`, `report-tree`, `report-scan-enable` | records of the final layout in `build/reports`: worst paths by class, repair cells by class and scan hops, the clock tree's levels and insertion, and `scan_en` against the clock |
 | `make drc-seeds`, `drc-windows`, `drc-undrawn` | further draws of the sign-off's drc group, the tally of the windows drawn, and the own check of the windows that no draw reached |
 | `make drc-draw-l8`, `drc-seeds-l8`, `drc-windows-l8`, `drc-undrawn-l8` | the same for the derivative in `build/drc_l8`, with the whole run's draw of its drc group first |
