@@ -340,6 +340,7 @@ signoff:
 	$(MAKE) l8
 	$(MAKE) l8-power-sources
 	$(MAKE) spare
+	$(MAKE) eco2-sources
 	$(MAKE) eco2-synth
 	$(MAKE) eco2
 	@status=0; \
