@@ -43,6 +43,8 @@ Run  Commit   Stage      WNS    TNS     Hold   Overflow  DRC  Area  Cells   Reco
 32   adf2f6f  ECO 2      +2.5   0       +8.2   0         0    7789  45,700  eco2-2-stage-and-signoff
 33   adf2f6f  ECO 2      +2.5   0       +8.2   0         0    7789  45,700  eco2-2-stage-and-signoff
 34   509714a  ECO 2      +2.6   0       +8.2   0         0    7789  45,700  eco2-2-stage-and-signoff
+35   303c0a8  ECO 2      +2.6   0       +8.2   0         0    7789  45,700  release-1.6-whole-run
+36   303c0a8  ECO 2      +2.6   0       +8.2   0         0    7789  45,700  release-1.6-whole-run
 ===  =======  =========  =====  ======  =====  ========  ===  ====  ======  ========================
 
 The overflow of run 1 comes from a trial global route after placement; runs 2 and 3 were not routed.
@@ -65,3 +67,4 @@ Run 26 is release 1.4's release run, with the figures of the derivative's config
 Runs 27 and 28 are the spare base of release 1.5, at 741 ps, on the working build: run 27 the whole sign-off run of its configuration, which passed and wrote its rows of ``runs/signoff.csv``, and run 28 the metal-only trial on a copy of it, judged by the trial configuration's design, bench, placement, routing, frozen, equivalence, slack, clock, electrical, DRC and LVS groups and its goals. The attempts at the groups' pitch before run 27 are in ``spare-1-groups-and-placement``.
 Run 29 is release 1.5's release run, with the figures of the spare base's configuration; releases 1.0 to 1.4 gave the figures of runs 9, 12, 15, 22 and 26 in it, with the same layouts, and the spare base equals run 27.
 Runs 30 to 34 are release 1.6, functional ECO 2 in metal only on the spare base, at 741 ps, on the working build: runs 30 and 31 the sign-off's placement, macros, grid, routing, slack and frozen groups on the change's first and second mappings (``eco2-1-slack-and-mapping``), run 30 on the working tree before commit adf2f6f with the first change file, which only that record gives, run 32 the first whole sign-off run of its configuration, which failed on the record alone, run 33 the whole run that passed and wrote its rows of ``runs/signoff.csv``, and run 34 the whole run after the review's fixes, which passed and wrote them again.
+Run 35 is release 1.6's release run, which gave SIGNOFF PASS for releases 1.0 to 1.5 with their digests and failed release 1.6's sign-off on a missing copy of its sources; run 36 is release 1.6's configuration with the release bars in the same build, which passed with the figures of run 34.

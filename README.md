@@ -96,6 +96,9 @@ The changed region of release 1.6 from run 34, drawn by `scripts/change_picture.
 - The hand-off views (`make views-eco2`, checked by `make check-views-eco2`, 19 of 19): GDS, LEF (release 1.5's pins by name, edge, order and shape), Liberty at SS and FF, netlist, SPEF, an SDC for each mode, pin order, chain order, power at three loads, and the spare list with the six spares in use marked with their nets. The integration notes' section on release 1.6 says what the top changes.
 - The design review's section on ECO 2 lists the plan's five faults (E1 to E5), the review of release 1.5 (R1.5-a and R1.5-b), and a reviewer's eight (E6 to E13), all fixed.
 
+Release 1.6 is commit **303c0a8**. Its release run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone with an empty build folder and an empty HOME (148 minutes, run 35, [runs/release-1.6-whole-run.rst](runs/release-1.6-whole-run.rst)), gave **SIGNOFF PASS** for releases 1.0, 1.1 and 1.2, the 1,500 MHz grade, the derivative and the spare base, rebuilt releases 1.0 to 1.5 with their DEF and date-free GDS digests and release 1.6 with the layout of run 34, and passed every own check, crossing check, floorplan, spare, spacing and layer check and the views checks of release 1.2, the grade, the derivative, the spare base and release 1.6 (19 of 19).
+**Release 1.6's own sign-off failed in that run**, because the target did not build ECO 2's patched sources, which its configuration reads (design, bench, simulation, power and IR groups; the 19 groups that read the layout passed). Commit cdcbf73 builds them first. In the same build, release 1.6's configuration with the release bars then gave **SIGNOFF PASS** (run 36). A whole release run of the fixed commit was not made, so release 1.6 has no single clean release run yet.
+
 CI runs, besides the steps of releases 1.0 to 1.5, ECO 2's bench with coverage and mutants on the patched RTL with the second case set, the case sets' comparison with the model, and, after the spare stage, the metal-only stage on the spare base with its layout and frozen checks, the equivalence of its final database with the patched RTL and the spacing check. `make ci` passed on a fresh clone of commit 303c0a8 with an empty HOME in 35.6 minutes, while the release run of the same commit ran beside it on the same machine; the release 1.5 CI took 28.5 minutes alone, so the time alone was not measured for release 1.6.
 
 Open in release 1.6:
