@@ -5,6 +5,7 @@ Lopperon-SPU takes the reference template windows of an inter block from the ref
 It returns the signed motion vector differences (MVDs) that the coded index selects.
 Every interface is valid/ready on ``core_clk``, except the configuration ring, which runs on ``ring_clk``.
 A transfer takes place at a rising edge at which both valid and ready are high.
+A source may lower valid again before its transfer, and nothing is taken then.
 
 Ports
 -----
@@ -137,8 +138,10 @@ A block in slot ``s`` writes its words with ``win_bank[0] = s[0]`` and ``win_add
 
 The reference cache writes the words of every list in the mask and every mv index that the block's hypotheses use, in any order.
 The word that carries ``win_last`` closes the slot, so it must be the block's final window word.
+Window words come in block order, except that words of block ``n + 1`` other than its closing word may come before the closing word of block ``n``.
 A block that needs no window word (list mask 0) still sends one word with ``win_last`` to its slot.
-A slot counts as complete once its last word is written into the bank, which is at least two cycles after the ``win_last`` transfer.
+A slot counts as complete once its last word is written into the bank, at least three edges after the ``win_last`` transfer.
+With that transfer at edge ``E``, no earlier word waiting and no engine read on the bank, the word is written at edge ``E + 3``, and ``desc_ready`` can rise at edge ``E + 4``.
 
 Template beats
 --------------
@@ -147,7 +150,7 @@ A block sends ``S`` beats, one for each line segment of 16 samples, in this orde
 A line of 32 samples has two segments, so ``S = 2 ceil(W/16) + 2 ceil(H/16)``, which is 4 to 8.
 In a segment of 8 samples, beat samples 8 to 15 are unread.
 A block that needs fewer than eight beats may send up to eight; beats past its ``S`` are written but never read.
-The beat that carries ``tpl_last`` closes the template slot.
+The beat that carries ``tpl_last`` closes the template slot, which is then complete at the same edges as a window slot, counted from the ``tpl_last`` transfer.
 The unit keeps the template slot number itself, starting at slot 0 after a core reset and moving to the next slot after each ``tpl_last``.
 
 Descriptors
@@ -156,7 +159,7 @@ Descriptors
 ``desc_ready`` is high only when all of these hold:
 
 * the window and template slots of the next block are complete
-* fewer than two earlier descriptors are still waiting for their result to be taken at the result port
+* fewer than two earlier descriptors are still waiting for their result to be taken at the result port (a result taken at an edge no longer counts from that edge)
 * the engine is idle, or it is in the second-to-last or last issue cycle of the previous block
 * the configuration bit ``run`` is 1
 * the core is not in reset
@@ -177,6 +180,7 @@ Block                         16 lanes              8 lanes
 16x16, 4 hypotheses           16 cycles             32 cycles
 32x32, 16 hypotheses          128 cycles, 144       256 cycles, 272
 ============================  ====================  ====================
+
 A block's slots are released after its last issue cycle, and writes for the block four later can then fill them.
 
 Where requests meet
@@ -193,7 +197,8 @@ template beat to a complete slot                   the beat waits in the same wa
 ``win_last`` and the descriptor of that block      the descriptor waits until the last word is in the bank
 ``tpl_last`` and the descriptor of that block      the descriptor waits until the last beat is in the bank
 result held by ``res_ready`` low                   results wait in a queue of two; with two results outstanding ``desc_ready``
-                                                   stays low, so every accepted descriptor returns its result
+                                                   stays low, so every accepted descriptor returns its result, and a waiting
+                                                   result is valid in the cycle after the one ahead of it is taken
 two window words for one address                   written in transfer order, so the later word is kept
 descriptor against window writes of a later slot   order is free; each stream fills its own slot
 =================================================  ============================================================================
@@ -217,6 +222,8 @@ more than eight template beats before ``tpl_last``    beats past the eighth are 
                                                       the slot
 fewer template beats or window words than needed      the result is unspecified, and no flag is set
 ====================================================  ============================================================================
+
+``err_mask``, ``err_index`` and ``err_size`` are set at the edge after the descriptor transfer, and ``err_template`` at the transfer of the dropped beat.
 
 Configuration ring
 ------------------
@@ -253,10 +260,15 @@ Bits       Name            Meaning
 =========  ==============  ======================================================
 
 The configuration reaches the core, and the status reaches the ring, through toggle handshakes with two-flop synchronizers.
-A new configuration reaches the core about one ring cycle and three core cycles after ``ring_update``.
-The ring starts the transfer at the ``ring_clk`` edge that follows the update, and the core applies the new value only once the request toggle has passed its synchronizer: never before the third ``core_clk`` edge after that ``ring_clk`` edge, so ``desc_ready`` falls for ``run = 0`` at the fourth such edge at the earliest.
+The ring starts the transfer of a new configuration at the ``ring_clk`` edge that follows the update, or, while an earlier transfer is in flight, once that transfer's acknowledge has passed its synchronizer.
+The core applies the new value only once the request toggle has passed its synchronizer: never before the third ``core_clk`` edge after the ``ring_clk`` edge that starts the transfer, so ``desc_ready`` falls for ``run = 0`` at the fourth such edge at the earliest.
+Outside resets, a value that no later update replaces before its transfer starts is in force no later than three ``ring_clk`` periods plus six ``core_clk`` periods after its ``ring_update`` edge, or four plus eight if each synchronizer on the way takes one period more (46 ns at the specified clocks).
+A replaced value is skipped, and the last value written is the one in force.
 It is applied at once, which falls between blocks because ``run`` only gates the next descriptor.
-The status seen in the ring is refreshed continuously and lags the core by a few ring cycles.
+The status seen in the ring is refreshed continuously.
+Outside resets, a captured status shows the core as it was less than six ``ring_clk`` periods plus four ``core_clk`` periods before the ``ring_capture`` edge, or eight plus five if each synchronizer on the way takes one period more (84 ns at the specified clocks).
+Outside resets, ``ring_clk`` may stop once the configuration is in force.
+The core runs on, and the status in the ring is refreshed when ``ring_clk`` runs again.
 
 Resets
 ------
@@ -289,8 +301,9 @@ The ring holds the status acknowledge at 0 through the reset and the hold-off, a
 Its status copy is 0 from the ring reset until the first status transfer that the core starts after that, so a capture up to edge ``m + 10`` can read a status of 0, and a capture from edge ``m + 11`` on reads a word that the core sent after the hold-off.
 Hold ``ring_rst_n`` low for at least three ring cycles at power-on, with both clocks running, so that the status handshake, which has no reset in the core, starts from known values.
 
-If both resets are asserted, in either order, the core takes the ring's configuration once both have ended, by the rules above.
-With the ring held in reset after a core reset, descriptors wait until the ring's reset values arrive.
+Both resets overlap when both domains are in reset at once, and a ring reset that begins after the core has left reset acts as a ring reset alone.
+If both resets overlap, in either order, the core takes the ring's configuration once both have ended, by the rules above.
+With the ring domain in reset when the core leaves reset, descriptors wait until the ring's reset values arrive.
 These rules hold with ``core_clk`` above 400 MHz, as the specification's section on clocks and resets requires whenever a ring reset can be asserted.
 
 West edge pin order

@@ -217,7 +217,8 @@ The 1,350 MHz grade starts at 63.8%, so synthesis at the grade's period may add 
 Synthesis therefore builds against 10 ps of setup margin in place of 70 ps, and layout recovers the rest of the period: threshold assignment first, since it keeps every cell's footprint, then sizing and buffering, and the placement of the lane spine.
 An RTL change comes last.
 A stage added in front of ``desc_ready`` itself costs a cycle of throughput, because ``desc_ready`` rises in the second-to-last issue cycle so that blocks issue back to back.
-The ``res_ready`` term of its reservation count is an exception: taken from the registered count, it frees a reservation one cycle later, which costs nothing at one worst-case block every 128 cycles and only slows a stream of the smallest blocks.
+The ``res_ready`` term of its reservation count would be an exception: taken from the registered count, it would free a reservation one cycle later, which would cost nothing at one worst-case block every 128 cycles and only slow a stream of the smallest blocks.
+The grade's RTL, which is ECO 1's, does not take it so: a result taken at an edge frees its reservation from that edge.
 
 Derivative at eight lanes
 -------------------------

@@ -335,4 +335,4 @@ Where the specification leaves a choice, the testbench takes the following readi
 * A descriptor with list mask 0 and a coded index of 1 or more sets ``err_index`` as well as ``err_mask``, because such a block has one hypothesis.
 * The template beats past the eighth are tested on 32x32 blocks only, where the first eight are exactly the block's template. The specification does not say where the extra beats of a smaller block land.
 * The alternating part of the collision run uses small blocks of 32 issue cycles, so that the pair's issue cycles (160) bound the interval without a dependence on the result queue.
-* A new configuration reaches the core "about one ring cycle and three core cycles" after ``ring_update``. The testbench takes the eighth core edge after the ring edge that starts the transfer as the latest point at which ``desc_ready`` must have fallen for ``run`` 0.
+* For ``run`` 0 the testbench takes the eighth core edge after the ring edge that starts the transfer as the latest point at which ``desc_ready`` must have fallen, a looser point than the interface document's bound on a configuration update.

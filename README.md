@@ -226,7 +226,7 @@ CI runs, besides the steps of releases 1.0 and 1.1, release 1.2's flow through d
 Release 1.1 is commit **c3974d6**: release 1.0 with functional ECO 1, which closes release 1.0's third known limitation, a configuration word captured while changing after a short core reset.
 The frozen RTL and flow are untouched, so `make` still rebuilds release 1.0's database; the ECO is a patch and a script on that database:
 
-- `eco/rtl.patch` changes `spu_ring` alone. The core loads the configuration only on a request toggle that its synchronizer shows after the core reset has ended, and sets a need flag that makes the ring send its configuration again on its own; descriptors wait until the configuration has crossed, at most four ring and four core periods after the reset ends. The ring also takes up the status request without a load after its hold-off, so a status read never returns a word that the core did not send after a ring reset. The interface document's section Resets gives the rule, and the design review's ECO 1 table the thirteen findings of the two reviews that the change passed before its patch was written.
+- `eco/rtl.patch` changes `spu_ring` alone. The core loads the configuration only on a request toggle that its synchronizer shows after the core reset has ended, and sets a need flag that makes the ring send its configuration again on its own; descriptors wait until the configuration has crossed, at most four ring and four core periods after edge `m + 3`, where `m` is the first `core_clk` edge with `core_rst_n` high again. The ring also takes up the status request without a load after its hold-off, so a status read never returns a word that the core did not send after a ring reset. The interface document's section Resets gives the rule, and the design review's ECO 1 table the thirteen findings of the two reviews that the change passed before its patch was written.
 - `eco/tb.patch` adds the failing cases and a checker bound to both crossings, which fail on release 1.0's RTL ([runs/eco1-1-failing-cases.rst](runs/eco1-1-failing-cases.rst)); `make check-crossings-eco1` runs them.
 - `eco/eco1.tcl` (`make eco1`) synthesizes the patched copy, copies the changed cones into the release's final database, places the new cells with every start cell locked, stitches the five new flops into chains of their own clocks, repairs, routes the touched nets and streams a new GDS ([runs/eco1-2-layout.rst](runs/eco1-2-layout.rst)).
 - `signoff/lopperon_spu_eco1.toml` signs it off with the same limits, holding ports, pins, pin order, outline, placement and clock tree to release 1.0's final layout, with its own goals: 65 cells added (at most 71), 26 removed (at most 68), 163 nets rerouted (at most 205), none moved or resized.
