@@ -262,9 +262,9 @@ Bits       Name            Meaning
 The configuration reaches the core, and the status reaches the ring, through toggle handshakes with two-flop synchronizers.
 The ring starts the transfer of a new configuration at the ``ring_clk`` edge that follows the update, or, while an earlier transfer is in flight, once that transfer's acknowledge has passed its synchronizer.
 The core applies the new value only once the request toggle has passed its synchronizer: never before the third ``core_clk`` edge after the ``ring_clk`` edge that starts the transfer, so ``desc_ready`` falls for ``run = 0`` at the fourth such edge at the earliest.
+It is applied at once, which falls between blocks because ``run`` only gates the next descriptor.
 Outside resets, a value that no later update replaces before its transfer starts is in force no later than three ``ring_clk`` periods plus six ``core_clk`` periods after its ``ring_update`` edge, or four plus eight if each synchronizer on the way takes one period more (46 ns at the specified clocks).
 A replaced value is skipped, and the last value written is the one in force.
-It is applied at once, which falls between blocks because ``run`` only gates the next descriptor.
 The status seen in the ring is refreshed continuously.
 Outside resets, a captured status shows the core as it was less than six ``ring_clk`` periods plus four ``core_clk`` periods before the ``ring_capture`` edge, or eight plus five if each synchronizer on the way takes one period more (84 ns at the specified clocks).
 Outside resets, ``ring_clk`` may stop once the configuration is in force.
