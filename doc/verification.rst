@@ -308,6 +308,11 @@ It checks these rules throughout every run:
 The latency is counted from the cycle of the descriptor transfer to the first cycle of ``res_valid``.
 A descriptor taken at rising edge ``e`` whose result is first valid after edge ``r`` has a latency of ``r - e + 1`` cycles.
 
+Some rules of the interface document are not simulated.
+The testbench holds each valid high until its transfer and sends the window words of one block after another, so no run withdraws a valid or sends words of the next block before a closing word.
+No run stops ``ring_clk``, checks the edges at which the error flags are set, or checks the upper bounds on a configuration update behind a transfer in flight and on the age of a status read.
+The descriptor check above bounds slot completion by two edges after ``win_last``, where the interface document gives edge ``E + 4`` for ``desc_ready``.
+
 Design review cases
 -------------------
 
